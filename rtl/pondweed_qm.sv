@@ -41,6 +41,8 @@ module pondweed_qm #(
   logic        fabric_rst_n_sync;
   logic        bist_active;
   logic        dp_rst_n;
+  logic        enq_port_rst_n;
+  logic [15:0] deq_port_rst_n;
 
   // clock gates
   logic        enqueue_clk;
@@ -54,6 +56,7 @@ module pondweed_qm #(
   logic        dequeue_on;
   logic        ring_on;
   logic        relink_on;
+  logic        mbist_on;
   logic [ENGINES-1:0] engine_on;
   logic [15:0] member_on;
 
@@ -327,6 +330,16 @@ module pondweed_qm #(
 
   assign dp_rst_n = core_rst_n_sync && !bist_active;
 
+  // Each handshake port has its own copy of the core reset synchroniser beside it, which clears the
+  // port at once when core_rst_n falls. The port registers are held at zero by dp_rst_n until long
+  // after any copy releases, so a copy that releases a cycle apart from the others changes nothing.
+  pq_reset_sync u_enq_rst_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (enq_port_rst_n)
+  );
+
   // Unit clock enables are flops on the free clock, computed a cycle ahead, and held on in reset.
   always_ff @(posedge core_clk) begin
     if (!dp_rst_n) begin
@@ -374,9 +387,16 @@ module pondweed_qm #(
     .gated_clk   (relink_clk)
   );
 
+  // The self-test clock runs in reset, for the start pulse and while a test runs. The registered
+  // term keeps the reset tree and bist_active's fan-out off the enable, and costs one idle edge
+  // after each.
+  always_ff @(posedge core_clk) begin
+    mbist_on <= bist_active || mbist_start || !core_rst_n_sync;
+  end
+
   pq_clock_gate u_mbist_gate (
     .clk         (core_clk),
-    .enable      (bist_active || mbist_start || !core_rst_n_sync),
+    .enable      (mbist_on || mbist_start),
     .test_enable (scan_en),
     .gated_clk   (mbist_clk)
   );
@@ -608,9 +628,12 @@ module pondweed_qm #(
 
   // Usable failover slots: slot s of entry A names a member in service. The four member choices
   // (enqueue, dequeue, walker, relink controller) share these 256 lookups.
-  always_comb begin
+  // The table is registered, so it follows the service state one cycle late. A choice made in that
+  // cycle is the one it would have been a cycle earlier, and an insert into a ring that has just
+  // gone out of service arms that member's walk again, as for any choice made before a fall.
+  always_ff @(posedge core_clk) begin
     for (int slot = 0; slot < 256; slot++) begin
-      usable_slots[slot] = in_service[failover_table[slot*4 +: 4]];
+      usable_slots[slot] <= in_service[failover_table[slot*4 +: 4]];
     end
   end
 
@@ -626,7 +649,7 @@ module pondweed_qm #(
     .clk                (enqueue_clk),
     .port_clk           (core_clk),
     .rst_n              (dp_rst_n),
-    .port_rst_n         (core_rst_n_sync),
+    .port_rst_n         (enq_port_rst_n),
     .accept_enable      (started),
     .enq_valid          (enq_valid),
     .enq_ready          (enq_ready),
@@ -732,6 +755,13 @@ module pondweed_qm #(
 
   // member schedulers, each under its own pins and clock gate
   for (genvar m = 0; m < 16; m++) begin : g_member
+    pq_reset_sync u_port_rst_sync (
+      .clk       (core_clk),
+      .rst_n_in  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (deq_port_rst_n[m])
+    );
+
     pq_clock_gate u_member_gate (
       .clk         (core_clk),
       .enable      (member_on[m]),
@@ -743,7 +773,7 @@ module pondweed_qm #(
       .clk        (member_clk[m]),
       .port_clk   (core_clk),
       .rst_n      (dp_rst_n),
-      .port_rst_n (core_rst_n_sync),
+      .port_rst_n (deq_port_rst_n[m]),
       .deq_valid  (deq_valid[m]),
       .deq_ready  (deq_ready[m]),
       .deq_data   (deq_data[m*32 +: 32]),

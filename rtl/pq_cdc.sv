@@ -70,6 +70,7 @@ module pq_cdc (
   logic          table_dirty;
   logic          table_in_flight;
   logic          table_load;
+  logic          snapshot_on;
   logic          snapshot_clk;
   logic [1023:0] snapshot;
 
@@ -209,9 +210,14 @@ module pq_cdc (
     end
   end
 
+  // The snapshot gate leaves out the reset term of fabric_run, so its enable comes from four flops
+  // and not through the reset tree. The only extra capture is on the first edge of a fabric reset,
+  // while no snapshot is in flight, and the reload after the reset takes a new one anyway.
+  assign snapshot_on = table_dirty && !table_in_flight && !fabric_hold && !fabric_wait;
+
   pq_clock_gate u_snapshot_gate (
     .clk         (fabric_clk),
-    .enable      (table_load),
+    .enable      (snapshot_on),
     .test_enable (test_enable),
     .gated_clk   (snapshot_clk)
   );
