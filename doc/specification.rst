@@ -61,10 +61,21 @@ slots per member, 64 bits, and the core keeps a whole copy of the table
 
 Four units choose a member from the table: the enqueue at E3, the dequeue at D3,
 the walker and the relink controller's shared choice unit. They share one
-usable-slot table of 256 bits, formed in the top level every cycle, in which bit
-s of entry A is set when slot s of A's failover entry names a member in
-service. Each unit takes its member's 16 bits, rotates them by bucket[9:6] and
-picks the first set bit.
+usable-slot table of 256 bits, in which bit s of entry A is set when slot s of
+A's failover entry names a member in service. Each unit takes its member's 16
+bits and registers a one-hot grant of the first set bit from slot bucket[9:6]
+onward, wrapping at 16, in the way the D0 round robin grants a member. In the
+next cycle the member named in the granted slot comes out of the entry by
+AND-OR, with no adder or slot multiplexer after the grant.
+
+The table is a register in the top level, loaded every cycle, so it follows the
+service state one cycle late. The service state fans out from the south edge
+to all 256 lookups, and the register keeps that fan-out out of the choice
+paths. A choice made in the cycle after a member falls can still name it. The
+bucket is then inserted into a ring that is out of service, which arms that
+member's walk again like any other such insert (see Failover), so the bucket
+moves on with its queue intact. A member that has just been released is left
+out of choices for one extra cycle.
 
 Units
 -----
@@ -154,10 +165,10 @@ Enqueue
      - macro read; grants registered, or E1 asks again
    * - E3
      - 3
-     - merged queue and map words; append; failover mask of the mapped member from the usable-slot table
+     - merged queue and map words; append; failover grant of the mapped member from the usable-slot table
    * - E4
      - 4
-     - queue write; link writes (class into the new handle's lane, new handle into the old tail's next); failover pick; insert request if the bucket was empty
+     - queue write; link writes (class into the new handle's lane, new handle into the old tail's next); failover member from the grant; insert request if the bucket was empty
    * - E5
      - 5
      - insert and its member's ring context taken into the ring manager's stage register; byte counter
@@ -179,7 +190,7 @@ selection.
 
 An empty bucket whose mapped member was out of service in the acceptance cycle
 is redirected to the first slot of that member's failover entry, from slot
-b[9:6], whose member is in service at E3 (mask at E3, pick at E4). With no such
+b[9:6], whose member is in service at E3 (grant at E3, member at E4). With no such
 member the target is the mapped member itself, and the insert marks it for a
 walk (review case 3). The bytes count toward the target.
 
@@ -194,13 +205,13 @@ Dequeue
    * - D0
      - round-robin from the last pick over members in service with FIFO room, a valid ring and nothing in flight, as a one-hot grant; bucket = AND-OR of the ring currents with the grant
    * - D1
-     - from the registered pick, the select pulse and clock wake to the member and its in-flight flag; bucket check (a hit cancels the selection); edit-queue credit; queue and map reads requested
+     - from the registered pick, the select pulse and clock wake to the member and its in-flight flag; bucket check (a hit cancels the selection); edit-queue credit; queue and map reads requested (the banks see the request without the bucket check, so a hit wastes one read)
    * - D2
      - macro read; grants registered, or D1 asks again
    * - D3
-     - merged words; moved = map member differs from this member; held = drain check; head's link read; failover mask for a moved bucket
+     - merged words; moved = map member differs from this member; held = drain check; head's link read; failover grant for a moved bucket
    * - D4
-     - failover pick; new marker; edit UNLINK, RETAG, REMOVE or ADVANCE into the edit queue, or straight into the ring manager's stage register when no older edit waits
+     - failover member; new marker; edit UNLINK, RETAG, REMOVE or ADVANCE into the edit queue, or straight into the ring manager's stage register when no older edit waits
    * - D5
      - link data; queue write (next, tail, count - 1) if served; dequeue word; dequeue count + 1; edit applied by the ring manager
    * - D6, D7
@@ -498,7 +509,7 @@ flight. It begins with a TAKE edit, which empties A's ring context, and follows
 the old links through memory, one bucket a cycle. Each bucket reached goes to an
 engine reserved for it when the read was issued, so the walker issues only while
 an engine is free. The walker also chooses the member from the word it hands
-over (mask in the cycle after the merged word, pick in the next): the word's
+over (grant in the cycle after the merged word, member in the next): the word's
 member if it is in service, else the first slot of that member's failover entry
 from slot b[9:6] whose member is in service. The engine inserts the bucket into
 that member's ring with its marker unchanged. With no survivor the bucket goes
@@ -583,12 +594,17 @@ flops, with the data held until acknowledged. A reset of either domain first
 blocks the core half, then clears the fabric half, and only then releases the
 core half, so no word is captured while its sender changes it (review case 5).
 
-Each reset is asserted asynchronously and released by a two-flop synchroniser
-in its own domain, and is also synchronised into the other domain. The port
-handshake outputs are gated by the asynchronously asserted reset, so no
-transfer is taken on the edge where reset arrives (R11). Every other flop is
-reset synchronously, because ASAP7 has no scan flop with an asynchronous reset,
-and the reset synchronisers are the only non-scan flops.
+Each reset is asserted asynchronously and released by a two-flop synchroniser in
+its own domain, and is also synchronised into the other domain. The port
+handshake outputs (``enq_ready`` and each ``deq_valid``) are gated by the
+asynchronously asserted reset, so no transfer is taken on the edge where reset
+arrives (R11). Each of these seventeen ports has its own copy of the core reset
+synchroniser placed beside it, because a single synchroniser flop would drive
+them along the whole north and south edges. The port registers behind them are
+held at zero by the datapath reset until after the memory clear, so a copy that
+releases a cycle apart from the main synchroniser is not seen at the ports.
+Every other flop is reset synchronously, because ASAP7 has no scan flop with an
+asynchronous reset, and the reset synchronisers are the only non-scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -614,12 +630,17 @@ no lockup latches are needed. ``scan_out`` is gated by ``scan_en``.
 
 Clock gates use the ICG cell behind ``pq_clock_gate`` with its test enable on
 ``scan_en``. There are unit gates on the enqueue, dequeue, ring manager, relink
-controller, each engine, MBIST and the AHB register file, and one gate per member
-scheduler. The bank arbiters and ``pq_cdc`` run on the free clock, and each
-macro clock is gated by its own access in its wrapper. Unit gates sit near the
-root and see an early clock, so their enables come from flops on the free clock.
-Every pulse into a gated unit comes from a flop whose setting condition is in
-that unit's wake, so its clock is open in the cycle the pulse is high.
+controller, each engine and MBIST, and one gate per member scheduler. The bank
+arbiters and ``pq_cdc`` run on the free clock, apart from the two table copies
+in ``pq_cdc``, and each macro clock is gated by its own access in its wrapper.
+Unit gates sit near the root and see an early clock, so their enables come from
+flops on the free clock, with at most two gates after the flop. The MBIST gate
+opens on a registered copy of its run, start and reset terms, ORed with the
+start pulse itself, which gives the self-test one idle edge after each. The two
+gates in ``pq_cdc`` (the fabric snapshot and the core table copy) take their
+enables from the handshake flops alone. Every pulse into a gated unit comes
+from a flop whose setting condition is in that unit's wake, so its clock is
+open in the cycle the pulse is high.
 
 The background paper "A Consideration on Improvement of Fault Diagnostic
 Resolution by Control-Point Insertion Using Multiplexer Default Inputs"

@@ -106,6 +106,7 @@ module pq_dequeue #(
   logic        d1_lock_hit;
   logic        d1_ready;
   logic        d1_request;
+  logic        d1_offer;
   logic        d1_asked;
   logic        d1_granted;
   logic        d2_go;
@@ -131,9 +132,8 @@ module pq_dequeue #(
   logic        d4_marker_live;
   logic        d4_held;
   logic [63:0] d4_entry;
-  logic [15:0] d4_mask;
+  logic [15:0] d4_grant;
   logic        d4_member_up;
-  logic [4:0]  d4_pick;
   logic [3:0]  d4_target;
   logic [1:0]  d4_op;
   map_word_t   d4_new_word;
@@ -259,13 +259,18 @@ module pq_dequeue #(
   assign d2_go = d1_asked && d1_granted;
   assign credit_used = edit_count + 3'(d1_asked) + 3'(d3_valid) + 3'(d4_valid);
   assign d1_cancel = d1_valid && !d2_go && d1_lock_hit;
-  assign d1_request = d1_valid && !d2_go && !d1_lock_hit && credit_used < 3'd4 && queue_open[d1_bucket[1:0]] && map_open[d1_bucket[1:0]];
+  assign d1_offer = d1_valid && !d2_go && credit_used < 3'd4 && queue_open[d1_bucket[1:0]] && map_open[d1_bucket[1:0]];
+  assign d1_request = d1_offer && !d1_lock_hit;
 
+  // The banks see the request without the lock compare, which is the slow part of D1 and would
+  // otherwise run on into the arbiters' grants, drains and macro enables. A read granted to a D1
+  // that hits a lock is not used, and D1 cancels in that cycle anyway, so it costs one bank cycle
+  // per hit.
   always_comb begin
     queue_rd_req = '0;
     map_rd_req = '0;
-    queue_rd_req[d1_bucket[1:0]] = d1_request;
-    map_rd_req[d1_bucket[1:0]] = d1_request;
+    queue_rd_req[d1_bucket[1:0]] = d1_offer;
+    map_rd_req[d1_bucket[1:0]] = d1_offer;
     for (int b = 0; b < 4; b++) begin
       queue_rd_addr[b*8 +: 8] = d1_bucket[9:2];
       map_rd_addr[b*8 +: 8] = d1_bucket[9:2];
@@ -342,13 +347,12 @@ module pq_dequeue #(
       d4_marker_live <= d3_marker_live;
       d4_held <= d3_held;
       d4_entry <= failover_table[d3_map.member*64 +: 64];
-      d4_mask <= survivor_mask(usable_slots[d3_map.member*16 +: 16], d3_bucket[9:6]);
+      d4_grant <= survivor_grant(usable_slots[d3_map.member*16 +: 16], d3_bucket[9:6]);
       d4_member_up <= in_service[d3_map.member];
     end
   end
 
-  assign d4_pick = survivor_pick(d4_entry, d4_bucket[9:6], d4_mask);
-  assign d4_target = (d4_member_up || !d4_pick[4]) ? d4_map.member : d4_pick[3:0];
+  assign d4_target = (d4_member_up || d4_grant == '0) ? d4_map.member : survivor_member(d4_entry, d4_grant);
   assign d4_serve = !d4_moved && !d4_held;
 
   // A moved bucket is held against this member unless it still carries a live marker.

@@ -63,33 +63,39 @@ package pq_pkg;
     marker_held = marker[0] && in_service[drain_member] && (ahead != 13'd0) && (ahead <= 13'd2048);
   endfunction
 
-  // Failover choice, first half: which slots of the member's entry, counted from the bucket's
-  // own slot, name a member in service. The usable bits of every entry are formed once in the top.
-  function automatic logic [15:0] survivor_mask(
+  // Failover choice, first half: a one-hot grant of the first slot from the bucket's own slot
+  // onward (modulo 16) whose member is in service. The usable bits of every entry are formed once
+  // in the top.
+  function automatic logic [15:0] survivor_grant(
     input logic [15:0] usable,
     input logic [3:0] slot
   );
-    for (int k = 0; k < 16; k++) begin
-      survivor_mask[k] = usable[(32'(slot) + k) % 16];
+    logic [15:0] ahead;
+    logic [15:0] first_ahead;
+    logic [15:0] first_any;
+    logic ahead_seen;
+    logic any_seen;
+    ahead_seen = 1'b0;
+    any_seen = 1'b0;
+    for (int s = 0; s < 16; s++) begin
+      ahead[s] = usable[s] && 4'(s) >= slot;
+      first_ahead[s] = ahead[s] && !ahead_seen;
+      first_any[s] = usable[s] && !any_seen;
+      ahead_seen = ahead_seen || ahead[s];
+      any_seen = any_seen || usable[s];
     end
+    survivor_grant = ahead_seen ? first_ahead : first_any;
   endfunction
 
-  // Failover choice, second half: the member in the first usable slot.
-  function automatic logic [4:0] survivor_pick(
+  // Failover choice, second half: the member named in the granted slot, by AND-OR.
+  function automatic logic [3:0] survivor_member(
     input logic [63:0] entry,
-    input logic [3:0] slot,
-    input logic [15:0] mask
+    input logic [15:0] grant
   );
-    logic [3:0] first;
-    logic [3:0] chosen;
-    first = 4'd0;
-    for (int k = 15; k >= 0; k--) begin
-      if (mask[k]) begin
-        first = 4'(k);
-      end
+    survivor_member = 4'd0;
+    for (int s = 0; s < 16; s++) begin
+      survivor_member = survivor_member | ({4{grant[s]}} & entry[s*4 +: 4]);
     end
-    chosen = slot + first;
-    survivor_pick = {|mask, entry[chosen*4 +: 4]};
   endfunction
 
 endpackage

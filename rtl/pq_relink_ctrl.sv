@@ -190,11 +190,9 @@ module pq_relink_ctrl #(
   logic        w3_valid;
   logic [EW-1:0] w3_engine;
   logic [3:0]  w3_member;
-  logic [3:0]  w3_slot;
   logic [63:0] w3_entry;
-  logic [15:0] w3_mask;
+  logic [15:0] w3_grant;
   logic        w3_member_up;
-  logic [4:0]  w3_pick;
 
   // engine reservation
   logic [ENGINES-1:0] reserved;
@@ -267,14 +265,12 @@ module pq_relink_ctrl #(
   logic        v1_valid;
   logic [EW-1:0] v1_engine;
   logic [3:0]  v1_member;
-  logic [3:0]  v1_slot;
   logic [63:0] v1_entry;
-  logic [15:0] v1_mask;
+  logic [15:0] v1_grant;
   logic        v1_resolve_up;
   logic        v1_held;
   logic        v1_word_up;
   logic [12:0] v1_deq_count;
-  logic [4:0]  v1_pick;
 
   // edit register to the ring manager
   logic        edit_from_walker;
@@ -515,18 +511,15 @@ module pq_relink_ctrl #(
     if (w2_valid) begin
       w3_engine <= w2_engine;
       w3_member <= w2_word.member;
-      w3_slot <= w2_bucket[9:6];
       w3_entry <= failover_table[w2_word.member*64 +: 64];
-      w3_mask <= survivor_mask(usable_slots[w2_word.member*16 +: 16], w2_bucket[9:6]);
+      w3_grant <= survivor_grant(usable_slots[w2_word.member*16 +: 16], w2_bucket[9:6]);
       w3_member_up <= in_service[w2_word.member];
     end
     if (w3_valid) begin
-      walk_choice_found <= w3_member_up || w3_pick[4];
-      walk_choice_target <= w3_member_up ? w3_member : w3_pick[3:0];
+      walk_choice_found <= w3_member_up || w3_grant != '0;
+      walk_choice_target <= w3_member_up ? w3_member : survivor_member(w3_entry, w3_grant);
     end
   end
-
-  assign w3_pick = survivor_pick(w3_entry, w3_slot, w3_mask);
 
   // general dispatch, only while no walk runs
 
@@ -803,17 +796,14 @@ module pq_relink_ctrl #(
     if (v0_valid) begin
       v1_engine <= v0_engine;
       v1_member <= v0_member;
-      v1_slot <= v0_slot;
       v1_entry <= failover_table[v0_member*64 +: 64];
-      v1_mask <= survivor_mask(usable_slots[v0_member*16 +: 16], v0_slot);
+      v1_grant <= survivor_grant(usable_slots[v0_member*16 +: 16], v0_slot);
       v1_resolve_up <= in_service[v0_member];
       v1_held <= marker_held(v0_marker, cpl_counts, in_service);
       v1_word_up <= in_service[v0_word_member];
       v1_deq_count <= deq_counts[v0_word_member*13 +: 13];
     end
   end
-
-  assign v1_pick = survivor_pick(v1_entry, v1_slot, v1_mask);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -826,8 +816,8 @@ module pq_relink_ctrl #(
 
   always_ff @(posedge clk) begin
     if (v1_valid) begin
-      eval_found <= v1_resolve_up || v1_pick[4];
-      eval_target <= v1_resolve_up ? v1_member : v1_pick[3:0];
+      eval_found <= v1_resolve_up || v1_grant != '0;
+      eval_target <= v1_resolve_up ? v1_member : survivor_member(v1_entry, v1_grant);
       eval_held <= v1_held;
       eval_member_up <= v1_word_up;
       eval_deq_count <= v1_deq_count;
