@@ -77,6 +77,7 @@ module pq_relink (
   map_word_t   word;
   logic [11:0] count;
   logic [9:0]  watched;
+  logic [3:0]  lane_match;
   logic        lane_hit;
   map_word_t   lane_hit_word;
   map_word_t   word_in;
@@ -101,11 +102,13 @@ module pq_relink (
   assign watched = job_load ? job_bucket : bucket;
 
   always_comb begin
-    lane_hit = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_match[lane] = lane_q_valid[lane] && lane_q_bucket[lane*10 +: 10] == watched;
+    end
+    lane_hit = |lane_match;
     lane_hit_word = map_word_t'(lane_q_word[31:0]);
     for (int lane = 3; lane >= 0; lane--) begin
-      if (lane_q_valid[lane] && lane_q_bucket[lane*10 +: 10] == watched) begin
-        lane_hit = 1'b1;
+      if (lane_match[lane]) begin
         lane_hit_word = map_word_t'(lane_q_word[lane*32 +: 32]);
       end
     end
@@ -308,6 +311,16 @@ module pq_relink (
   end
 
   assign edit_request = state == EDIT && changes && locked;
-  assign edit_word = new_word;
+
+  // The edit carries the link of the delayed lanes, which the word takes only at the next edge.
+  // No job is loaded in EDIT, so the lanes are matched against this job's bucket.
+  always_comb begin
+    edit_word = new_word;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_match[lane]) begin
+        edit_word[13:4] = lane_q_word[lane*32 + 4 +: 10];
+      end
+    end
+  end
 
 endmodule

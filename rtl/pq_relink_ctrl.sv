@@ -34,9 +34,6 @@ module pq_relink_ctrl #(
   input  logic [3:0]              lane_valid,
   input  logic [39:0]             lane_bucket,
   input  logic [127:0]            lane_word,
-  input  logic [3:0]              lane_q_valid,
-  input  logic [39:0]             lane_q_bucket,
-  input  logic [127:0]            lane_q_word,
 
   // counters and table
   input  logic [207:0]            deq_counts,
@@ -278,6 +275,7 @@ module pq_relink_ctrl #(
   logic [9:0]  edit_load_bucket;
   logic [31:0] edit_load_word;
   logic [31:0] edit_hold_word;
+  logic [ENGINES*10-1:0] engine_fresh_link;
   logic        take_load;
   logic        engine_load;
   logic        edit_found;
@@ -865,21 +863,24 @@ module pq_relink_ctrl #(
   end
 
   // The ring manager may change the bucket's link while the edit waits here, in the cycle it is
-  // loaded, or in the cycle before (which the engine has not seen yet), so the link is taken from
-  // its writes; the engines own every other field.
+  // loaded, or in the cycle before, so the link is taken from its writes; the engines own every
+  // other field. Each engine's edit already carries the writes of the cycle before. This cycle's
+  // writes are matched against every engine's bucket, so the compare runs beside the engine pick
+  // and not after it.
   always_comb begin
-    edit_load_bucket = engine_bucket[edit_pick*10 +: 10];
-    edit_load_word = engine_edit_word[edit_pick*32 +: 32];
-    edit_hold_word = edit_word;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (lane_q_valid[lane] && lane_q_bucket[lane*10 +: 10] == edit_load_bucket) begin
-        edit_load_word[13:4] = lane_q_word[lane*32 + 4 +: 10];
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_fresh_link[e*10 +: 10] = engine_edit_word[e*32 + 4 +: 10];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_valid[lane] && lane_bucket[lane*10 +: 10] == engine_bucket[e*10 +: 10]) begin
+          engine_fresh_link[e*10 +: 10] = lane_word[lane*32 + 4 +: 10];
+        end
       end
     end
+    edit_load_bucket = engine_bucket[edit_pick*10 +: 10];
+    edit_load_word = engine_edit_word[edit_pick*32 +: 32];
+    edit_load_word[13:4] = engine_fresh_link[edit_pick*10 +: 10];
+    edit_hold_word = edit_word;
     for (int lane = 0; lane < 4; lane++) begin
-      if (lane_valid[lane] && lane_bucket[lane*10 +: 10] == edit_load_bucket) begin
-        edit_load_word[13:4] = lane_word[lane*32 + 4 +: 10];
-      end
       if (lane_valid[lane] && lane_bucket[lane*10 +: 10] == edit_bucket) begin
         edit_hold_word[13:4] = lane_word[lane*32 + 4 +: 10];
       end
