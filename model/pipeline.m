@@ -599,12 +599,12 @@ begin
     endif;
   endif;
   grant_deq := false;
-  -- D1 asks only with a free place in the edit queue (one entry here)
-  if deq_d1.valid & !enqueue_holds(deq_d1.bucket) & !relink_holds(deq_d1.bucket)
-     & !deq_d2.valid & !deq_d3.valid & deq_edit.kind = EDIT_NONE then
+  -- D1 asks only with a free place in the edit queue (one entry here). The bank sees the
+  -- request before the bucket check, so a held bucket still takes the bank for the cycle.
+  if deq_d1.valid & !deq_d2.valid & !deq_d3.valid & deq_edit.kind = EDIT_NONE then
     if !used[bank(deq_d1.bucket)] then
       used[bank(deq_d1.bucket)] := true;
-      grant_deq := true;
+      grant_deq := !enqueue_holds(deq_d1.bucket) & !relink_holds(deq_d1.bucket);
     endif;
   endif;
   grant_engine := false;
