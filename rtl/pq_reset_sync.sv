@@ -10,6 +10,9 @@ module pq_reset_sync (
   logic stage2;
 
   // These two are the design's only asynchronous-reset flops, and they have no scan version.
+  // The copies beside the ports are identical, so synthesis must keep them apart to leave each
+  // one at its own port.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage1 <= 1'b0;
