@@ -72,6 +72,7 @@ module pq_ring (
 
   // ring contexts
   ring_context_t [15:0] context_q;
+  logic [15:0]          prev_written;
 
   // slot A stage register
   logic          a_valid_q;
@@ -167,9 +168,17 @@ module pq_ring (
   assign load_member = (a_valid_q && a_unlink_q) ? a_target_q : (deq_valid ? deq_member : enq_target);
   assign load_lookup = context_q[load_member];
 
+  // Whether slot B's write lands on a member's cached previous word is compared for every member
+  // from flops, so the lookups of both slots only select the result.
+  always_comb begin
+    for (int m = 0; m < 16; m++) begin
+      prev_written[m] = context_q[m].valid && context_q[m].prev == relink_bucket;
+    end
+  end
+
   always_comb begin
     load_context = load_lookup;
-    if (b_go && b_write && load_lookup.valid && load_lookup.prev == relink_bucket) begin
+    if (b_go && b_write && prev_written[load_member]) begin
       load_context.prev_word = map_word_t'(relink_word);
     end
     if (b_go && b_edits_ring && b_member == load_member) begin
@@ -331,7 +340,7 @@ module pq_ring (
 
   always_comb begin
     b_load_context = b_lookup;
-    if (b_go && b_write && b_lookup.valid && b_lookup.prev == relink_bucket) begin
+    if (b_go && b_write && prev_written[relink_load_target]) begin
       b_load_context.prev_word = map_word_t'(relink_word);
     end
     if (b_go && b_edits_ring && b_member == relink_load_target) begin
