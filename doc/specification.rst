@@ -63,10 +63,10 @@ Four units choose a member from the table: the enqueue at E3, the dequeue at D3,
 the walker and the relink controller's shared choice unit. They share one
 usable-slot table of 256 bits, in which bit s of entry A is set when slot s of
 A's failover entry names a member in service. Each unit takes its member's 16
-bits and registers a one-hot grant of the first set bit from slot bucket[9:6]
-onward, wrapping at 16, in the way the D0 round robin grants a member. In the
-next cycle the member named in the granted slot comes out of the entry by
-AND-OR, with no adder or slot multiplexer after the grant.
+bits into a register. In the next cycle it forms a one-hot grant of the first
+set bit from slot bucket[9:6] onward, wrapping at 16, in the way the D0 round
+robin grants a member, and takes the member named in the granted slot out of
+the entry by AND-OR, with no adder or slot multiplexer after the grant.
 
 The table is a register in the top level, loaded every cycle, so it follows the
 service state one cycle late. The service state fans out from the south edge
@@ -165,10 +165,10 @@ Enqueue
      - macro read; grants registered, or E1 asks again
    * - E3
      - 3
-     - merged queue and map words; append; failover grant of the mapped member from the usable-slot table
+     - merged queue and map words; append; usable bits of the mapped member from the usable-slot table
    * - E4
      - 4
-     - queue write; link writes (class into the new handle's lane, new handle into the old tail's next); failover member from the grant; insert request if the bucket was empty
+     - queue write; link writes (class into the new handle's lane, new handle into the old tail's next); failover grant and member; insert request if the bucket was empty
    * - E5
      - 5
      - insert and its member's ring context taken into the ring manager's stage register; byte counter
@@ -190,7 +190,7 @@ selection.
 
 An empty bucket whose mapped member was out of service in the acceptance cycle
 is redirected to the first slot of that member's failover entry, from slot
-b[9:6], whose member is in service at E3 (grant at E3, member at E4). With no such
+b[9:6], whose member is in service at E3 (usable bits at E3, grant and member at E4). With no such
 member the target is the mapped member itself, and the insert marks it for a
 walk (review case 3). The bytes count toward the target.
 
@@ -209,9 +209,9 @@ Dequeue
    * - D2
      - macro read; grants registered, or D1 asks again
    * - D3
-     - merged words; moved = map member differs from this member; held = drain check; head's link read; failover grant for a moved bucket
+     - merged words; moved = map member differs from this member; held = drain check; head's link read; usable bits for a moved bucket
    * - D4
-     - failover member; new marker; edit UNLINK, RETAG, REMOVE or ADVANCE into the edit queue, or straight into the ring manager's stage register when no older edit waits
+     - failover grant and member; new marker; edit UNLINK, RETAG, REMOVE or ADVANCE into the edit queue, or straight into the ring manager's stage register when no older edit waits
    * - D5
      - link data; queue write (next, tail, count - 1) if served; dequeue word; dequeue count + 1; edit applied by the ring manager
    * - D6, D7
@@ -509,7 +509,7 @@ flight. It begins with a TAKE edit, which empties A's ring context, and follows
 the old links through memory, one bucket a cycle. Each bucket reached goes to an
 engine reserved for it when the read was issued, so the walker issues only while
 an engine is free. The walker also chooses the member from the word it hands
-over (grant in the cycle after the merged word, member in the next): the word's
+over (usable bits in the cycle after the merged word, grant and member in the next): the word's
 member if it is in service, else the first slot of that member's failover entry
 from slot b[9:6] whose member is in service. The engine inserts the bucket into
 that member's ring with its marker unchanged. With no survivor the bucket goes

@@ -121,6 +121,7 @@ module pq_enqueue #(
   queue_word_t e4_queue_new;
   map_word_t   e4_map;
   logic [63:0] e4_entry;
+  logic [15:0] e4_usable;
   logic [15:0] e4_grant;
   logic        e4_member_was_up;
   logic [3:0]  e4_target;
@@ -328,7 +329,7 @@ module pq_enqueue #(
       e4_queue_new <= e3_queue_new;
       e4_map <= e3_map;
       e4_entry <= failover_table[e3_map.member*64 +: 64];
-      e4_grant <= survivor_grant(usable_slots[e3_map.member*16 +: 16], e3_bucket[9:6]);
+      e4_usable <= usable_slots[e3_map.member*16 +: 16];
       e4_member_was_up <= e3_service[e3_map.member];
     end
   end
@@ -336,7 +337,8 @@ module pq_enqueue #(
   // An empty bucket whose member was out of service when the descriptor was accepted goes to its
   // survivor, which the bytes also count toward. With no survivor it stays with its own member, and
   // the ring manager marks that member for another walk if it is still out of service.
-  assign e4_target = (e4_member_was_up || e4_grant == '0) ? e4_map.member : survivor_member(e4_entry, e4_grant);
+  assign e4_grant = survivor_grant(e4_usable, e4_bucket[9:6]);
+  assign e4_target = (e4_member_was_up || e4_usable == '0) ? e4_map.member : survivor_member(e4_entry, e4_grant);
 
   always_comb begin
     e4_word = e4_map;

@@ -188,6 +188,8 @@ module pq_relink_ctrl #(
   logic [EW-1:0] w3_engine;
   logic [3:0]  w3_member;
   logic [63:0] w3_entry;
+  logic [3:0]  w3_slot;
+  logic [15:0] w3_usable;
   logic [15:0] w3_grant;
   logic        w3_member_up;
 
@@ -263,6 +265,8 @@ module pq_relink_ctrl #(
   logic [EW-1:0] v1_engine;
   logic [3:0]  v1_member;
   logic [63:0] v1_entry;
+  logic [3:0]  v1_slot;
+  logic [15:0] v1_usable;
   logic [15:0] v1_grant;
   logic        v1_resolve_up;
   logic        v1_held;
@@ -510,14 +514,17 @@ module pq_relink_ctrl #(
       w3_engine <= w2_engine;
       w3_member <= w2_word.member;
       w3_entry <= failover_table[w2_word.member*64 +: 64];
-      w3_grant <= survivor_grant(usable_slots[w2_word.member*16 +: 16], w2_bucket[9:6]);
+      w3_slot <= w2_bucket[9:6];
+      w3_usable <= usable_slots[w2_word.member*16 +: 16];
       w3_member_up <= in_service[w2_word.member];
     end
     if (w3_valid) begin
-      walk_choice_found <= w3_member_up || w3_grant != '0;
+      walk_choice_found <= w3_member_up || w3_usable != '0;
       walk_choice_target <= w3_member_up ? w3_member : survivor_member(w3_entry, w3_grant);
     end
   end
+
+  assign w3_grant = survivor_grant(w3_usable, w3_slot);
 
   // general dispatch, only while no walk runs
 
@@ -795,7 +802,8 @@ module pq_relink_ctrl #(
       v1_engine <= v0_engine;
       v1_member <= v0_member;
       v1_entry <= failover_table[v0_member*64 +: 64];
-      v1_grant <= survivor_grant(usable_slots[v0_member*16 +: 16], v0_slot);
+      v1_slot <= v0_slot;
+      v1_usable <= usable_slots[v0_member*16 +: 16];
       v1_resolve_up <= in_service[v0_member];
       v1_held <= marker_held(v0_marker, cpl_counts, in_service);
       v1_word_up <= in_service[v0_word_member];
@@ -814,13 +822,15 @@ module pq_relink_ctrl #(
 
   always_ff @(posedge clk) begin
     if (v1_valid) begin
-      eval_found <= v1_resolve_up || v1_grant != '0;
+      eval_found <= v1_resolve_up || v1_usable != '0;
       eval_target <= v1_resolve_up ? v1_member : survivor_member(v1_entry, v1_grant);
       eval_held <= v1_held;
       eval_member_up <= v1_word_up;
       eval_deq_count <= v1_deq_count;
     end
   end
+
+  assign v1_grant = survivor_grant(v1_usable, v1_slot);
 
   // edit register to the ring manager
   // An engine is free once its edit is in the register, which holds the bucket's lock from then on.
