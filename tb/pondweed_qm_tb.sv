@@ -1461,6 +1461,25 @@ module pondweed_qm_tb;
     up_drive[b] = 1'b1;
     wait_all_in_service(20000);
 
+    // the same, where the failed target's table slot names the old member, so the bucket stays
+    x = -1;
+    for (int s = 0; s < 16 && x < 0; s++) if (model.table_member[b][s] == a) x = bucket_of(a, s, s % 4);
+    set_ready(16'(1) << a, READY_NEVER);
+    offer(x, 6);
+    offer_wait(500);
+    core_cycles(100);
+    move_bucket(x, b, 1'b0);
+    core_cycles(30);
+    up_drive[b] = 1'b0;
+    wait_model_down(b);
+    core_cycles(300);
+    set_ready(16'(1) << a, READY_ALWAYS);
+    wait_served(x, 6, 1000);
+    read_map(x, word);
+    if (word[3:0] != 4'(a)) bench_error($sformatf("bucket %0d kept on member %0d maps to member %0d", x, a, word[3:0]));
+    up_drive[b] = 1'b1;
+    wait_all_in_service(20000);
+
     // a passed marker that is not yet swept is replaced by the next move
     x = bucket_of(a, 6, 1);
     set_cpl(16'(1) << a, 1'b0);
@@ -2721,6 +2740,69 @@ module pondweed_qm_tb;
       drain(8000);
     end
     check_counters();
+
+    // a full bank under every member's failover walk
+    begin
+      int first_bank;
+      first_bank = rng.below(4);
+      for (int m = 0; m < 16; m++) full_bank_fall(m, (first_bank + m) % 4);
+    end
+    check_counters();
+    check_members();
+  endtask
+
+  // All traffic goes to one bank at the offered rate of one descriptor every two cycles, so the
+  // bank's map reads leave too few free cycles for its writes and ring edits wait for room in its
+  // write buffer. The member then falls with buckets loaded in the other banks while descriptors
+  // still stream into its empty buckets of the full bank, so the walk's inserts into survivors meet
+  // inserts that waited for room, some of them into the member's ring after the walk has taken it.
+  // Only words at the port may be lost, and no bucket may be reordered.
+  task automatic full_bank_fall(int member, int bank);
+    int loaded;
+    int own [$];
+    longint seen;
+
+    // the other members' buckets of the bank fill behind held ports
+    set_ready('1, READY_NEVER);
+    gen_buckets.delete();
+    for (int b = bank; b < BUCKETS; b += 4)
+      if (model.target[b] != member && model.in_service[model.target[b]]) gen_buckets.push_back(b);
+    gen_rate = 1000;
+    gen_length = 0;
+    gen_on = 1'b1;
+    wait_accepted(accepted_count + 64, 2000);
+    gen_on = 1'b0;
+    loaded = 0;
+    for (int slot = 0; slot < 16 && loaded < 8; slot++) begin
+      int x;
+      x = bucket_of(member, slot, (bank + 1 + slot % 3) % 4);
+      if (model.target[x] == member && model.settled(x) && model.waiting[x].size() == 0) begin
+        offer(x, 1);
+        loaded++;
+      end
+    end
+    offer_wait(1000);
+
+    // the ports drain the bank while descriptors go into the member's empty buckets of it
+    for (int slot = 0; slot < 16; slot++) begin
+      int x;
+      x = bucket_of(member, slot, bank);
+      if (model.target[x] == member && model.settled(x) && model.waiting[x].size() == 0) own.push_back(x);
+    end
+    gen_buckets = own;
+    set_ready(~(16'(1) << member), READY_ALWAYS);
+    gen_on = own.size() > 0;
+    core_cycles(16 + rng.below(24));
+    up_drive[member] = 1'b0;
+    wait_model_down(member);
+    core_cycles(40);
+    gen_on = 1'b0;
+    drain(6000);
+
+    up_drive[member] = 1'b1;
+    set_ready(16'(1) << member, READY_ALWAYS);
+    wait_in_service(member, 20000, seen);
+    drain(4000);
   endtask
 
   // Random mix of traffic, moves, failures, table rewrites and register reads

@@ -183,6 +183,10 @@ package pq_ref_model_pkg;
     longint marker_count [BUCKETS];
     bit marker_exact [BUCKETS];
     int marker_epoch [BUCKETS];
+    // set by a move of a non-empty bucket, which leaves only when its old member next serves it
+    bit marker_deferred [BUCKETS];
+    // a marker against the member that kept the bucket, which the block may keep or drop
+    bit marker_optional [BUCKETS];
 
     // members
     bit up [MEMBERS];
@@ -320,6 +324,8 @@ package pq_ref_model_pkg;
         marker_count[b] = 0;
         marker_exact[b] = 1'b0;
         marker_epoch[b] = 0;
+        marker_deferred[b] = 1'b0;
+        marker_optional[b] = 1'b0;
       end
       for (int m = 0; m < MEMBERS; m++) begin
         in_service[m] = up[m];
@@ -592,6 +598,13 @@ package pq_ref_model_pkg;
             if (certain_count(b) == 0) allowed[b] = allowed[b] | mask;
             else allowed[b] = (allowed[b] & ~(16'(1) << m)) | mask;
             foreach (chain[b][i]) if (chain[b][i] == m) chain[b][i] = first;
+            // a deferred move whose target fell before the bucket left, with the table naming the old member
+            if (marker_set[b] && marker_deferred[b] && marker_member[b] == first && chain[b].size() > 0) begin
+              bit home;
+              home = 1'b1;
+              foreach (chain[b][i]) if (chain[b][i] != first) home = 1'b0;
+              if (home) marker_optional[b] = 1'b1;
+            end
             if (move_pending[b]) move_members[b] = move_members[b] | mask;
           end
         end
@@ -679,6 +692,8 @@ package pq_ref_model_pkg;
         marker_count[b] = dequeue_count_of_old;
         marker_exact[b] = count_exact && waiting[b].size() == 0;
         marker_epoch[b] = epoch[old];
+        marker_deferred[b] = waiting[b].size() > 0;
+        marker_optional[b] = 1'b0;
       end
 
       foreach (counted[b][i]) if (counted[b][i].cycle >= since) widen_bytes(b, i, destination);
@@ -691,7 +706,7 @@ package pq_ref_model_pkg;
     // A marker counts as live while its drain member can still complete words
     function bit marker_live(int b);
       int d;
-      if (!marker_set[b]) return 1'b0;
+      if (!marker_set[b] || marker_optional[b]) return 1'b0;
       d = marker_member[b];
       if (epoch[d] != marker_epoch[b]) return 1'b0;
       if (!marker_exact[b] || !completion_known(d)) return last_member[b] == d && completed[d] < last_index[b];
