@@ -1540,12 +1540,48 @@ module pondweed_qm_tb;
     drain(6000);
     read_map(x, word);
 
+    // moves of a ring's newest bucket against the next insert into that ring
+    inserts_meet_moves((a + 7) % 16, (a + 9) % 16);
+
     // every moved bucket readback at rest
     for (int k = 1; k < 10; k++) read_map(bucket_of(a, k, (k - 1) % 4), word);
     check_counters();
 
     queued_moves();
     check_counters();
+  endtask
+
+  // The owner's port is held, so its ring only grows. Each round moves the bucket inserted last,
+  // which is the ring's previous bucket, and inserts the next one some cycles after the command
+  // starts. The command's map write and the insert's write of the previous bucket's link fall in
+  // the same few cycles at some offset, and every moved bucket must still reach the target.
+  task automatic inserts_meet_moves(int owner, int target);
+    int fresh [$];
+    logic [31:0] word;
+    for (int b = 0; b < BUCKETS; b++)
+      if (model.target[b] == owner && model.settled(b) && model.waiting[b].size() == 0) fresh.push_back(b);
+    set_ready(16'(1) << owner, READY_NEVER);
+    offer(fresh[0], 1);
+    offer_wait(200);
+    for (int round = 0; round < 24 && round + 1 < fresh.size(); round++) begin
+      core_cycles(12);
+      fork
+        move_bucket(fresh[round], target, 1'b0);
+        begin
+          core_cycles(2 * round);
+          offer(fresh[round + 1], 1);
+        end
+      join
+      offer_wait(200);
+    end
+    core_cycles(100);
+    set_ready(16'(1) << owner, READY_ALWAYS);
+    drain(6000);
+    for (int round = 0; round < 24 && round + 1 < fresh.size(); round++) begin
+      model.settle(fresh[round]);
+      read_map(fresh[round], word);
+      if (word[3:0] != 4'(target)) bench_error($sformatf("bucket %0d moved to member %0d maps to member %0d", fresh[round], target, word[3:0]));
+    end
   endtask
 
   // Commands written while failover walks run wait in the command queue and then leave one every
