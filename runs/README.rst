@@ -97,6 +97,39 @@ beside this file give the cause and fix for the runs that decided something.
      - not run
      - not run
      - 12,712 (placed)
+   * - rtl1
+     - dc2ca3b
+     - 360 x 90
+     - placement
+     - 90,609
+     - -44.7
+     - -6.9
+     - +12.0 (ideal)
+     - not run
+     - not run
+     - 12,730 (placed)
+   * - rtl2
+     - bcfe7f9
+     - 360 x 90
+     - stopped in synthesis
+     - not placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - rtl3
+     - 2325a14
+     - 360 x 90
+     - placement
+     - 90,295
+     - -43.9
+     - -0.8
+     - +12.0 (ideal)
+     - not run
+     - not run
+     - 12,757 (placed)
    * - route1
      - abc
      - 360 x 90
@@ -112,4 +145,5 @@ beside this file give the cause and fix for the runs that decided something.
 The RTL column names the working tree at that time, because the RTL changed under the
 runs during the trial. Synthesis counts and the engine sizing are in
 ``sizing.rst``. The placement picture in the README is from the ``final`` run. Its worst path is the
-failover mask lookup into ``u_enqueue.e4_mask`` (785 failing endpoints).
+failover mask lookup into ``u_enqueue.e4_mask`` (785 failing endpoints). The ``rtl`` runs that
+closed the core clock at placement are described in the record "Core clock closure at placement".
