@@ -2789,9 +2789,9 @@ module pondweed_qm_tb;
 
   // All traffic goes to one bank at the offered rate of one descriptor every two cycles, so the
   // bank's map reads leave too few free cycles for its writes and ring edits wait for room in its
-  // write buffer. The member then falls with buckets loaded in the other banks while descriptors
-  // still stream into its empty buckets of the full bank, so the walk's inserts into survivors meet
-  // inserts that waited for room, some of them into the member's ring after the walk has taken it.
+  // write buffer. The member then falls while serving, with buckets loaded in the other banks and
+  // descriptors still streaming into its empty buckets of the full bank, so the walk's inserts meet
+  // inserts that waited for room, some of them into the member's ring after the walk took it.
   // Only words at the port may be lost, and no bucket may be reordered.
   task automatic full_bank_fall(int member, int bank);
     int loaded;
@@ -2813,7 +2813,7 @@ module pondweed_qm_tb;
       int x;
       x = bucket_of(member, slot, (bank + 1 + slot % 3) % 4);
       if (model.target[x] == member && model.settled(x) && model.waiting[x].size() == 0) begin
-        offer(x, 1);
+        offer(x, 2);
         loaded++;
       end
     end
@@ -2826,7 +2826,7 @@ module pondweed_qm_tb;
       if (model.target[x] == member && model.settled(x) && model.waiting[x].size() == 0) own.push_back(x);
     end
     gen_buckets = own;
-    set_ready(~(16'(1) << member), READY_ALWAYS);
+    set_ready('1, READY_ALWAYS);
     gen_on = own.size() > 0;
     core_cycles(16 + rng.below(24));
     up_drive[member] = 1'b0;
