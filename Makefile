@@ -20,7 +20,7 @@ SIGNOFF_OUT ?= build/signoff
 RTL = $(wildcard rtl/*.sv)
 SDC = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan global_place place cts route final ci-flow ci-checks early check-floorplan model bench unit
+.PHONY: all synth floorplan global_place place cts route final signoff ci-flow ci-checks early check-floorplan model bench unit
 all: place
 
 # Stage settings
@@ -67,12 +67,12 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, routing, fill, final report and GDS
-cts_settings = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING PQ_SDC HOLD_SLACK_MARGIN
+cts_settings = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING PQ_SDC HOLD_SLACK_MARGIN CTS_ARGS
 route_settings = SKIP_INCREMENTAL_REPAIR
 final_settings = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl $(STAMPS)/cts.settings
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/delay_trim.tcl $(SDC) $(STAMPS)/cts.settings
 	$(ORFS) do-4_1_cts do-4_cts
 
 route: $(RESULTS)/5_route.odb
@@ -82,6 +82,17 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.settings
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final.tcl $(STAMPS)/final.settings
 	$(ORFS) do-finish do-gds
+
+# Sign-off
+# The whole sign-off run on the routed design in both modes, then the project's own checks
+# on the same results. Both always run, and the target fails if either failed.
+SIGNOFF_JOBS ?= 4
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/pondweed_qm.toml --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(RESULTS) CHECK_ODB=$(RESULTS)/6_final.odb \
+	  CHECK_POWER_NETLIST=$(RESULTS)/6_final.v CHECK_POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	exit $$status
 
 # Checks in CI
 # The flow through placement in a variant of its own, without the metrics reports of

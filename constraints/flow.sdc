@@ -11,5 +11,5 @@ source constraints/func.sdc
 # synchronisers' own reset pins keep the functional bound of one period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports fabric_rst_n]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_core_rst_sync.stage*/RESETN}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {*u_core_rst_sync.stage*/RESETN *u_enq_rst_sync.stage*/RESETN *u_port_rst_sync.stage*/RESETN}]
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_pins {u_fabric_rst_sync.stage*/RESETN}]

@@ -12,3 +12,51 @@ set_wire_rc -clock -layer M5
 create_ndr -name clock_trunk \
   -width {M5 0.048 M6 0.064 M7 0.064} \
   -spacing {M5 0.048 M6 0.064 M7 0.064}
+
+# Clock gate sizes
+# Synthesis maps every gate to the smallest cell. A macro gate drives a 25 fF clock pin and
+# a unit gate a whole subtree, so both are upsized here, and every gate moves to LVT like
+# the clock buffers.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master]} {
+    continue
+  }
+  set size ICGx2_ASAP7_75t_L
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL" && [lsearch -exact [lmap iterm [$gated getITerms] {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} {
+    set size ICGx5_ASAP7_75t_L
+  } elseif {[string match *_gate.u_icg [$inst getName]]} {
+    set size ICGx4_ASAP7_75t_L
+  }
+  $inst swapMaster [[ord::get_db] findMaster $size]
+}
+
+# Unit gates at their subtrees
+# The placer leaves a unit gate next to its enable logic, often tens of microns from the
+# registers it clocks. Each one is moved to the middle of its own sinks, so its subtree
+# starts where its registers are, and the enable (one flop and at most two gates) takes the
+# longer wire instead.
+foreach inst [$block getInsts] {
+  if {![string match *_gate.u_icg [$inst getName]] || [[$inst getMaster] getName] eq "ICGx5_ASAP7_75t_L"} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {$sinks > 0} {
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  }
+}
+detailed_placement

@@ -27,6 +27,7 @@ foreach net [$block getNets] {
 puts "Clock trunk rule on $trunk_nets nets"
 
 estimate_parasitics -placement
+source flow/delay_trim.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
