@@ -764,8 +764,8 @@ Both models are in ``model/`` and run with ``make model`` (rumur, four threads).
      - no error
    * - map pipeline
      - 2 members, 3 buckets, 2 banks, buffers of 2, 4 descriptors
-     - 1,201,976
-     - 74 s
+     - 1,219,154
+     - 150 s (one thread)
      - no error
 
 What the models decided or found:
