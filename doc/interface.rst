@@ -278,6 +278,10 @@ When ``mbr_up[m]`` falls, member m is taken out of service on the next edge:
 - with no member up, buckets stay where they are until a member comes up; then
   they move by the same rule.
 
+A choice made within a few cycles of another member's fall or release can still
+see that member's earlier state. A bucket sent to a member that has just fallen
+is moved on by that member's own failover entry, with its queue intact.
+
 Member m stays out of service until ``mbr_up[m]`` is high again and the move of
 its buckets has finished, whichever is later. ``MEMBERS`` bits 31:16 show which
 members are out of service, and completions of a member are ignored for as long
