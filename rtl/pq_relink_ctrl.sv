@@ -283,7 +283,10 @@ module pq_relink_ctrl #(
   logic        take_load;
   logic        engine_load;
   logic        edit_found;
-  logic [EW-1:0] edit_pick;
+  logic [ENGINES-1:0] edit_choice;
+  logic [3:0]  edit_choice_target;
+  logic [1:0]  edit_choice_op;
+  logic        edit_choice_arm;
 
   // register access
   logic [2:0]  acc_state;
@@ -837,14 +840,21 @@ module pq_relink_ctrl #(
   assign edit_lock_valid = edit_valid && !edit_from_walker;
   assign edit_lock_bucket = edit_bucket;
 
+  // The lowest engine asking wins, as a one-hot choice, so the edit's fields come through an
+  // AND-OR and not through an encoder and a multiplexer.
   always_comb begin
     edit_found = 1'b0;
-    edit_pick = '0;
-    for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (engine_edit_request[e]) begin
-        edit_found = 1'b1;
-        edit_pick = EW'(e);
-      end
+    for (int e = 0; e < ENGINES; e++) begin
+      edit_choice[e] = engine_edit_request[e] && !edit_found;
+      edit_found = edit_found || engine_edit_request[e];
+    end
+    edit_choice_target = '0;
+    edit_choice_op = '0;
+    edit_choice_arm = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      edit_choice_target = edit_choice_target | ({4{edit_choice[e]}} & engine_edit_target[e*4 +: 4]);
+      edit_choice_op = edit_choice_op | ({2{edit_choice[e]}} & engine_edit_op[e*2 +: 2]);
+      edit_choice_arm = edit_choice_arm | (edit_choice[e] && engine_edit_arm[e]);
     end
   end
 
@@ -852,15 +862,11 @@ module pq_relink_ctrl #(
   // from flops and only the load itself late.
   assign edit_free = !edit_valid || edit_accept;
   assign edit_load = take_load || engine_load;
-  assign edit_load_target = (take_request && !(edit_valid && edit_from_walker)) ? walk_member : engine_edit_target[edit_pick*4 +: 4];
+  assign edit_load_target = (take_request && !(edit_valid && edit_from_walker)) ? walk_member : edit_choice_target;
   assign take_load = edit_free && take_request && !(edit_valid && edit_from_walker);
   assign engine_load = edit_free && !take_load && edit_found;
 
-  always_comb begin
-    engine_edit_grant = '0;
-    engine_edit_grant[edit_pick] = engine_load;
-
-  end
+  assign engine_edit_grant = edit_choice & {ENGINES{engine_load}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -886,9 +892,12 @@ module pq_relink_ctrl #(
         end
       end
     end
-    edit_load_bucket = engine_bucket[edit_pick*10 +: 10];
-    edit_load_word = engine_edit_word[edit_pick*32 +: 32];
-    edit_load_word[13:4] = engine_fresh_link[edit_pick*10 +: 10];
+    edit_load_bucket = '0;
+    edit_load_word = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      edit_load_bucket = edit_load_bucket | ({10{edit_choice[e]}} & engine_bucket[e*10 +: 10]);
+      edit_load_word = edit_load_word | ({32{edit_choice[e]}} & {engine_edit_word[e*32 + 14 +: 18], engine_fresh_link[e*10 +: 10], engine_edit_word[e*32 +: 4]});
+    end
     edit_hold_word = edit_word;
     for (int lane = 0; lane < 4; lane++) begin
       if (lane_valid[lane] && lane_bucket[lane*10 +: 10] == edit_bucket) begin
@@ -905,11 +914,11 @@ module pq_relink_ctrl #(
       edit_target <= walk_member;
       edit_arm <= 1'b0;
     end else if (engine_load) begin
-      edit_op <= engine_edit_op[edit_pick*2 +: 2];
+      edit_op <= edit_choice_op;
       edit_bucket <= edit_load_bucket;
       edit_word <= edit_load_word;
-      edit_target <= engine_edit_target[edit_pick*4 +: 4];
-      edit_arm <= engine_edit_arm[edit_pick];
+      edit_target <= edit_choice_target;
+      edit_arm <= edit_choice_arm;
     end else if (edit_valid) begin
       edit_word <= edit_hold_word;
     end
