@@ -215,6 +215,11 @@ module pondweed_qm_tb;
   longint quiet_from;
   longint quiet_broken;
 
+  // the span of the self-test, from enq_ready falling to its rise after the memory clear
+  bit test_watch;
+  longint test_low_from;
+  longint test_low_to;
+
   // Handles
   task automatic rebuild_handles();
     bit queued [HANDLES];
@@ -330,6 +335,8 @@ module pondweed_qm_tb;
     if (er !== 1'b0 && er !== 1'b1) bench_error("enq_ready is unknown");
     if (quiet_watch && cycle >= quiet_from && quiet_broken < 0 && (er === 1'b1 || valid !== 16'h0))
       quiet_broken = cycle;
+    if (test_watch && er === 1'b0 && test_low_from < 0) test_low_from = cycle;
+    if (test_watch && er === 1'b1 && test_low_from >= 0 && test_low_to < 0) test_low_to = cycle;
     if (ev === 1'b1 && !offer_seen) begin
       offer_seen = 1'b1;
       offer_since = cycle;
@@ -2639,6 +2646,9 @@ module pondweed_qm_tb;
     quiet_watch = 1'b1;
     quiet_from = 64'h7FFF_FFFF_FFFF;
     quiet_broken = -1;
+    test_watch = 1'b1;
+    test_low_from = -1;
+    test_low_to = -1;
     reg_write(REG_MBIST_CTRL, 32'h1);
     started = cycle;
     model.core_reset();
@@ -2667,7 +2677,12 @@ module pondweed_qm_tb;
       end
     end
     quiet_watch = 1'b0;
-    $display("self-test took about %0d cycles", cycle - started);
+    test_watch = 1'b0;
+    $display("self-test took about %0d cycles, enq_ready low for %0d", cycle - started, test_low_to - test_low_from);
+    // March C- makes ten accesses to every row, and a single-port macro of 256 rows takes one a cycle
+    if (test_low_to - test_low_from < 2560)
+      bench_error($sformatf("enq_ready low for %0d cycles over the self-test, but March C- needs 2,560 accesses to each 256-row macro",
+                            test_low_to - test_low_from));
     gen_on = 1'b0;
     reg_read(REG_MBIST_STATUS, word);
     if (word != 32'h0000_0002) bench_error($sformatf("MBIST_STATUS %08h after the self-test, expected done and pass", word));
@@ -3035,6 +3050,9 @@ module pondweed_qm_tb;
     quiet_watch = 1'b0;
     quiet_from = 0;
     quiet_broken = -1;
+    test_watch = 1'b0;
+    test_low_from = -1;
+    test_low_to = -1;
     gen_on = 1'b0;
     gen_rate = 1000;
     gen_depth = 2;
