@@ -66,7 +66,9 @@ A's failover entry names a member in service. Each unit takes its member's 16
 bits into a register. In the next cycle it forms a one-hot grant of the first
 set bit from slot bucket[9:6] onward, wrapping at 16, in the way the D0 round
 robin grants a member, and takes the member named in the granted slot out of
-the entry by AND-OR, with no adder or slot multiplexer after the grant.
+the entry by AND-OR, with no adder or slot multiplexer after the grant. The
+dequeue forms the grant already at D3 and registers it, because its D4 runs on
+into the ring manager's stage register.
 
 The table is a register in the top level, loaded every cycle, so it follows the
 service state one cycle late. The service state fans out from the south edge
@@ -209,9 +211,9 @@ Dequeue
    * - D2
      - macro read; grants registered, or D1 asks again
    * - D3
-     - merged words; moved = map member differs from this member; held = drain check; head's link read; usable bits for a moved bucket
+     - merged words; moved = map member differs from this member; held = drain check; head's link read; failover grant for a moved bucket
    * - D4
-     - failover grant and member; new marker; edit UNLINK, RETAG, REMOVE or ADVANCE into the edit queue, or straight into the ring manager's stage register when no older edit waits
+     - failover member; new marker; edit UNLINK, RETAG, REMOVE or ADVANCE into the edit queue, or straight into the ring manager's stage register when no older edit waits
    * - D5
      - link data; queue write (next, tail, count - 1) if served; dequeue word; dequeue count + 1; edit applied by the ring manager
    * - D6, D7

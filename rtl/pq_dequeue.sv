@@ -132,7 +132,6 @@ module pq_dequeue #(
   logic        d4_marker_live;
   logic        d4_held;
   logic [63:0] d4_entry;
-  logic [15:0] d4_usable;
   logic [15:0] d4_grant;
   logic        d4_member_up;
   logic [3:0]  d4_target;
@@ -348,13 +347,13 @@ module pq_dequeue #(
       d4_marker_live <= d3_marker_live;
       d4_held <= d3_held;
       d4_entry <= failover_table[d3_map.member*64 +: 64];
-      d4_usable <= usable_slots[d3_map.member*16 +: 16];
+      d4_grant <= survivor_grant(usable_slots[d3_map.member*16 +: 16], d3_bucket[9:6]);
       d4_member_up <= in_service[d3_map.member];
     end
   end
 
-  assign d4_grant = survivor_grant(d4_usable, d4_bucket[9:6]);
-  assign d4_target = (d4_member_up || d4_usable == '0) ? d4_map.member : survivor_member(d4_entry, d4_grant);
+  // The grant is formed in D3, because D4 runs on into the ring manager's stage register.
+  assign d4_target = (d4_member_up || d4_grant == '0) ? d4_map.member : survivor_member(d4_entry, d4_grant);
   assign d4_serve = !d4_moved && !d4_held;
 
   // A moved bucket is held against this member unless it still carries a live marker.
