@@ -130,6 +130,28 @@ beside this file give the cause and fix for the runs that decided something.
      - not run
      - not run
      - 12,757 (placed)
+   * - rtl4
+     - 81f6bbf
+     - 360 x 90
+     - placement
+     - 91,155
+     - -121.2
+     - -12.0
+     - +11.9 (ideal)
+     - not run
+     - not run
+     - 12,765 (placed)
+   * - rtl5
+     - 8a49ded
+     - 360 x 90
+     - stopped in synthesis
+     - not placed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
    * - route1
      - abc
      - 360 x 90

@@ -57,6 +57,19 @@ rtl3 it sat after the map word's fan-out (``enq_lock_bucket`` to ``e4_grant``,
 every member's cached previous bucket from flops (rtl1 family ``fifo_taken`` to
 ``u_ring.a_context_q``, -36.8 ps).
 
+That was right for the enqueue and wrong for the dequeue. D4 goes on through the
+new map word into the edit queue and, by the bypass, into the ring manager's
+stage register, so the grant there put the run back to -121.2 ps::
+
+  -121.2    68  levels  25  deq_lock_bucket -> u_dequeue.edit_new_word
+  -119.9    18  levels  25  deq_lock_bucket -> u_ring.a_word_q
+   -17.3    12  levels  22  enq_lock_bucket -> u_enqueue.fifo_target
+
+rtl6 (4fcef90) forms the dequeue's grant at D3 again, as in rtl3, and keeps the
+enqueue's at E4. It also chooses the engine edit one-hot, with its fields taken
+by AND-OR (rtl3 family engine state to ``u_ring.b_context_q``, -28.0 ps). rtl5
+had the one-hot change alone and was stopped in synthesis for rtl6.
+
 Results
 -------
 
@@ -87,10 +100,18 @@ Results
      - -0.8
      - 66
      - E3 bank select and member to ``e4_grant`` (9 endpoints), then engine pick to ``u_ring.b_context_q`` (-28.0)
+   * - rtl4
+     - 81f6bbf
+     - -121.2
+     - -12.0
+     - 609
+     - D4 grant into the edit queue and the ring manager's stage register
 
 rtl2 (bcfe7f9) was stopped in synthesis once rtl1 showed the merged
 synchronisers, and has no figures. Hold at ideal clocks was +12.0 ps in rtl1
-and rtl3, as in ``final``.
+and rtl3 and +11.9 ps in rtl4, as in ``final``. Families that the RTL did not
+touch moved by up to 15 ps between runs (engine state into the bank write
+buffers, for example), which is the placement's own spread.
 
 In rtl3 every unit gate enable comes straight from a flop (the MBIST gate from
 ``mbist_start``, the snapshot gate from ``fabric_hold``), and the table copy
