@@ -3,7 +3,8 @@ Mutant runs
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic
 (default seed). A survivor gets a better test; the design is never changed to remove
-one.
+one. Each run below is ``signoff run signoff/pondweed_qm.toml --only mutants`` at four
+threads, which takes 12 to 14 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -22,28 +23,92 @@ one.
      - 17 of 20 (85%, bar 70%)
    * - CI
      - commit 70b685a
-     - 24 of 30 (80%, bar 85%)
-     - passes (17 of 20)
+     - 24 of 30 (80%)
+     - 17 of 20
+   * - before this bench pass
+     - commit 7c35441
+     - 25 of 30 (83%)
+     - 17 of 20
+   * - full-bank falls and ring moves
+     - commit 418babb
+     - 24 of 30 (80%)
+     - 17 of 20
+   * - self-test length
+     - commit 4421ca7
+     - 26 of 30 (86.7%, passes)
+     - 17 of 20 (85%, passes)
 
-Tests added for survivors (all from the interface): rewritten failover tables that
-steer walks, redirects and moves for every member and slot, also with half the members
-down; completions after a member returns but before its release; every member FIFO
-filled to exactly four; commands queued behind running walks reaching every engine;
-moves of a bucket to its own member; ``test_mode`` releasing the reset on the second
-fabric edge; one-bank traffic in every bank.
+The run at 418babb lost one: the queue bank 2 ``write_first`` mutant (below) was set
+aside and redrawn at 7c35441 and 4421ca7 but stayed a survivor at 418babb, where the
+analysis behind the rule did not finish. The figures of a run therefore move by one
+with that analysis and not only with the bench.
 
-Survivors left, with the reason each is not chased:
+Tests added in this pass
+------------------------
 
-- self-test ``second`` stuck at 1: only the test's length changes, and the interface
-  gives none. A self-test failure cannot be provoked from the ports, because the macro
-  models are ideal and the bench may not reach inside.
-- member 8 clock gate enable stuck at 1, and the dequeue wake stuck at 1: power only.
-- table acknowledge synchroniser bit inverted: the signal is a toggle compared with a
-  copy of itself, so only its polarity changes.
-- member 11 FIFO push stuck at 1: the stale word shows only while ``deq_valid`` is low,
-  where the interface fixes nothing.
-- enqueue E3 length load condition inverted: equivalent in every reachable state by the
-  pipeline's own rules; the proof did not finish in its minute.
-- ring slot A's walk arm of member 1 lost, and engine 3's ``walk_wait`` stuck at 1:
-  both need an edit landing within a cycle or two of a walk's start, which no port
-  sequence found so far aims at.
+All of them follow from the interface.
+
+- Self-test length (mbist run). March C- makes ten accesses to every row, and a
+  single-port macro of 256 rows takes one access a cycle, so ``enq_ready`` must stay
+  low for at least 2,560 cycles over the test. We measure 2,820. This catches
+  ``second`` stuck at 1 in ``pq_mbist``, which drops every read of elements 1 to 4
+  (1,796 cycles). The bench checks no upper bound, because the interface gives none.
+- Full map bank under every member's fall (flow run). All traffic goes to one bank at
+  the offered rate, so its map reads leave too few free cycles for its writes and ring
+  edits wait for room in its write buffer. Each member in turn then falls while
+  serving, with buckets loaded in the other banks and descriptors still going into its
+  empty buckets of the full bank. Nothing may be lost but the words at the port, and no
+  bucket may be reordered.
+- Moves of a held port's newest ring bucket at 24 offsets against the next insert into
+  that ring (moves run), so the command's map write meets the insert's write of the
+  previous bucket. Every moved bucket must read back on its target.
+- A deferred move whose target falls before the bucket leaves, where the failed
+  target's table slot names the old member (moves run). The bucket stays and maps to
+  the old member. The model accepts a marker against the old member or none there.
+
+Survivors left
+--------------
+
+At commit 4421ca7 four of the 30 and three of the 20 survive. None of them shows at
+the ports under the interface's rules, or only in a race that the ports cannot aim at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it is left
+   * - ring manager, slot A's arm of member 1 lost when slot B inserts in the same
+       cycle (``pq_ring.sv``, ``inserted_arm``)
+     - It shows only if every enqueue insert into member 1 that lands after its walk
+       has taken the ring goes in the same cycle as one of the walk's inserts into a
+       survivor. The full-bank falls bring one to three such late inserts per fall, at
+       2 to 9 cycles after the walk starts, and the walk's own inserts begin 9 to 12
+       cycles after it. We saw two falls with a late insert beside a walk insert, and
+       in both an earlier late insert had already armed the walk.
+   * - member 8 clock gate enable stuck at 1 (``pq_clock_gate.sv``)
+     - The member's clock never stops, which changes power only.
+   * - table acknowledge synchroniser stage inverted (``pq_sync.sv``)
+     - The acknowledge is a toggle, and the fabric half reloads its reference copy
+       from the same synchronised signal whenever it holds, so only the polarity
+       changes.
+   * - engine 3 ``walk_wait`` stuck at 1 in the term that clears ``asked``
+       (``pq_relink.sv``)
+     - It needs a map write to a failover job's bucket around the walker's choice,
+       in engine 3. A walked bucket sits on a ring that the walk has taken, so only a
+       planned move or the sweep writes it then. Coverage shows no run reaching such a
+       write, and no port sequence found aims at that cycle.
+   * - enqueue E3 length load condition inverted (``pq_enqueue.sv``, control)
+     - Equivalent in every reachable state: an issue always follows a cycle without
+       one with the same skid head. The proof did not finish in its minute.
+   * - dequeue wake with ``|cpl_counted`` stuck at 1 (``pq_dequeue.sv``, control)
+     - The unit's clock stays open, which changes power only.
+   * - member 11 FIFO ``push`` stuck at 1 (``pq_member_sched.sv``, control)
+     - The stale word lands only in an empty entry, so it shows on ``deq_data`` only
+       while ``deq_valid`` is low, where the interface fixes nothing.
+
+The queue bank 2 ``write_first`` mutant (``pq_bank_arb.sv``, the full compare made
+against 0) is equivalent in this design. The top drives the queue arbiters'
+``wr_urgent`` from ``wr_room`` of one or less, and ``wr_room`` is the depth less the
+count, registered with it. The buffer therefore already gives the macro to its writes
+at three and four entries, and the full term adds nothing. When the rule does not set
+it aside, it counts as a survivor.
