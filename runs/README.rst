@@ -152,6 +152,17 @@ beside this file give the cause and fix for the runs that decided something.
      - not run
      - not run
      - not read
+   * - rtl6
+     - 4fcef90
+     - 360 x 90
+     - placement
+     - 90,165
+     - -44.2
+     - -3.0
+     - +12.0 (ideal)
+     - not run
+     - not run
+     - 12,693 (placed)
    * - route1
      - abc
      - 360 x 90

@@ -3,7 +3,8 @@ Core clock closure at placement
 
 These runs took the placed core clock from the ``final`` run (RTL 7d76749) to the
 specification's placed target of about -55 ps, 5% of the period. Each run is
-``make place`` on the 360 x 90 um outline with the committed flow, read on
+``make place`` on the 360 x 90 um outline with the flow of the working tree at
+the time, which other changes reached during these runs, read on
 ``3_place.odb`` at the slow corner with ``constraints/func.sdc``, placement
 parasitics and ideal clocks. The clock tree, routing and hold at the fast corner
 were not run for any of them.
@@ -106,24 +107,45 @@ Results
      - -12.0
      - 609
      - D4 grant into the edit queue and the ring manager's stage register
+   * - rtl6
+     - 4fcef90
+     - -44.2
+     - -3.0
+     - 272
+     - D3 bank select and member to ``d4_grant`` (7 endpoints), then the E1 lock compare into the queue write buffers (-38.4, 173 endpoints)
 
 rtl2 (bcfe7f9) was stopped in synthesis once rtl1 showed the merged
 synchronisers, and has no figures. Hold at ideal clocks was +12.0 ps in rtl1
 and rtl3 and +11.9 ps in rtl4, as in ``final``. Families that the RTL did not
-touch moved by up to 15 ps between runs (engine state into the bank write
+touch moved by 20 to 25 ps between runs (engine state into the bank write
 buffers, for example), which is the placement's own spread.
 
-In rtl3 every unit gate enable comes straight from a flop (the MBIST gate from
-``mbist_start``, the snapshot gate from ``fabric_hold``), and the table copy
-gate from two gates after ``table_toggle_sync``. The worst ``deq_valid`` output
-has +149.1 ps and starts at ``mbr_up_q``, no longer at a synchroniser. None of
-this was checked with a clock tree.
+rtl6 is the RTL as committed. Its worst families read::
+
+   -44.2     7  levels  24  deq_lock_bucket -> u_dequeue.d4_grant
+   -38.4   173  levels  24  enq_lock_bucket -> g_bank.u_queue_arb.entry_data
+   -34.3    22  levels  19  u_ring.a_op_q -> lane_word
+
+The E1 family was -17.5 ps in rtl3 on the same E1 logic, so part of the TNS
+difference between rtl3 and rtl6 is placement spread.
+
+In rtl3 and rtl6 every unit gate enable comes straight from a flop (the MBIST
+gate from ``mbist_start``, the snapshot gate from ``fabric_hold``), and the
+table copy gate from two gates after ``table_toggle_sync``. The worst
+``deq_valid`` paths start at ``mbr_up_q``, no longer at a synchroniser (+65.7 ps
+on ``deq_valid[2]`` in rtl6). In rtl6 each port's synchroniser copy reaches its
+``deq_valid`` in 165 to 266 ps and ``enq_ready`` in 252 ps, against 581 and
+631 ps allowed. None of this was checked with a clock tree.
 
 Open
 ----
 
-The E1 lock compare into the queue write buffers (-17.5 ps in rtl3) cannot use
+The E1 lock compare into the queue write buffers (-38.4 ps in rtl6) cannot use
 the D1 arrangement, because E1 waits on a lock rather than cancelling, and an
-offered read would then hold the bank against the engine it waits for. The map
-macro gates take their enables from the grant logic, which the D1 change
-shortens but does not move to a flop.
+offered read would then hold the bank against the engine it waits for. The
+dequeue's failover grant sits in D3 after the map word's bank select and
+member fan-out, and in D4 it was worse. The map macro gates take their enables
+from the grant logic, which the D1 change shortens but does not move to a flop.
+The sign-off crossing list names only the core synchroniser as the target of
+``core_rst_n``, so its reset entry must also list the seventeen port copies
+before the crossings check can pass on this RTL. That check was not run here.
