@@ -2834,6 +2834,16 @@ module pondweed_qm_tb;
     end
     offer_wait(1000);
 
+    // moves of loaded buckets, so each one's next dequeue is an unlink that takes slot A twice
+    for (int i = 0; i < 12; i++) begin
+      int x;
+      int t;
+      x = gen_buckets[rng.below(gen_buckets.size())];
+      do t = rng.below(16);
+      while (t == member || t == model.target[x]);
+      if (model.waiting[x].size() > 0) move_bucket(x, t, 1'b0);
+    end
+
     // the ports drain the bank while descriptors go into the member's empty buckets of it
     for (int slot = 0; slot < 16; slot++) begin
       int x;
