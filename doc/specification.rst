@@ -767,7 +767,7 @@ Both models are in ``model/`` and run with ``make model`` (rumur, four threads).
    * - map pipeline
      - 2 members, 3 buckets, 2 banks, buffers of 2, 4 descriptors
      - 1,219,154
-     - 150 s (one thread)
+     - 81 s
      - no error
 
 What the models decided or found:
