@@ -89,7 +89,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final.tcl $(STAMPS)/final.se
 SIGNOFF_JOBS ?= 4
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/pondweed_qm.toml --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/pondweed_qm.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(RESULTS) CHECK_ODB=$(RESULTS)/6_final.odb \
 	  CHECK_POWER_NETLIST=$(RESULTS)/6_final.v CHECK_POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status
@@ -110,7 +110,7 @@ ci-checks: $(RESULTS)/3_place.odb
 	test $$func_status -eq 0 -a $$shift_status -eq 0
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/pondweed_qm.toml --early $< --out $(SIGNOFF_OUT)/early
+	signoff run signoff/pondweed_qm.toml -D variant=$(FLOW_VARIANT) --early $< --out $(SIGNOFF_OUT)/early
 
 # Floorplan rules (outline, utilisation, keep-outs, pin sides, macro orientation, chains,
 # routing layers) on the placed database, read against this flow's own settings
