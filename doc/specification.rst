@@ -650,6 +650,30 @@ discusses the unused select codes of multiplexers with a number of inputs that
 is not a power of two. Here every such code selects a defined input, which keeps
 scan capture free of unknown values.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the flow's tree builder on the placed design, with the clock
+wires estimated on M5. Before it runs, the clock gates are sized for what they drive
+(x5 for a macro gate, whose clock pin is 25 fF, x4 for a unit gate and x2 for a
+register gate, all LVT like the clock buffers), and each unit gate is moved to the
+middle of the registers and gates it clocks, so its subtree starts among them. The
+enable of a unit gate comes from one flop and at most two gates, so it can take the
+longer wire. Each macro gate is a sink of the register tree, which clocks the macros
+within the spread of the registers around them.
+
+The builder balances every gated branch with a chain of delay buffers, and it delays
+some branches (the root's own registers among them) beyond the mean of their domain.
+After the tree, ``flow/delay_trim.tcl`` takes buffers off each chain while the
+registers behind it stay later than the domain's mean by more than half a buffer
+delay. The upper clock nets, those that drive buffers or gates, carry a rule of twice
+the width and spacing on M5 to M7. The plan's own trunk along the long axis with the
+unit gates at its taps was not built, because the stock tree with these steps gave a
+spread of about 150 ps in the core domain in the trials (``runs/clock_tree.rst``).
+
+The block is one flat level, so sign-off's timing of it is already the flat timing of
+the whole design, and no partition timing views are used.
+
 Ports and budgets
 -----------------
 
