@@ -667,9 +667,9 @@ some branches (the root's own registers among them) beyond the mean of their dom
 After the tree, ``flow/delay_trim.tcl`` takes buffers off each chain while the
 registers behind it stay later than the domain's mean by more than half a buffer
 delay. The upper clock nets, those that drive buffers or gates, carry a rule of twice
-the width and spacing on M5 to M7. The plan's own trunk along the long axis with the
-unit gates at its taps was not built, because the stock tree with these steps gave a
-spread of about 150 ps in the core domain in the trials (``runs/clock_tree.rst``).
+the width and spacing on M5 to M7. A trunk of our own along the long axis, with the
+unit gates at its taps, was not built, because the builder's tree with these steps
+gave a spread of about 150 ps in the core domain in the trials (``runs/clock_tree.rst``).
 
 The block is one flat level, so sign-off's timing of it is already the flat timing of
 the whole design, and no partition timing views are used.
