@@ -72,7 +72,7 @@ route_settings = SKIP_INCREMENTAL_REPAIR
 final_settings = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/delay_trim.tcl $(SDC) $(STAMPS)/cts.settings
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/delay_trim.tcl flow/scan_reorder.tcl $(SDC) $(STAMPS)/cts.settings
 	$(ORFS) do-4_1_cts do-4_cts
 
 route: $(RESULTS)/5_route.odb

@@ -26,6 +26,7 @@ foreach net [$block getNets] {
 }
 puts "Clock trunk rule on $trunk_nets nets"
 
+source flow/scan_reorder.tcl
 estimate_parasitics -placement
 source flow/delay_trim.tcl
 repair_timing_helper
