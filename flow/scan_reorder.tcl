@@ -7,16 +7,30 @@
 # two stages stay together.
 set block [ord::get_db_block]
 
-proc scan_load {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      return [$iterm getInst]
+# The next chain pin behind a net, through any buffers that placement put on the way:
+# a scan input, or the A pin of the chain's output gate.
+proc chain_next {net tail_gate} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" || ($inst eq $tail_gate && [[$iterm getMTerm] getName] eq "A")} {
+        return $iterm
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
     }
   }
   return ""
 }
 
 set hops_before 0
+set dropped_buffers 0
 set hops_after 0
 for {set chain 0} {$chain < 16} {incr chain} {
   # the chain as stitched, from its head
@@ -26,15 +40,22 @@ for {set chain 0} {$chain < 16} {incr chain} {
       set head_net [[[$iterm getInst] findITerm Y] getNet]
     }
   }
+  set tail_gate [$block findInst "scan_out_gate_$chain"]
+  if {$tail_gate eq "NULL"} {
+    error "scan chain $chain has no scan_out_gate_$chain"
+  }
   set flops {}
   set net $head_net
-  while {[set flop [scan_load $net]] ne ""} {
-    lappend flops $flop
-    set net [[$flop findITerm QN] getNet]
-  }
-  set tail_gate [$block findInst "scan_out_gate_$chain"]
-  if {$tail_gate eq "NULL" || [[$tail_gate findITerm A] getNet] ne $net} {
-    error "scan chain $chain does not end on scan_out_gate_$chain"
+  while {1} {
+    set iterm [chain_next $net $tail_gate]
+    if {$iterm eq ""} {
+      error "scan chain $chain is broken after [llength $flops] flops"
+    }
+    if {[$iterm getInst] eq $tail_gate} {
+      break
+    }
+    lappend flops [$iterm getInst]
+    set net [[[$iterm getInst] findITerm QN] getNet]
   }
 
   # units: a synchroniser's second stage stays behind its first
@@ -73,19 +94,36 @@ for {set chain 0} {$chain < 16} {incr chain} {
     error "scan chain $chain: [llength $ordered] flops after the reorder, [llength $flops] before"
   }
 
-  # stitch again
+  # stitch again, straight from each QN, and drop buffers left without a load
+  set old_nets {}
   foreach flop $flops {
+    lappend old_nets [[$flop findITerm SI] getNet]
     [$flop findITerm SI] disconnect
   }
+  lappend old_nets [[$tail_gate findITerm A] getNet]
+  [$tail_gate findITerm A] disconnect
   set previous $head_net
   foreach flop $ordered {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  [$tail_gate findITerm A] disconnect
   [$tail_gate findITerm A] connect $previous
+  foreach net $old_nets {
+    while {$net ne "NULL" && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set buffer [$driver getInst]
+      set upper [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr dropped_buffers
+      set net $upper
+    }
+  }
   lassign [[lindex $ordered end] getLocation] x y
   $tail_gate setLocation $x $y
   incr hops_after [dict size $branch_units]
 }
-puts "Scan chains stitched again by clock branch: $hops_before branch changes along the chains before, $hops_after after"
+puts "Scan chains stitched again by clock branch: $hops_before branch changes along the chains before, $hops_after after, $dropped_buffers chain buffers dropped"
