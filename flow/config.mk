@@ -63,9 +63,9 @@ export PQ_SDC = constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
-# Repair after global routing is left out while the clock is still far from met, since
-# it then stops detailed routing (DRT-9419).
-export SKIP_INCREMENTAL_REPAIR = 1
+# After global routing the design is repaired again with global-route parasitics, since
+# placement parasitics read the long core-domain nets short.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Final report and GDS
 # The register-file macro has no layout of its own in the platform.
