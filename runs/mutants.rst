@@ -37,11 +37,16 @@ threads, which takes 12 to 14 minutes.
      - commit 4421ca7
      - 26 of 30 (86.7%, passes)
      - 17 of 20 (85%, passes)
+   * - after the core's timing changes
+     - commit 234af13 (RTL of 4fcef90)
+     - 26 of 30 (86.7%, passes)
+     - 17 of 20 (85%, passes)
 
 The run at 418babb lost one: the queue bank 2 ``write_first`` mutant (below) was set
 aside and redrawn at 7c35441 and 4421ca7 but stayed a survivor at 418babb, where the
 analysis behind the rule did not finish. The figures of a run therefore move by one
-with that analysis and not only with the bench.
+with that analysis and not only with the bench. The core's timing changes up to
+4fcef90 left the draw as it was, and every verdict stayed the same.
 
 Tests added in this pass
 ------------------------
@@ -55,10 +60,11 @@ All of them follow from the interface.
   (1,796 cycles). The bench checks no upper bound, because the interface gives none.
 - Full map bank under every member's fall (flow run). All traffic goes to one bank at
   the offered rate, so its map reads leave too few free cycles for its writes and ring
-  edits wait for room in its write buffer. Each member in turn then falls while
-  serving, with buckets loaded in the other banks and descriptors still going into its
-  empty buckets of the full bank. Nothing may be lost but the words at the port, and no
-  bucket may be reordered.
+  edits wait for room in its write buffer. Twelve of the bank's loaded buckets take
+  planned moves first, so their unlinks keep the traffic slot busy. Each member in turn
+  then falls while serving, with buckets loaded in the other banks and descriptors
+  still going into its empty buckets of the full bank. Nothing may be lost but the
+  words at the port, and no bucket may be reordered.
 - Moves of a held port's newest ring bucket at 24 offsets against the next insert into
   that ring (moves run), so the command's map write meets the insert's write of the
   previous bucket. Every moved bucket must read back on its target.
@@ -69,7 +75,7 @@ All of them follow from the interface.
 Survivors left
 --------------
 
-At commit 4421ca7 four of the 30 and three of the 20 survive. None of them shows at
+At commit 234af13 four of the 30 and three of the 20 survive. None of them shows at
 the ports under the interface's rules, or only in a race that the ports cannot aim at.
 
 .. list-table::
@@ -82,9 +88,9 @@ the ports under the interface's rules, or only in a race that the ports cannot a
      - It shows only if every enqueue insert into member 1 that lands after its walk
        has taken the ring goes in the same cycle as one of the walk's inserts into a
        survivor. The full-bank falls bring one to three such late inserts per fall, at
-       2 to 9 cycles after the walk starts, and the walk's own inserts begin 9 to 12
-       cycles after it. We saw two falls with a late insert beside a walk insert, and
-       in both an earlier late insert had already armed the walk.
+       0 to 12 cycles after the walk starts, and the walk's own inserts begin 9 to 12
+       cycles after it. In one flow run three of the sixteen falls had their only late
+       insert beside a walk insert, none of them on member 1.
    * - member 8 clock gate enable stuck at 1 (``pq_clock_gate.sv``)
      - The member's clock never stops, which changes power only.
    * - table acknowledge synchroniser stage inverted (``pq_sync.sv``)
