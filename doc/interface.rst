@@ -426,7 +426,10 @@ Memory self-test
 ~~~~~~~~~~~~~~~~
 
 Writing 1 to ``MBIST_CTRL`` runs March C- over all twelve macros. While it runs,
-``enq_ready`` and every ``deq_valid`` are low and ``CORE_READY`` is low. The test
+``enq_ready`` and every ``deq_valid`` are low and ``CORE_READY`` is low. March C-
+makes ten accesses to each of the 256 rows, one a cycle, so the test holds
+``enq_ready`` low for at least 2,560 core cycles, and the memory clear after it
+takes 256 more. The test
 destroys the queues: at its end the core clears its memories and returns to the
 state after a core reset (default map, empty buckets, counters at zero), and
 keeps the failover table. ``MBIST_STATUS`` keeps the result until the next
