@@ -63,9 +63,11 @@ export PQ_SDC = constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
-# After global routing the design is repaired again with global-route parasitics, since
-# placement parasitics read the long core-domain nets short.
-export SKIP_INCREMENTAL_REPAIR = 0
+# Repair after global routing is left out. On the release placement it spent 16 minutes
+# in design repair and was on course for an hour of setup repair (3,250 endpoints from
+# -59 ps with global-route parasitics). The routed design is repaired with extracted
+# parasitics by the ECO stage (make eco) instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report and GDS
 # The register-file macro has no layout of its own in the platform.
