@@ -20,7 +20,7 @@ SIGNOFF_OUT ?= build/signoff
 RTL = $(wildcard rtl/*.sv)
 SDC = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan global_place place cts route final signoff ci-flow ci-checks early check-floorplan model bench unit
+.PHONY: all synth floorplan global_place place cts route final eco signoff handoff ci-flow ci-checks early check-floorplan model bench unit
 all: place
 
 # Stage settings
@@ -83,6 +83,21 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final.tcl $(STAMPS)/final.settings
 	$(ORFS) do-finish do-gds
 
+# Timing ECO on the routed database, into a variant of its own
+# The routed database, its SDC and the synthesised netlist are copied into the results of
+# the _eco variant, flow/eco.tcl repairs and reroutes there, and the final stage follows.
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(WORK_HOME)/results/asap7/pondweed_qm/$(ECO_VARIANT)
+eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl
+	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/pondweed_qm/$(ECO_VARIANT)
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final.tcl $(STAMPS)/final.settings
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+
 # Sign-off
 # The whole sign-off run on the routed design in both modes, then the project's own checks
 # on the same results. Both always run, and the target fails if either failed.
@@ -93,6 +108,23 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(RESULTS) CHECK_ODB=$(RESULTS)/6_final.odb \
 	  CHECK_POWER_NETLIST=$(RESULTS)/6_final.v CHECK_POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status
+
+# Hand-off views
+# GDS, final netlist, SPEF, the flow's final SDC and the mode SDCs, the abstract LEF, a
+# Liberty timing model for each corner and the power reports of the own checks. Each model
+# is written in a session of its own, because with both corners loaded the fast model
+# took the slow corner's clock-to-output.
+HANDOFF = $(WORK_HOME)/handoff/$(FLOW_VARIANT)
+handoff: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	$(ORFS) CORNERS=WC do-generate_abstract
+	cp $(RESULTS)/pondweed_qm_WC.lib $(HANDOFF)/
+	$(ORFS) CORNERS=BC do-generate_abstract
+	cp $(RESULTS)/pondweed_qm_BC.lib $(HANDOFF)/
+	cp $(RESULTS)/pondweed_qm.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
+	  $(RESULTS)/6_final.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF)/
+	if [ -d build/checks/power_ratio ]; then cp build/checks/power_ratio/power.log $(HANDOFF)/power_reports.log; \
+	  else echo "handoff: no power reports, run make own-checks first"; exit 1; fi
 
 # Checks in CI
 # The flow through placement in a variant of its own, without the metrics reports of

@@ -32,3 +32,6 @@ source flow/delay_trim.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Supplies of the tree's and the repair's new cells
+global_connect
