@@ -163,6 +163,39 @@ beside this file give the cause and fix for the runs that decided something.
      - not run
      - not run
      - 12,693 (placed)
+   * - base (release)
+     - 4fcef90
+     - 360 x 90
+     - placement
+     - 90,165
+     - -44.2
+     - -3.0
+     - +12.0 (ideal)
+     - not run
+     - not run
+     - 12,693 (placed)
+   * - base (release)
+     - 4fcef90
+     - 360 x 90
+     - clock tree and repair at both corners (placement parasitics)
+     - 101,480
+     - -1.1
+     - -0.002
+     - +2.0 (FF, propagated)
+     - not run
+     - not run
+     - 14,469
+   * - base (release)
+     - 4fcef90
+     - 360 x 90
+     - global route, no repair after it
+     - 101,480
+     - -253.1 (global-route parasitics)
+     - -214.4
+     - not read
+     - 0
+     - not run
+     - 14,469
    * - route1
      - abc
      - 360 x 90

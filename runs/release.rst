@@ -1,0 +1,68 @@
+Release run
+===========
+
+The release run builds the frozen RTL (4fcef90) from a clean clone with ``make final`` on
+ten threads, with the flow of commit 1ee225e (the clock-tree repair's closing
+``global_connect`` came after it). Stage times from the flow's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 4 min
+     - 93,616 cells
+   * - floorplan, scan swap, power grid
+     - 2 min
+     - 53.8% of the core
+   * - placement and stitching
+     - 11 min
+     - 90,165 cells, WNS -44.2 ps, TNS -3.0 ns
+   * - clock tree and repair
+     - 16 min
+     - 101,480 cells, WNS -1.1 ps, hold +2.0 ps at FF
+   * - global routing
+     - 10 min
+     - no overflow, 1,006,498 um
+
+The first attempt stopped in the clock-tree stage on its new scan step::
+
+  Error: cts.tcl, 90 scan chain 4 does not end on scan_out_gate_4
+
+Placement had put a buffer on one chain's wire, and the restitch followed a chain only
+from scan input to scan input. It now follows chains through buffers and drops those
+that the new order leaves without a load, and the run went on from the clock tree.
+
+Clock tree
+----------
+
+The tree followed ``runs/clock_tree.rst``. The restitch by clock branch cut the chains'
+branch changes from 10,681 to 3,082, and the trim took 26 delay buffers out of the core
+tree, which left a mean register arrival of 498.8 ps::
+
+  Scan chains stitched again by clock branch: 10681 branch changes along the chains before, 3082 after
+  core_clk: 26 delay buffers taken out, mean register arrival 498.8 ps
+  [INFO RSZ-0094] Found 2842 endpoints with setup violations.
+      final |  ...  |    0.014 |  ...  | g_bank\[1\].u_queue_arb.wr_room\[1\]$_SDFF_...
+  [INFO RSZ-0046] Found 4855 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 7552 hold buffers.
+
+Against the first trial (``final`` placement, tree without the restitch) hold repair
+found 4,855 failing endpoints instead of 11,176, and its area went up 3.0% instead of
+4.5% when that trial was stopped.
+
+Global routing
+--------------
+
+Global routing converged with no overflow (33.07% of the resources in use). A first
+attempt with the repair after global routing spent 953 s in ``repair_design`` and then
+repaired setup at about 50 endpoints a minute from -59 ps over 3,250 endpoints, so it
+was stopped and the repair left out (``SKIP_INCREMENTAL_REPAIR``). Without that repair
+the stage's report reads -253.1 ps WNS and -214.4 ns TNS with global-route parasitics,
+so the slews and loads of the long nets that the design repair would have fixed are
+still in the routed design, for the ECO stage to take up.
+
+Not run at this point: detailed routing was still in its first passes, and the final
+report, GDS, sign-off and the hand-off views follow it.

@@ -11,77 +11,104 @@ OpenROAD-flow-scripts.
 
 ![Placed design](runs/placement.png)
 
-The picture is the `final` placement of `runs/` (360 x 90 um): the twelve macros in one
-row against the north edge, grouped by bank, with the pin edges of two macros facing
-each channel,
-with the standard cells below them and the power straps shown in the empty margins.
+The picture is the `final` placement of `runs/` (360 x 90 um, RTL 7d76749): the twelve
+macros in one row against the north edge, grouped by bank, with the pin edges of two
+macros facing each channel, and the standard cells below them.
 
-**Status: not signed off.** The design is at the trial-netlist stage: specification,
-models, RTL, testbench, constraints and the flow through placement are in; clock tree,
-routing and the whole sign-off run are not done yet.
-Figures below come from commit 7d76749 (RTL, six relink engines) unless a row says
-otherwise; the runs are recorded in `runs/`.
+**Status: not signed off.** The RTL is frozen at commit 4fcef90 and meets the placed
+timing target. The release run of that RTL (flow of commit 1ee225e, ten threads) has
+passed placement, the clock tree with its repair at both corners, and global routing
+with no overflow. Its detailed routing had not finished at this commit, so there is no
+GDS, no routed timing and no whole sign-off run yet. Figures below name their run.
 
 ## Targets and results
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS with OCV | slack >= 0 at sign-off; about -55 ps at placement for the trial netlist | -110.7 ps WNS, -15.9 ns TNS, 785 endpoints, at placement with ideal clocks (missed) | `final` placement |
-| fabric_clk setup at SS with OCV | slack >= 0 | met at placement | `final` placement |
-| hold at SS and FF | slack >= 0 | not run (no clock tree) | |
-| `enqueue_interval_cycles` | at most 2.0 | 2.008 (missed, pending) | sign-off bench, workload |
-| `dequeue_interval_cycles` | at most 2.0 | 2.006 (missed, pending) | sign-off bench, workload |
+| core_clk setup at SS with OCV | slack >= 0 at sign-off; about -55 ps at placement | placement -44.2 ps WNS, -3.0 ns TNS (272 endpoints); after the tree and its repair -1.1 ps WNS, -2.2 ps TNS (placement parasitics); routed: not yet | release run `base` |
+| fabric_clk setup at SS with OCV | slack >= 0 | met at placement and after the tree | release run `base` |
+| hold at FF | slack >= 0 | +2.0 ps after the tree and 7,552 hold buffers (placement parasitics); routed: not yet | release run `base` |
+| clock arrival | port registers within 55 ps of the mean (sign-off's clocks check) | core 398 to 548 ps (150 ps spread), fabric 255 to 331 ps, after the tree; port registers not judged yet | release run `base`, `runs/clock_tree.rst` |
+| `enqueue_interval_cycles` | at most 2.0 | 2.008 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
+| `dequeue_interval_cycles` | at most 2.0 | 2.006 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
 | `relink_move_cycles` | at most 16 | 11.25 | sign-off bench, workload |
 | `enqueue_to_eligible_cycles` | at most 8 | 7 | sign-off bench, latency |
 | one-bank rate (review R10) | documented | 3.995 / 4.005 cycles | sign-off bench, flow |
-| SLVT share | at most 25% of instances | 0.0% (0 of 90,935) | `scripts/vt_share.tcl` on `final` |
-| idle standard-cell power | at most 15% of full load | 9.6% (estimate: placement of 06:09 without a clock tree, typical corner) | `scripts/power_ratio.sh` |
-| partial-load standard-cell power | at most 40% of full load | 39.4% (same estimate) | `scripts/power_ratio.sh` |
-| SRAM enables low without an access | no violation | 0 violations on workload, partial and idle (RTL) | `scripts/sram_enables.sh` |
-| static IR drop | at most 2.4% at full load (3% at 1.25 times) | 1.66% at 1.25 times an estimated full load (estimate from cell counts, not the bench) | `scripts/ir_estimate.tcl` on the floorplan engineer's placement |
-| starting utilisation | 52% | 52% at floorplan, 53.9% after placement | `final`, floorplan check |
-| instances | about 50,000 | 90,947 placed (taps excluded) at RELINK_ENGINES = 6 (off plan, see `runs/sizing.rst`) | `final` placement |
-| mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30) and 85% (17 of 20), pending | CI run at 70b685a, `runs/mutants.rst` |
-| coverage | 90% of lines and branches | 97.6% of lines, 96.7% of branches (not yet in CI) | sign-off coverage check at 70b685a |
-| scan | 16 chains, one clock domain each | 16 chains, 14,939 of 14,939 scan flops | floorplan check on `final` |
-| four-state reset | no unknown control output after reset | passes on the RTL | `scripts/fourstate.sh` |
+| SLVT share | at most 25% of instances | 0.61% (614 of 101,468) after the tree | `scripts/vt_share.tcl` on release `4_cts.odb` |
+| idle standard-cell power | at most 15% of full load | 9.6% (old estimate: placement of 06:09 without a clock tree, typical corner); not redone on this RTL | `scripts/power_ratio.sh` |
+| partial-load standard-cell power | at most 40% of full load | 39.4% (same old estimate); not redone on this RTL | `scripts/power_ratio.sh` |
+| SRAM enables low without an access | no violation | 0 violations on workload, partial and idle (RTL of 4fcef90) | `scripts/sram_enables.sh` |
+| four-state reset | no unknown control output after reset | passes on the RTL and on the release netlist | `scripts/fourstate.sh` |
+| static IR drop | at most 2.4% at full load (3% at 1.25 times) | 1.66% at 1.25 times an estimated full load (old estimate from cell counts, not the bench) | `scripts/ir_estimate.tcl` |
+| starting utilisation | 52% | 53.8% at floorplan, 53.4% after placement, 59.1% after the tree and hold repair | release run `base` |
+| instances | about 50,000 | 90,165 placed (taps excluded), 101,480 after the tree and hold repair, at RELINK_ENGINES = 6 (off plan, see `runs/sizing.rst`) | release run `base` |
+| cells in the synthesised netlist | at most 1.5 times the limit's 100,000 | 93,616 (passes) | sign-off size check on the release netlist |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%), passes | sign-off mutants on a clean clone of 9f17b70 |
+| coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches, passes, in CI | sign-off coverage on a clean clone of 9f17b70 |
+| scan | 16 chains, one clock domain each | 16 chains, 15,196 of 15,196 scan flops, none ending on a synchroniser's first stage | floorplan check and crossings check on the release run |
+| crossings | every crossing listed with its scheme | passes (8 of 8) on the release netlist after the tree | sign-off crossings |
 
 ## What is closed and open
 
 Closed: the specification, interface and review table; the two protocol models; the
 full-size RTL with its reference model and testbench, which pass sign-off's lock,
-design and bench checks; constraints for both modes; the flow through placement with
-the floorplan, pins, power grid and scan chains, checked in CI; the project's own
-checks listed above.
+design, bench, coverage and mutant checks; constraints for both modes; the flow through
+placement, checked in CI; the placed timing target (-44.2 ps against about -55 ps, see
+`runs/placement_closure.rst`); the clock tree set-up (`runs/clock_tree.rst`); every
+clock-domain crossing listed and passing; the project's own checks listed above.
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-- Timing: placed core_clk WNS is -110.7 ps with ideal clocks. The worst families are
-  the failover mask lookup through the shared usable-slot table, the walker's path from
-  the map macro output, and member status into the dequeue pick.
+- Routing and sign-off: the release run's detailed routing had not finished at this
+  commit. There is no GDS, routed timing, DRC, LVS, power or IR figure of this RTL yet,
+  and no whole sign-off run. Global routing of the release run reached no overflow
+  (33% of the resources used, 1,006,498 um of wire), but read with global-route
+  parasitics and without the repair after global routing, which was left out for its
+  run time, setup was -253 ps. The routed design therefore goes to the ECO stage
+  (`make eco`), which is written and not run yet.
 - Throughput: the enqueue and dequeue intervals are 2.008 and 2.006 cycles in the
-  workload's window, against at most 2.0. The lost cycles have not been traced yet.
-- Size: about 91,000 placed cells against the planned 50,000. The count sits in the RTL
-  (about 15,000 flops, including three 1,024-bit copies of the failover table), and no
+  workload's window, against at most 2.0. Most of the loss is the bucket lock between
+  an enqueue and a dequeue of one bucket; three changes were tried and none reached 2.0
+  on both sides (`runs/throughput.rst`).
+- Size: about 90,000 placed cells against the planned 50,000. The count sits in the RTL
+  (about 15,200 flops, including three 1,024-bit copies of the failover table), and no
   legal RELINK_ENGINES comes near it. Nothing was padded or cut.
-- Mutants: 24 of 30 caught against 26 needed; the survivors and their reasons are in
-  `runs/mutants.rst`.
-- Clock tree: the trial trees show about 600 ps of insertion delay from nested gating,
-  gate enables short by up to 370 ps, and the reset gating of the dequeue valid outputs
-  on a timed path (`runs/cts_trial.rst`). The bank arbiters have no clock gates yet.
-- Not run yet: a routed database (the trial was ended out of memory in its first
-  detailed-routing pass, `runs/route_trial.rst`), GDS, hold, the whole sign-off run,
-  gate-level simulation in sign-off, equivalence, crossings, power and IR on a routed
-  layout, DRC and LVS, and the hand-off views. The RTL is not frozen.
-- The pipeline model does not cover the ring manager's new stage registers.
+- Power: the idle and partial-load ratios are old estimates from a placement without a
+  clock tree. The bank arbiters have no clock gates, and the partial ratio was 0.6
+  points under its bound.
+- Clock tree: the builder's tree, trimmed and with sized gates, not a trunk of our own
+  (specification, Clock tree). Hold repair took 7,552 buffers (3% of the
+  area) after the scan chains were stitched again by clock branch.
+- Hand-off views: `make handoff` is written; the Liberty models would still count the
+  clock port's driving cell into their arcs.
+- The self-test length, the member FIFO's stale word while `deq_valid` is low and two
+  races are left as mutant survivors with their reasons in `runs/mutants.rst`.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 4fcef90, the RTL of the release run. A later RTL change
+needs a reason from a report, a review finding or a failing test, and says which.
+
+The release run's floorplan holds 12,823 um2 of standard cells (after the scan swap),
+about 125 um2 of taps and 4,028 um2 of macros, 16,976 um2 in all. At 52% that needs a
+core of 32,647 um2. With the present margins (1.08 um on three sides, 1.44 um at the
+top) and the core top on the 2.16 um row and M4 track grid, the 4:1 outline that gives
+it is a die of 370 x 92.5 um (34,225 um2), with a core of 367.84 x 89.64 um at 51.5%.
+The runs so far use 360 x 90 um (32,400 um2), where the release run starts at 53.8%.
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It runs the unit tests, `signoff run
-signoff/pondweed_qm.toml --only lock,design,bench,mutants`, the flow through placement
-(`make ci-flow`) with its own checks and `signoff run --early` on the placed database,
-and the floorplan and scan rule check (`make check-floorplan FLOW_VARIANT=ci`). It took 20 minutes on 15 cores at
-commit 70b685a.
+signoff/pondweed_qm.toml --only lock,design,bench,coverage,mutants`, the flow through
+placement (`make ci-flow`) with its own checks and `signoff run --early` on the placed
+database, and the floorplan and scan rule check (`make check-floorplan FLOW_VARIANT=ci`).
+It took 20 minutes on 15 cores at commit 70b685a; the function checks alone (lock, design,
+bench, coverage, mutants) took 15 minutes at four threads on a clean clone of 9f17b70.
+
+`make signoff` builds the design from a clean checkout to GDS, runs the whole `signoff
+run signoff/pondweed_qm.toml` on it and then the project's own checks. On ten threads the release run took 18 minutes to placement, 16 for the clock tree
+and its repair and 10 for global routing; detailed routing took over an hour and had not
+ended at this commit.
 
 Required tools, as installed on the project's machine: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts
@@ -90,7 +117,10 @@ Verilog, KLayout and, outside CI, rumur for the protocol models.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place` | the flow stages, each rebuilt only when its inputs or its settings change |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages to GDS, each rebuilt only when its inputs or its settings change |
+| `make signoff` | the whole sign-off run on the routed design, then `make own-checks` on the same results |
+| `make eco` | timing ECO on the routed database into the `_eco` variant, then its final stage (written, not run yet) |
+| `make handoff` | GDS, netlist, SPEF, SDC, abstract LEF, a Liberty model for each corner and the power reports |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make unit` | unit tests of the periphery (bank arbiter, self-test, registers, crossing) |
 | `make model` | the two Murphi models (rumur), outside CI |
@@ -107,8 +137,8 @@ Verilog, KLayout and, outside CI, rumur for the protocol models.
 | `tests/unit/`, `tests/cases/` | unit tests, and inputs the checks are seen to fail on |
 | `model/` | Murphi models of the relink protocol and the pipeline |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
-| `flow/` | ORFS configuration and the hook scripts: synthesis, floorplan, pins, power grid, scan, clock tree |
-| `scripts/` | the project's own checks and the early IR estimate |
+| `flow/` | ORFS configuration and the hook scripts: synthesis, floorplan, pins, power grid, scan, clock tree, ECO |
+| `scripts/` | the project's own checks, the early IR estimate and the layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs, run records, the layout picture |
