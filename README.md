@@ -81,6 +81,8 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   area) after the scan chains were stitched again by clock branch.
 - Hand-off views: `make handoff` is written; the Liberty models would still count the
   clock port's driving cell into their arcs.
+- The pipeline model was listed as not covering the ring manager's take stage register,
+  and that has not been rechecked since the RTL changes that followed.
 - The self-test length, the member FIFO's stale word while `deq_valid` is low and two
   races are left as mutant survivors with their reasons in `runs/mutants.rst`.
 
