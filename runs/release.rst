@@ -64,5 +64,25 @@ the stage's report reads -253.1 ps WNS and -214.4 ns TNS with global-route paras
 so the slews and loads of the long nets that the design repair would have fixed are
 still in the routed design, for the ECO stage to take up.
 
-Not run at this point: detailed routing was still in its first passes, and the final
-report, GDS, sign-off and the hand-off views follow it.
+Detailed routing
+----------------
+
+Detailed routing ran on ten threads at up to 33 GB. Its first pass took 62 minutes and
+left 51,990 violations, most of them on M2 and M3, where the cells' pins are reached::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+  EOL                  0   2971      0    654      0    371      0     31      0      8
+  Metal Spacing      130   1297      0   2440      0    440      0    743      0     75
+  Recheck             34   6113      0   4319      0   1334      0    331      0     53
+  Rect Only            0      0      0      0      0      0      0   1693      0     15
+  Short                0   5758    168   1395     38    590     44    446      4    153
+  eolKeepOut           0  15354      0   2110      0   1657      0    171      0     31
+  Total wire length = 812581 um, vias 1,284,595
+
+The second pass had reached a tenth of the die after ten minutes, so this run gives no
+routed database in the time it had. Global routing saw no overflow at 33% use, which
+did not predict this: the uniform 0.25 adjustment leaves M2 as open to global routes as
+M7, while M2 also carries the pin access of 101,480 abutted cells (no placement padding,
+59% of the core after the tree and hold repair).
+
+Not reached: a routed database, the final report, GDS, sign-off and the hand-off views.

@@ -18,8 +18,10 @@ macros facing each channel, and the standard cells below them.
 **Status: not signed off.** The RTL is frozen at commit 4fcef90 and meets the placed
 timing target. The release run of that RTL (flow of commit 1ee225e, ten threads) has
 passed placement, the clock tree with its repair at both corners, and global routing
-with no overflow. Its detailed routing had not finished at this commit, so there is no
-GDS, no routed timing and no whole sign-off run yet. Figures below name their run.
+with no overflow, but detailed routing left 51,990 violations after its first pass (62
+minutes), mostly on M2 and M3, and was not converging. There is therefore no routed
+database, GDS, routed timing or whole sign-off run yet (`runs/release.rst`). Figures
+below name their run.
 
 ## Targets and results
 
@@ -59,13 +61,14 @@ clock-domain crossing listed and passing; the project's own checks listed above.
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-- Routing and sign-off: the release run's detailed routing had not finished at this
-  commit. There is no GDS, routed timing, DRC, LVS, power or IR figure of this RTL yet,
-  and no whole sign-off run. Global routing of the release run reached no overflow
-  (33% of the resources used, 1,006,498 um of wire), but read with global-route
-  parasitics and without the repair after global routing, which was left out for its
-  run time, setup was -253 ps. The routed design therefore goes to the ECO stage
-  (`make eco`), which is written and not run yet.
+- Routing and sign-off: the release run's detailed routing did not converge (51,990
+  violations after the first pass, 15,354 of them M2 end-of-line keep-outs and 5,758
+  M2 shorts). Global routing reached no overflow at 33% use with the platform's uniform
+  0.25 adjustment, which leaves M2 as open to global routes as the upper layers, and the
+  cells abut with no padding at 59% of the core. There is no GDS, routed timing, DRC,
+  LVS, power or IR figure of this RTL, and no whole sign-off run. Read with
+  global-route parasitics and without the repair after global routing (left out for its
+  run time), setup was -253 ps, for the ECO stage (`make eco`, written, not run yet).
 - Throughput: the enqueue and dequeue intervals are 2.008 and 2.006 cycles in the
   workload's window, against at most 2.0. Most of the loss is the bucket lock between
   an enqueue and a dequeue of one bucket; three changes were tried and none reached 2.0
