@@ -196,6 +196,28 @@ beside this file give the cause and fix for the runs that decided something.
      - 0
      - not run
      - 14,469
+   * - base (release)
+     - 4fcef90
+     - 360 x 90
+     - detailed route, second pass at 70%, not converging
+     - 101,480
+     - not read
+     - not read
+     - not read
+     - 0 (global)
+     - 51,990 after the first pass, 28,758 at 70% of the second
+     - 14,469
+   * - route2
+     - 4fcef90
+     - 370 x 92.5
+     - global route with M2 0.5 and M3 0.35, stopped in its overflow passes
+     - 90,361 placed
+     - -74.0 (placement)
+     - -5.6
+     - not read
+     - not converged
+     - not run
+     - 12,707 (placed)
    * - route1
      - abc
      - 360 x 90

@@ -79,10 +79,33 @@ left 51,990 violations, most of them on M2 and M3, where the cells' pins are rea
   eolKeepOut           0  15354      0   2110      0   1657      0    171      0     31
   Total wire length = 812581 um, vias 1,284,595
 
-The second pass had reached a tenth of the die after ten minutes, so this run gives no
-routed database in the time it had. Global routing saw no overflow at 33% use, which
+The second pass had brought the count to 28,758 at 70% of the die after 70 minutes, so
+this run gives no routed database in the time it had. Global routing saw no overflow at 33% use, which
 did not predict this: the uniform 0.25 adjustment leaves M2 as open to global routes as
 M7, while M2 also carries the pin access of 101,480 abutted cells (no placement padding,
 59% of the core after the tree and hold repair).
+
+Routability trial
+-----------------
+
+One trial (``route2``) took the release netlist through the floorplan again with three
+changes aimed at the M2 and M3 violations: the outline that 52% gives (370 x 92.5 um,
+50.8% after placement), global-route adjustments of 0.5 on M2 and 0.35 on M3 (0.25 above),
+and one site of padding on each side in detailed placement. Placement came out at
+-74.0 ps WNS and -5.6 ns TNS. Global routing then saw the derated resources below and
+ran its overflow passes for 27 minutes, taking the trunk rule off clock nets to make
+room, without converging, and it was stopped there::
+
+  Layer     Direction    Resources     Resources    Reduction (%)
+  M2         Horizontal    1030472        491631          52.29%
+  M3         Vertical      1395275        863524          38.11%
+  M4         Horizontal    1076328        800688          25.61%
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_leaf_0_ring_clk_regs
+
+So the wiring that the release run's global routing placed on M2 and M3 does not fit
+in the share of those layers that pin access leaves. The next attempts are fewer
+low-layer wires rather than tighter adjustments: cell padding and a lower placement
+density at the present adjustments, hold buffers kept off the abutted rows, and the
+macro channels' pin access.
 
 Not reached: a routed database, the final report, GDS, sign-off and the hand-off views.
