@@ -103,9 +103,9 @@ room, without converging, and it was stopped there::
   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_leaf_0_ring_clk_regs
 
 So the wiring that the release run's global routing placed on M2 and M3 does not fit
-in the share of those layers that pin access leaves. The next attempts are fewer
-low-layer wires rather than tighter adjustments: cell padding and a lower placement
-density at the present adjustments, hold buffers kept off the abutted rows, and the
-macro channels' pin access.
+in the share of those layers that pin access leaves. The next attempts aim at fewer
+low-layer wires and more room for pin access rather than tighter adjustments: cell
+padding and a lower placement density at the platform's adjustments, and fewer of the
+7,552 hold buffers.
 
 Not reached: a routed database, the final report, GDS, sign-off and the hand-off views.
