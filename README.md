@@ -11,7 +11,8 @@ OpenROAD-flow-scripts.
 
 ![Placed design](runs/placement.png)
 
-The picture is the `final` placement of `runs/` (360 x 90 um, RTL 7d76749): the twelve
+The picture is still the `final` placement of `runs/` (360 x 90 um, RTL 7d76749), since
+the release run has no GDS for `scripts/layout_picture.py` to draw: the twelve
 macros in one row against the north edge, grouped by bank, with the pin edges of two
 macros facing each channel, and the standard cells below them.
 
@@ -69,6 +70,9 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   LVS, power or IR figure of this RTL, and no whole sign-off run. Read with
   global-route parasitics and without the repair after global routing (left out for its
   run time), setup was -253 ps, for the ECO stage (`make eco`, written, not run yet).
+  One routability trial (`route2`: the 52% outline, global-route adjustments of 0.5 on
+  M2 and 0.35 on M3, one site of placement padding) did not converge in global routing
+  and was stopped (`runs/release.rst`).
 - Throughput: the enqueue and dequeue intervals are 2.008 and 2.006 cycles in the
   workload's window, against at most 2.0. Most of the loss is the bucket lock between
   an enqueue and a dequeue of one bucket; three changes were tried and none reached 2.0
