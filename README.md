@@ -111,8 +111,8 @@ The test command is `bash .ci/run`. It runs the unit tests, `signoff run
 signoff/pondweed_qm.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement (`make ci-flow`) with its own checks and `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make check-floorplan FLOW_VARIANT=ci`).
-It took 20 minutes on 15 cores at commit 70b685a; the function checks alone (lock, design,
-bench, coverage, mutants) took 15 minutes at four threads on a clean clone of 9f17b70.
+It passed in 17 minutes (997 s) on 15 cores on a clean clone of commit e7688aa with an
+empty HOME.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the whole `signoff
 run signoff/pondweed_qm.toml` on it and then the project's own checks. On ten threads the release run took 18 minutes to placement, 16 for the clock tree
