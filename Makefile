@@ -1,6 +1,6 @@
 # pondweed_qm build
 
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 FLOW_VARIANT ?= base
 WORK_HOME = build/flow
 RESULTS = $(WORK_HOME)/results/asap7/pondweed_qm/$(FLOW_VARIANT)
@@ -20,7 +20,7 @@ SIGNOFF_OUT ?= build/signoff
 RTL = $(wildcard rtl/*.sv)
 SDC = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan global_place place cts route final eco signoff handoff ci-flow ci-checks early check-floorplan model bench unit
+.PHONY: all synth floorplan global_place place cts grt route final eco signoff handoff ci-flow ci-checks early check-floorplan model bench unit
 all: place
 
 # Stage settings
@@ -32,7 +32,8 @@ synth_settings = DESIGN_NAME PLATFORM VERILOG_FILES SDC_FILE MACROS ADDITIONAL_L
 floorplan_settings = DIE_AREA CORE_AREA POST_FLOORPLAN_TCL IO_CONSTRAINTS MACRO_PLACEMENT_TCL PDN_TCL MACRO_PLACE_HALO \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAPCELL_TCL
 place_settings = PLACE_PINS_ARGS POST_GLOBAL_PLACE_TCL GPL_TIMING_DRIVEN \
-  GPL_ROUTABILITY_DRIVEN PLACE_DENSITY PLACE_DENSITY_LB_ADDON POST_DETAIL_PLACE_TCL
+  GPL_ROUTABILITY_DRIVEN PLACE_DENSITY PLACE_DENSITY_LB_ADDON POST_DETAIL_PLACE_TCL \
+  CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 
 $(STAMPS)/%.settings: flow/config.mk
 	@mkdir -p $(@D)
@@ -67,17 +68,24 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, routing, fill, final report and GDS
-cts_settings = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING PQ_SDC HOLD_SLACK_MARGIN CTS_ARGS
-route_settings = SKIP_INCREMENTAL_REPAIR
+cts_settings = CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING PQ_SDC HOLD_SLACK_MARGIN CTS_ARGS
+route_settings = SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 final_settings = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/delay_trim.tcl flow/scan_reorder.tcl $(SDC) $(STAMPS)/cts.settings
 	$(ORFS) do-4_1_cts do-4_cts
 
+# Detailed routing runs alone on the machine (about 33 GB on ten threads), so it takes
+# its own thread count.
+ROUTE_CORES ?= 12
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.settings
+	$(ORFS) do-5_1_grt
+
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.settings
-	$(ORFS) do-route
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final.tcl $(STAMPS)/final.settings

@@ -763,8 +763,9 @@ The RTL is frozen at commit 4fcef90. Its floorplan holds 12,823 um2 of standard
 cells after the scan swap, about 125 um2 of taps and 4,028 um2 of macros, 16,976
 um2 in all, which needs 32,647 um2 of core at 52%. With the same margins and the
 core top on the 2.16 um grid, the 4:1 outline for that is a die of 370 x 92.5 um
-(34,225 um2) with a core of 367.84 x 89.64 um, at 51.5%. The release run kept the
-360 x 90 um die (32,400 um2), where it starts at 53.8%.
+(34,225 um2) with a core of 367.84 x 89.64 um, at 51.5%. The first release run kept
+the 360 x 90 um die (32,400 um2), where it started at 53.8%, and the flow uses the
+frozen outline from the second on.
 
 Signals route on M1 to M7, and macros block M1 to M4, so wires over the row use
 M5 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps that carry

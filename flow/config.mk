@@ -32,10 +32,10 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # Floorplan
-# 4:1 outline with the long edges north and south. The macros stand against the core's
-# top edge, which lies on both the row and the M4 track grid.
-export DIE_AREA = 0 0 360 90
-export CORE_AREA = 1.08 1.08 358.92 88.56
+# The frozen 4:1 outline, with the long edges north and south. The macros stand against
+# the core's top edge, which lies on both the row and the M4 track grid.
+export DIE_AREA = 0 0 370 92.5
+export CORE_AREA = 1.08 1.08 368.92 90.72
 export POST_FLOORPLAN_TCL = flow/scan_insert.tcl
 export IO_CONSTRAINTS = flow/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
@@ -45,11 +45,15 @@ export PDN_TCL = flow/pdn.tcl
 
 # Placement
 # Timing-driven and routability-driven. The density target is the cells' own lower bound
-# plus a fifth of the free area.
+# plus a tenth of the free area. Cells are padded so that neighbours' M1 pins keep
+# room for their M2 access; without padding, detailed routing left tens of thousands of
+# M2 end-of-line and short violations (runs/release.rst).
 export POST_GLOBAL_PLACE_TCL = flow/scan_insert.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY_LB_ADDON = 0.20
+export PLACE_DENSITY_LB_ADDON = 0.10
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 
 # Clock tree

@@ -218,6 +218,17 @@ beside this file give the cause and fix for the runs that decided something.
      - not converged
      - not run
      - 12,707 (placed)
+   * - route3
+     - 4fcef90
+     - 360 x 90
+     - detailed route, first pass, cut off with the machine
+     - 90,327 placed
+     - -36.5 (placement)
+     - -4.4
+     - not read
+     - 0 (global, 34.45% in use)
+     - lost with the machine
+     - not read
    * - route1
      - abc
      - 360 x 90

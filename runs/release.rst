@@ -108,4 +108,12 @@ low-layer wires and more room for pin access rather than tighter adjustments: ce
 padding and a lower placement density at the platform's adjustments, and fewer of the
 7,552 hold buffers.
 
-Not reached: a routed database, the final report, GDS, sign-off and the hand-off views.
+A second trial (``route3``) kept the 360 x 90 um die and the platform's adjustments and
+padded every cell by one site on each side in both global and detailed placement.
+Placement came out at -36.5 ps WNS and -4.4 ns TNS with 90,327 cells (53.5%), the tree
+added 7,187 hold buffers, and global routing converged with no overflow at 34.45% in
+use. Its detailed routing was in its first pass when the machine that held the run
+was replaced, and that pass's counts were lost with the run's folder.
+
+Not reached in this run: a routed database, the final report, GDS, sign-off and the
+hand-off views.

@@ -103,7 +103,8 @@ about 125 um2 of taps and 4,028 um2 of macros, 16,976 um2 in all. At 52% that ne
 core of 32,647 um2. With the present margins (1.08 um on three sides, 1.44 um at the
 top) and the core top on the 2.16 um row and M4 track grid, the 4:1 outline that gives
 it is a die of 370 x 92.5 um (34,225 um2), with a core of 367.84 x 89.64 um at 51.5%.
-The runs so far use 360 x 90 um (32,400 um2), where the release run starts at 53.8%.
+The flow uses this outline from the second release run on. The first used 360 x 90 um
+(32,400 um2), where it started at 53.8%.
 
 ## Building and testing
 
