@@ -73,6 +73,13 @@ export HOLD_SLACK_MARGIN = 15
 # parasitics by the ECO stage (make eco) instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed routing stops after its first pass, and the repair of antennas after it
+# (which routes again from the start) is left out. Both runs of the full router so far
+# took over an hour a pass with tens of thousands of violations, so a full run would not
+# end in a working day. Antennas are repaired after global routing.
+export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Final report and GDS
 # The register-file macro has no layout of its own in the platform.
 export PRE_FINAL_REPORT_TCL = flow/final.tcl

@@ -23,8 +23,11 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Slew and capacitance first. On the global-route database 54 slew violations on long
+# nets accounted for 140 ps of the worst setup slack (runs/release.rst).
 remove_fillers
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
