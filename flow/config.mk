@@ -67,18 +67,11 @@ export PQ_SDC = constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
-# Repair after global routing is left out. On the release placement it spent 16 minutes
-# in design repair and was on course for an hour of setup repair (3,250 endpoints from
-# -59 ps with global-route parasitics). The routed design is repaired with extracted
-# parasitics by the ECO stage (make eco) instead.
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# Detailed routing stops after its first pass, and the repair of antennas after it
-# (which routes again from the start) is left out. Both runs of the full router so far
-# took over an hour a pass with tens of thousands of violations, so a full run would not
-# end in a working day. Antennas are repaired after global routing.
-export DETAILED_ROUTE_END_ITERATION = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Slew, setup and hold are repaired with global-route parasitics before detailed routing,
+# so that the router sees the repaired netlist. On the second release run's global route
+# the slew repair took a minute and lifted the worst setup slack from -255 to -115 ps,
+# and setup repair then met it in 35 minutes on three threads (runs/release2.rst).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Final report and GDS
 # The register-file macro has no layout of its own in the platform.
