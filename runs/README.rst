@@ -218,6 +218,61 @@ beside this file give the cause and fix for the runs that decided something.
      - not converged
      - not run
      - 12,707 (placed)
+   * - release2
+     - 4fcef90
+     - 370 x 92.5
+     - placement, one site of padding
+     - 90,532
+     - -58.1
+     - -10.9
+     - not read
+     - not run
+     - not run
+     - 12,728
+   * - release2
+     - 4fcef90
+     - 370 x 92.5
+     - clock tree and repair at both corners (placement parasitics)
+     - 101,454
+     - +0.1
+     - 0.0
+     - 15 ps margin met (FF)
+     - not run
+     - not run
+     - 14,473
+   * - release2
+     - 4fcef90
+     - 370 x 92.5
+     - global route, no repair after it
+     - 101,454
+     - -255.1 (global-route parasitics)
+     - -170.1
+     - not read
+     - 0 (33.46% in use)
+     - not run
+     - 14,473
+   * - release2 trial
+     - 4fcef90
+     - 370 x 92.5
+     - slew and setup repair on the global route, not saved
+     - not read
+     - +0.1 (global-route parasitics)
+     - 0.0
+     - -36.9 (FF)
+     - not rerouted
+     - not run
+     - 14,505 (14,473 and the 32 um2 the repair added)
+   * - release2
+     - 4fcef90
+     - 370 x 92.5
+     - detailed route, first pass in 104 min, stopped in the second
+     - 101,454
+     - not read
+     - not read
+     - not read
+     - 0 (global)
+     - 45,606 after the first pass
+     - 14,473
    * - route3
      - 4fcef90
      - 360 x 90

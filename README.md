@@ -17,38 +17,41 @@ macros in one row against the north edge, grouped by bank, with the pin edges of
 macros facing each channel, and the standard cells below them.
 
 **Status: not signed off.** The RTL is frozen at commit 4fcef90 and meets the placed
-timing target. The release run of that RTL (flow of commit 1ee225e, ten threads) has
-passed placement, the clock tree with its repair at both corners, and global routing
-with no overflow, but detailed routing left 51,990 violations after its first pass (62
-minutes), mostly on M2 and M3, and was not converging. There is therefore no routed
-database, GDS, routed timing or whole sign-off run yet (`runs/release.rst`). Figures
-below name their run.
+timing target. Two release runs of that RTL have passed placement, the clock tree with
+its repair at both corners, and global routing with no overflow, but in both the first
+pass of detailed routing left tens of thousands of violations on M2 and M3 where the
+cells' pins are reached (51,990 in 62 minutes, then 45,606 in 104 minutes on the frozen
+outline with padded cells), and neither run reached a routed database. There is
+therefore no GDS, routed timing or whole sign-off run yet (`runs/release.rst`,
+`runs/release2.rst`). Figures below name their run; "second release run" is the run of
+`runs/release2.rst` (flow of commit 0d1b01a, twelve threads).
 
 ## Targets and results
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS with OCV | slack >= 0 at sign-off; about -55 ps at placement | placement -44.2 ps WNS, -3.0 ns TNS (272 endpoints); after the tree and its repair -1.1 ps WNS, -2.2 ps TNS (placement parasitics); routed: not yet | release run `base` |
-| fabric_clk setup at SS with OCV | slack >= 0 | met at placement and after the tree | release run `base` |
-| hold at FF | slack >= 0 | +2.0 ps after the tree and 7,552 hold buffers (placement parasitics); routed: not yet | release run `base` |
+| core_clk setup at SS with OCV | slack >= 0 at sign-off; about -55 ps at placement | placement -44.2 ps (first release run) and -58.1 ps (second, padded cells); after the tree and its repair +0.1 ps (placement parasitics); with global-route parasitics -255.1 ps, and +0.1 ps after a repair trial on that database; routed: not yet | second release run |
+| fabric_clk setup at SS with OCV | slack >= 0 | met at placement and after the tree | first release run |
+| hold at FF | slack >= 0 | the 15 ps repair margin met after the tree with 7,144 hold buffers (placement parasitics); routed: not yet | second release run |
 | clock arrival | port registers within 55 ps of the mean (sign-off's clocks check) | core 398 to 548 ps (150 ps spread), fabric 255 to 331 ps, after the tree; port registers not judged yet | release run `base`, `runs/clock_tree.rst` |
 | `enqueue_interval_cycles` | at most 2.0 | 2.008 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
 | `dequeue_interval_cycles` | at most 2.0 | 2.006 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
 | `relink_move_cycles` | at most 16 | 11.25 | sign-off bench, workload |
 | `enqueue_to_eligible_cycles` | at most 8 | 7 | sign-off bench, latency |
 | one-bank rate (review R10) | documented | 3.995 / 4.005 cycles | sign-off bench, flow |
-| SLVT share | at most 25% of instances | 0.61% (614 of 101,468) after the tree | `scripts/vt_share.tcl` on release `4_cts.odb` |
+| SLVT share | at most 25% of instances | 0.77% (777 of 101,454) after global routing | `scripts/vt_share.tcl` on the second release run's `5_1_grt.odb` |
 | idle standard-cell power | at most 15% of full load | 9.6% (old estimate: placement of 06:09 without a clock tree, typical corner); not redone on this RTL | `scripts/power_ratio.sh` |
 | partial-load standard-cell power | at most 40% of full load | 39.4% (same old estimate); not redone on this RTL | `scripts/power_ratio.sh` |
 | SRAM enables low without an access | no violation | 0 violations on workload, partial and idle (RTL of 4fcef90) | `scripts/sram_enables.sh` |
 | four-state reset | no unknown control output after reset | passes on the RTL and on the release netlist | `scripts/fourstate.sh` |
 | static IR drop | at most 2.4% at full load (3% at 1.25 times) | 1.66% at 1.25 times an estimated full load (old estimate from cell counts, not the bench) | `scripts/ir_estimate.tcl` |
-| starting utilisation | 52% | 53.8% at floorplan, 53.4% after placement, 59.1% after the tree and hold repair | release run `base` |
-| instances | about 50,000 | 90,165 placed (taps excluded), 101,480 after the tree and hold repair, at RELINK_ENGINES = 6 (off plan, see `runs/sizing.rst`) | release run `base` |
-| cells in the synthesised netlist | at most 1.5 times the limit's 100,000 | 93,616 (passes) | sign-off size check on the release netlist |
+| starting utilisation | 52% | 52% at floorplan, 51.3% after placement, 57% after the tree and hold repair | second release run, `make check-floorplan` |
+| instances | about 50,000 | 90,532 placed (taps excluded), 101,454 after the tree and hold repair, at RELINK_ENGINES = 6 (off plan, see `runs/sizing.rst`) | second release run |
+| cells in the synthesised netlist | at most 1.5 times the limit's 100,000 | 93,616 (passes) | sign-off size check on the second release run's netlist |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%), passes | sign-off mutants on a clean clone of 9f17b70 |
 | coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches, passes, in CI | sign-off coverage on a clean clone of 9f17b70 |
 | scan | 16 chains, one clock domain each | 16 chains, 15,196 of 15,196 scan flops, none ending on a synchroniser's first stage | floorplan check and crossings check on the release run |
+| gate-level bench | the bench passes on the synthesised and the final netlist | synthesised netlist: 12 of 12 items pass (each bench run from three random starts and from all ones); final netlist: none yet | `signoff run --only gatesim,size` on the second release run's netlist |
 | crossings | every crossing listed with its scheme | passes (8 of 8) on the release netlist after the tree | sign-off crossings |
 
 ## What is closed and open
@@ -62,17 +65,18 @@ clock-domain crossing listed and passing; the project's own checks listed above.
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-- Routing and sign-off: the release run's detailed routing did not converge (51,990
-  violations after the first pass, 15,354 of them M2 end-of-line keep-outs and 5,758
-  M2 shorts). Global routing reached no overflow at 33% use with the platform's uniform
-  0.25 adjustment, which leaves M2 as open to global routes as the upper layers, and the
-  cells abut with no padding at 59% of the core. There is no GDS, routed timing, DRC,
-  LVS, power or IR figure of this RTL, and no whole sign-off run. Read with
-  global-route parasitics and without the repair after global routing (left out for its
-  run time), setup was -253 ps, for the ECO stage (`make eco`, written, not run yet).
-  One routability trial (`route2`: the 52% outline, global-route adjustments of 0.5 on
-  M2 and 0.35 on M3, one site of placement padding) did not converge in global routing
-  and was stopped (`runs/release.rst`).
+- Routing and sign-off: detailed routing does not converge. The first release run's
+  first pass left 51,990 violations (15,354 of them M2 end-of-line keep-outs and 5,758
+  M2 shorts). The second release run moved to the frozen outline and padded every cell
+  by a site a side, and its first pass still left 45,606 (13,893 and 4,970) after 104
+  minutes on fifteen threads, at 24.7 CPU hours. Global routing reached no overflow in
+  both. The cause is not found yet; the next step is cropped routing experiments that
+  count the markers by cell and by structure. There is no GDS, routed timing, DRC, LVS,
+  power or IR figure of this RTL, and no whole sign-off run. With global-route
+  parasitics setup was -255 ps, and a trial showed the repair that the flow had skipped
+  meeting it in 36 minutes, so the flow now repairs before detailed routing (not yet run
+  in the flow). One trial with global-route adjustments of 0.5 on M2 and 0.35 on M3 did
+  not converge in global routing (`runs/release.rst`, `runs/release2.rst`).
 - Throughput: the enqueue and dequeue intervals are 2.008 and 2.006 cycles in the
   workload's window, against at most 2.0. Most of the loss is the bucket lock between
   an enqueue and a dequeue of one bucket; three changes were tried and none reached 2.0
@@ -116,9 +120,11 @@ It passed in 17 minutes (997 s) on 15 cores on a clean clone of commit e7688aa w
 empty HOME.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the whole `signoff
-run signoff/pondweed_qm.toml` on it and then the project's own checks. On ten threads the release run took 18 minutes to placement, 16 for the clock tree
-and its repair and 10 for global routing; detailed routing took over an hour and had not
-ended at this commit.
+run signoff/pondweed_qm.toml` on it and then the project's own checks. On twelve threads
+the second release run took 33 minutes to placement, 36 for the clock tree and its
+repair and 13 for global routing. Detailed routing (`ROUTE_CORES`, fifteen threads) took
+104 minutes for its first pass and was stopped in the second, so no build has reached
+the sign-off run yet.
 
 Required tools, as installed on the project's machine: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts
@@ -127,7 +133,7 @@ Verilog, KLayout and, outside CI, rumur for the protocol models.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages to GDS, each rebuilt only when its inputs or its settings change |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages to GDS, each rebuilt only when its inputs or its settings change |
 | `make signoff` | the whole sign-off run on the routed design, then `make own-checks` on the same results |
 | `make eco` | timing ECO on the routed database into the `_eco` variant, then its final stage (written, not run yet) |
 | `make handoff` | GDS, netlist, SPEF, SDC, abstract LEF, a Liberty model for each corner and the power reports |
