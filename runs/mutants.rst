@@ -41,9 +41,9 @@ threads, which takes 12 to 14 minutes.
      - commit 234af13 (RTL of 4fcef90)
      - 26 of 30 (86.7%, passes)
      - 17 of 20 (85%, passes)
-   * - CI on a loaded machine
-     - commit f477154 (RTL of 4fcef90)
-     - 25 of 30 (83.3%, fails)
+   * - CI on the second release run's machine
+     - commits f477154 and d3529f9 (RTL of 4fcef90)
+     - 25 of 30 (83.3%, fails, pending)
      - 17 of 20 (85%, passes)
 
 The run at 418babb lost one: the queue bank 2 ``write_first`` mutant (below) was set
@@ -52,11 +52,12 @@ analysis behind the rule did not finish. The figures of a run therefore move by 
 with that analysis and not only with the bench. The core's timing changes up to
 4fcef90 left the draw as it was, and every verdict stayed the same.
 
-In the CI run at f477154 the function checks ran beside the placement flow and two
-routing trials, 23 threads on 15 cores, and the analysis again did not set the
-``write_first`` mutant aside, so the check failed at 25 of 30. CI now runs the function
-checks alone before the flow. The margin is still one mutant, and it stays so until a
-test catches one of the survivors below.
+On the machine of the second release run the analysis no longer sets the
+``write_first`` mutant aside. Its proof runs under a limit of 20 CPU seconds, so the
+machine's load does not decide it, and two CI runs at f477154 and d3529f9 (the second
+with the function checks alone) both ended at 25 of 30. The check is listed as pending
+with that figure. The margin was one mutant before, and the way back is a test that
+catches one of the survivors below.
 
 Tests added in this pass
 ------------------------

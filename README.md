@@ -99,10 +99,10 @@ Open, and listed in `signoff/pending` where sign-off judges them:
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 4fcef90, the RTL of the release run. A later RTL change
+The RTL is frozen at commit 4fcef90, the RTL of both release runs. A later RTL change
 needs a reason from a report, a review finding or a failing test, and says which.
 
-The release run's floorplan holds 12,823 um2 of standard cells (after the scan swap),
+The first release run's floorplan holds 12,823 um2 of standard cells (after the scan swap),
 about 125 um2 of taps and 4,028 um2 of macros, 16,976 um2 in all. At 52% that needs a
 core of 32,647 um2. With the present margins (1.08 um on three sides, 1.44 um at the
 top) and the core top on the 2.16 um row and M4 track grid, the 4:1 outline that gives
