@@ -133,10 +133,96 @@ second pass all the same, which would have ended too late for sign-off, and it w
 stopped there. The limit was taken out of the flow again.
 
 So the violations sit where the cells' M1 pins are reached from M2 and M3, and a site
-of padding a side changed them by a tenth. Nearly three fifths of the vias are V2. Cropped
-routing experiments on this database are the next step to find which cells and which
-structures the markers sit on (scan flops, hold buffers, the grid's via stacks, the
-macro channels).
+of padding a side changed them by a tenth. Nearly three fifths of the vias are V2.
+
+Cropped routing trials
+----------------------
+
+To find which cells and structures the markers sit on, windows were cut out of the
+global-route database and routed alone for the first pass, on four threads
+(``scripts/route_trials``). A crop keeps only the nets with two or more pins inside it,
+so it sees somewhat fewer violations per instance than the block (0.30 against 0.43).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Instances
+     - Violations
+     - Wall time
+     - CPU time
+   * - A, logic only (x 150 to 210, y 4 to 39 um)
+     - 8,108
+     - 2,445
+     - 17 min
+     - 67 min
+   * - B, two macro channels and four macro pin edges (x 120 to 180, y 55.7 to 90.7 um)
+     - 4,284
+     - 1,369
+     - 11 min
+     - 40 min
+   * - A, two sites of padding a side
+     - 8,108
+     - 2,572
+     - not read
+     - 69 min
+   * - A, M2-to-M5 supply vias taken out
+     - 8,108
+     - 2,417
+     - not read
+     - about 67 min
+   * - A, OA211x2 and AO221x1 swapped for AOI211x1 and AOI221x1
+     - 8,108
+     - 2,000
+     - not read
+     - 68 min
+
+The M2 and M3 markers of window A, counted by the cell they touch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Share of cells
+     - Share of pins
+     - Share of markers
+   * - OA211x2 (RVT)
+     - 11.7%
+     - 17.1%
+     - 28.5%
+   * - SDFHx1 (LVT)
+     - 12.3%
+     - 17.2%
+     - 18.6%
+   * - AO221x1
+     - 0.8%
+     - 1.4%
+     - 4.5%
+   * - AO32x1
+     - 0.4%
+     - 0.8%
+     - 1.9%
+   * - NAND2x1
+     - 12.7%
+     - 11.1%
+     - 4.4%
+
+In window B, AO222x2 is 1.7% of the cells and touches 11.9% of the markers. These cells
+have three or four short inputs on neighbouring M1 columns, and 97% of the M2
+end-of-line keep-out markers lie inside one cell, so the markers come from pin access
+inside those cells. The scan flops carry markers in proportion to their pins, although
+they hold a third of the cell area. No neighbouring cells abut (the smallest gap is two
+sites), hold buffers touch 0.7% of the markers against 7.7% of the cells, and window B
+is no worse per instance than window A. The supply via stacks see about twice their
+share of markers, mostly M3 spacing, but taking their vias out left the count nearly as
+it was. Swapping the two worst cells for their wider inverting twins (only routing was
+studied, so the logic change did not matter) cut the violations by 18% and the M2
+end-of-line keep-outs by 42%.
+
+The next step is a run that keeps OA211x2, AO221x1, AO222x2 and AO32x1 out of
+synthesis and repair (``DONT_USE_CELLS``) and lets routing run through its passes. None of the trials changed the CPU time of the pass, and
+at the crops' rate of about 0.5 CPU seconds an instance the block would need about 14
+CPU hours against the 24.7 measured, which is not explained yet.
 
 Not reached in this run: a routed database, the final report, GDS, sign-off and the
 hand-off views.

@@ -48,7 +48,7 @@ therefore no GDS, routed timing or whole sign-off run yet (`runs/release.rst`,
 | starting utilisation | 52% | 52% at floorplan, 51.3% after placement, 57% after the tree and hold repair | second release run, `make check-floorplan` |
 | instances | about 50,000 | 90,532 placed (taps excluded), 101,454 after the tree and hold repair, at RELINK_ENGINES = 6 (off plan, see `runs/sizing.rst`) | second release run |
 | cells in the synthesised netlist | at most 1.5 times the limit's 100,000 | 93,616 (passes) | sign-off size check on the second release run's netlist |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%), passes | sign-off mutants on a clean clone of 9f17b70 |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, missed, pending) and 17 of 20 (85%, passes); 26 of 30 on the earlier machine, where the equivalent `write_first` mutant was set aside | sign-off mutants in CI on clean clones of f477154 and d3529f9; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches, passes, in CI | sign-off coverage on a clean clone of 9f17b70 |
 | scan | 16 chains, one clock domain each | 16 chains, 15,196 of 15,196 scan flops, none ending on a synchroniser's first stage | floorplan check and crossings check on the release run |
 | gate-level bench | the bench passes on the synthesised and the final netlist | synthesised netlist: 12 of 12 items pass (each bench run from three random starts and from all ones); final netlist: none yet | `signoff run --only gatesim,size` on the second release run's netlist |
@@ -70,13 +70,22 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   M2 shorts). The second release run moved to the frozen outline and padded every cell
   by a site a side, and its first pass still left 45,606 (13,893 and 4,970) after 104
   minutes on fifteen threads, at 24.7 CPU hours. Global routing reached no overflow in
-  both. The cause is not found yet; the next step is cropped routing experiments that
-  count the markers by cell and by structure. There is no GDS, routed timing, DRC, LVS,
+  both. Cropped routing trials (`scripts/route_trials`) put the markers on pin access
+  inside a few cells with three or four short inputs on neighbouring M1 columns
+  (OA211x2 is 12% of the cells and touches 28% of the markers, AO221x1, AO222x2 and
+  AO32x1 more per cell), not on the scan flops, the padding, the hold buffers or the
+  macro channels. Swapping the two worst cells in a crop cut its violations by 18%.
+  The next run keeps those cells out of synthesis and repair. The pass's CPU time (24.7
+  hours) is not explained yet. There is no GDS, routed timing, DRC, LVS,
   power or IR figure of this RTL, and no whole sign-off run. With global-route
   parasitics setup was -255 ps, and a trial showed the repair that the flow had skipped
   meeting it in 36 minutes, so the flow now repairs before detailed routing (not yet run
   in the flow). One trial with global-route adjustments of 0.5 on M2 and 0.35 on M3 did
   not converge in global routing (`runs/release.rst`, `runs/release2.rst`).
+- Mutants: 25 of 30 caught against 26. The equivalent `write_first` mutant in the
+  queue bank arbiter is no longer set aside on this machine, because its proof does not
+  end within the check's CPU limit, and no survivor has a test that catches it yet
+  (`runs/mutants.rst`).
 - Throughput: the enqueue and dequeue intervals are 2.008 and 2.006 cycles in the
   workload's window, against at most 2.0. Most of the loss is the bucket lock between
   an enqueue and a dequeue of one bucket; three changes were tried and none reached 2.0
