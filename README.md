@@ -58,7 +58,7 @@ therefore no GDS, routed timing or whole sign-off run yet (`runs/release.rst`,
 
 Closed: the specification, interface and review table; the two protocol models; the
 full-size RTL with its reference model and testbench, which pass sign-off's lock,
-design, bench, coverage and mutant checks; constraints for both modes; the flow through
+design, bench and coverage checks; constraints for both modes; the flow through
 placement, checked in CI; the placed timing target (-44.2 ps against about -55 ps, see
 `runs/placement_closure.rst`); the clock tree set-up (`runs/clock_tree.rst`); every
 clock-domain crossing listed and passing; the project's own checks listed above.
@@ -75,7 +75,7 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   (OA211x2 is 12% of the cells and touches 28% of the markers, AO221x1, AO222x2 and
   AO32x1 more per cell), not on the scan flops, the padding, the hold buffers or the
   macro channels. Swapping the two worst cells in a crop cut its violations by 18%.
-  The next run keeps those cells out of synthesis and repair. The pass's CPU time (24.7
+  The next step is a run that keeps those cells out of synthesis and repair. The pass's CPU time (24.7
   hours) is not explained yet. There is no GDS, routed timing, DRC, LVS,
   power or IR figure of this RTL, and no whole sign-off run. With global-route
   parasitics setup was -255 ps, and a trial showed the repair that the flow had skipped
@@ -97,8 +97,9 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   clock tree. The bank arbiters have no clock gates, and the partial ratio was 0.6
   points under its bound.
 - Clock tree: the builder's tree, trimmed and with sized gates, not a trunk of our own
-  (specification, Clock tree). Hold repair took 7,552 buffers (3% of the
-  area) after the scan chains were stitched again by clock branch.
+  (specification, Clock tree). Hold repair took 7,552 buffers in the first release run
+  and 7,144 in the second (about 3% of the area), after the scan chains were stitched
+  again by clock branch.
 - Hand-off views: `make handoff` is written; the Liberty models would still count the
   clock port's driving cell into their arcs.
 - The pipeline model was listed as not covering the ring manager's take stage register,
