@@ -2,7 +2,7 @@ Second release run
 ==================
 
 The second release run builds the frozen RTL (4fcef90) on the frozen outline of 370 x
-92.5 um, with the flow of commit 0d1b01a, from an empty build folder on a new machine.
+92.5 um, with the flow of commit 0d1b01a (97b37b1 for detailed routing), from an empty build folder on a new machine.
 Placement, the tree and global routing ran on twelve threads and detailed routing on
 fifteen. Against the first release run (``release.rst``) three things changed: the
 outline, cell padding (two sites a side in global placement, one in detailed placement
@@ -127,10 +127,11 @@ The padding did not make the first pass much cleaner, and it made it no faster::
      - 62 min on 10 threads
      - 104 min on 15 threads
 
-The run had been started with the router's iterations limited to one, so as to reach a
-routed database and a GDS for sign-off in the session's time, but the router ran a
-second pass all the same, which would have ended too late for sign-off, and it was
-stopped there. The limit was taken out of the flow again.
+The run had been started with ``DETAILED_ROUTE_END_ITERATION = 1`` (commit 97b37b1), to
+reach a routed database and a GDS for sign-off within the working day. The router reads
+that as the last iteration to run, not as a count, and began a second pass, which would
+have ended too late for sign-off, so the run was stopped there. The limit was taken out
+of the flow again.
 
 So the violations sit where the cells' M1 pins are reached from M2 and M3, and a site
 of padding a side changed them by a tenth. Nearly three fifths of the vias are V2.
