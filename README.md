@@ -126,8 +126,9 @@ The test command is `bash .ci/run`. It runs the unit tests, `signoff run
 signoff/pondweed_qm.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement (`make ci-flow`) with its own checks and `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make check-floorplan FLOW_VARIANT=ci`).
-It passed in 17 minutes (997 s) on 15 cores on a clean clone of commit e7688aa with an
-empty HOME.
+The function checks and the flow run one after the other. It passed in 37 minutes
+(2,232 s) on 15 cores on a clean clone of commit c684dcd with an empty HOME, with the
+mutant check open as listed in `signoff/pending`.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the whole `signoff
 run signoff/pondweed_qm.toml` on it and then the project's own checks. On twelve threads
