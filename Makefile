@@ -8,8 +8,13 @@ LOGS = $(WORK_HOME)/logs/asap7/pondweed_qm/$(FLOW_VARIANT)
 STAMPS = $(WORK_HOME)/settings/$(FLOW_VARIANT)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
-# DFFHQx4 is the one flip-flop without a scan twin.
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# DFFHQx4 is the one flip-flop without a scan twin. OA211x2, AO221x1, AO222x2 and AO32x1
+# put three or four short inputs on neighbouring M1 columns; on the second release run's
+# global route they were 12% of the cells and over a third of the detailed router's
+# markers in a cropped window, and swapping two of them cut the window's violations by 18%
+# (runs/release2.rst).
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
+  OA211x2_ASAP7_75t_* AO221x1_ASAP7_75t_* AO222x2_ASAP7_75t_* AO32x1_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -69,7 +74,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl
 
 # Clock tree, routing, fill, final report and GDS
 cts_settings = CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING PQ_SDC HOLD_SLACK_MARGIN CTS_ARGS
-route_settings = SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT
+route_settings = SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_GLOBAL_ROUTE_TCL
 drt_settings = DETAILED_ROUTE_END_ITERATION
 final_settings = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 
@@ -81,7 +86,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow
 # count.
 ROUTE_CORES ?= 15
 grt: $(RESULTS)/5_1_grt.odb
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.settings
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl $(STAMPS)/route.settings
 	$(ORFS) do-5_1_grt
 
 route: $(RESULTS)/5_route.odb

@@ -72,6 +72,13 @@ export HOLD_SLACK_MARGIN = 15
 # the slew repair took a minute and lifted the worst setup slack from -255 to -115 ps,
 # and setup repair then met it in 35 minutes on three threads (runs/release2.rst).
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
+
+# The router's first pass only: the routed database, GDS and a whole sign-off run then
+# come within one working day at this size (the first pass alone took 104 minutes on 15
+# threads on the second release run). The ECO stage continues the router's passes on the
+# routed database.
+export DETAILED_ROUTE_END_ITERATION = 0
 
 # Final report and GDS
 # The register-file macro has no layout of its own in the platform.
