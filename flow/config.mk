@@ -76,8 +76,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 
 # The router's first pass only: the routed database, GDS and a whole sign-off run then
 # come within one working day at this size (the first pass alone took 104 minutes on 15
-# threads on the second release run). The ECO stage continues the router's passes on the
-# routed database.
+# threads on the second release run). A later detailed_route starts from the routed wires:
+# on cropped window A a second first pass took 1,946 violations to 1,090, so the ECO stage
+# can go on from the routed database.
 export DETAILED_ROUTE_END_ITERATION = 0
 
 # Final report and GDS
