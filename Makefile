@@ -74,7 +74,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl
 
 # Clock tree, routing, fill, final report and GDS
 cts_settings = CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING PQ_SDC HOLD_SLACK_MARGIN CTS_ARGS
-route_settings = SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_GLOBAL_ROUTE_TCL
+route_settings = SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 drt_settings = DETAILED_ROUTE_END_ITERATION
 final_settings = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 
@@ -86,7 +86,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow
 # count.
 ROUTE_CORES ?= 15
 grt: $(RESULTS)/5_1_grt.odb
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl $(STAMPS)/route.settings
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.settings
 	$(ORFS) do-5_1_grt
 
 route: $(RESULTS)/5_route.odb

@@ -72,7 +72,6 @@ export HOLD_SLACK_MARGIN = 15
 # the slew repair took a minute and lifted the worst setup slack from -255 to -115 ps,
 # and setup repair then met it in 35 minutes on three threads (runs/release2.rst).
 export SKIP_INCREMENTAL_REPAIR = 0
-export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 
 # The router's first pass only: the routed database, GDS and a whole sign-off run then
 # come within one working day at this size (the first pass alone took 104 minutes on 15
