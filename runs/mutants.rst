@@ -129,3 +129,18 @@ against 0) is equivalent in this design. The top drives the queue arbiters'
 count, registered with it. The buffer therefore already gives the macro to its writes
 at three and four entries, and the full term adds nothing. When the rule does not set
 it aside, it counts as a survivor.
+
+The two survivors that change power only (the member 8 gate enable and the dequeue wake)
+are not equivalent: with a limit of 900 CPU seconds instead of the check's 20, both
+proofs ended with "Networks are not equivalent". A testbench check of clock-gating
+intent, which counts edges of every unit and member gated clock over the idle run's
+power window, catches both (member 8's clock ran 3,000 of 3,000 idle cycles, and the
+dequeue clock likewise), but sign-off's design check does not let the bench reach
+inside the design, and the mutant check renames every internal signal, so such a
+check cannot stand in the bench. It was tried on a scratch copy and not committed. The
+margin has to come from a port-level test of another survivor.
+
+The same trial showed that the ring manager's clock gate opens on every relink wake,
+so in the idle run it runs in 12 of every 16 cycles beside the relink controller's,
+while the sweep that wakes them sends no edit to the ring. This costs idle power and
+is not a functional fault. The RTL is frozen and this has not been changed.
