@@ -180,6 +180,11 @@ module pondweed_qm_tb;
   int cpl_max;
   longint cpl_due [16][$];
 
+  // link drop on the edge that accepts one handle
+  bit fall_armed;
+  int fall_member;
+  int fall_handle;
+
   // Monitor state
   logic [15:0] prev_valid;
   logic [15:0] prev_ready;
@@ -471,6 +476,12 @@ module pondweed_qm_tb;
       end else if (!up_drive[m] && cpl_spurious[m]) begin
         cpl[m] = rng.chance(300);
       end
+    end
+    // A descriptor offered while enq_ready is high is taken at the next edge, so the link can drop
+    // for that same edge.
+    if (fall_armed && offer_now && ready_before === 1'b1 && int'(enq_queue[0][10:0]) == fall_handle) begin
+      up_drive[fall_member] = 1'b0;
+      fall_armed = 1'b0;
     end
     deq_ready = ready;
     cpl_valid = cpl;
@@ -1906,6 +1917,16 @@ module pondweed_qm_tb;
     // completions after mbr_up rises again, while the walks still run, are ignored
     for (int first = 0; first < 16; first += 4) late_completions(16'hF << first);
     check_members();
+
+    // falls on the edge of a fresh descriptor, on member 1 and on one other member
+    s = (2 + rng.below(15)) % 16;
+    for (int trial = 0; trial < 24; trial++) fresh_insert_fall(trial < 12 ? 1 : s, trial % 4, 10 + trial % 12);
+    up_drive = '1;
+    set_ready('1, READY_ALWAYS);
+    core_cycles(2);
+    core_reset_pulse(64.0);
+    wait_core_ready(4000);
+    check_members();
   endtask
 
   // Each slot's column over the sixteen entries is a random derangement, so no entry names its own
@@ -1994,6 +2015,73 @@ module pondweed_qm_tb;
     set_cpl(group, 1'b1);
     drain(8000);
     check_counters();
+  endtask
+
+  // The member falls on the edge that accepts a descriptor into one of its empty buckets, so the
+  // descriptor still goes to the member's own ring. One bank's traffic and the walker's reads of
+  // the member's two loaded buckets in that bank hold it back until the walk has taken the ring, and
+  // its insert then meets the walk's inserts into survivors. Those survivors get no other traffic,
+  // so each walk insert writes one map word and can share a cycle with it. The stream's length moves
+  // the fall against the bank's rhythm from one trial to the next, and each trial starts from a core
+  // reset so that the member has its default buckets again.
+  task automatic fresh_insert_fall(int member, int bank, int stream_cycles);
+    bit [15:0] spared;
+    int busy [$];
+    int fresh;
+    int served;
+    bit port_full;
+    logic [31:0] counts;
+
+    up_drive = '1;
+    set_ready('1, READY_ALWAYS);
+    core_cycles(2);
+    core_reset_pulse(64.0);
+    wait_core_ready(4000);
+
+    // loaded buckets behind the held port
+    set_ready(16'(1) << member, READY_NEVER);
+    spared = 16'(1) << member;
+    for (int slot = 0; slot < 8; slot++) begin
+      offer(bucket_of(member, slot, slot < 2 ? bank : (bank + 1 + slot % 3) % 4), 2);
+      spared[model.table_member[member][slot]] = 1'b1;
+    end
+    offer_wait(1000);
+
+    // a backlog in the busy bank, then a stream into it while the ports drain it
+    for (int b = bank; b < BUCKETS; b += 4) if (!spared[model.target[b]]) busy.push_back(b);
+    set_ready(~(16'(1) << member), READY_NEVER);
+    for (int i = 0; i < 32; i++) offer(busy[rng.below(busy.size())], 1);
+    offer_wait(1000);
+    reg_read(REG_COUNTS + 12'(4 * member), counts);
+    port_full = counts[12:0] == 13'd4;
+    set_ready(~(16'(1) << member), READY_ALWAYS);
+    gen_buckets = busy;
+    gen_rate = 1000;
+    gen_length = 0;
+    gen_on = 1'b1;
+    core_cycles(stream_cycles);
+    gen_on = 1'b0;
+    while (enq_queue.size() > 0) @(posedge core_clk);
+    #(CORE_DRIVE + 0.1);
+
+    // the fall
+    fresh = bucket_of(member, 8 + rng.below(8), bank);
+    served = model.served_total[fresh];
+    offer(fresh, 1);
+    fall_member = member;
+    fall_handle = int'(enq_queue[enq_queue.size() - 1][10:0]);
+    fall_armed = 1'b1;
+    wait_model_down(member);
+    if (model.waiting[fresh].size() != 1 || model.waiting[fresh][0].accepted != fall_cycle[member])
+      bench_error($sformatf("member %0d fell at cycle %0d, not on the edge that took the descriptor of bucket %0d",
+                            member, fall_cycle[member], fresh));
+
+    // A port with four words dequeued toward it and none taken has a full FIFO and takes no more, so
+    // the descriptor cannot be lost with it and must reach a survivor.
+    while (model.served_total[fresh] == served && cycle - fall_cycle[member] < 400) core_cycles(10);
+    if (port_full && model.served_total[fresh] == served)
+      bench_error($sformatf("descriptor of member %0d's empty bucket %0d, taken on the edge of the member's fall, not delivered in 400 cycles while the member stayed down",
+                            member, fresh));
   endtask
 
   // The member stays down while one descriptor goes into an empty bucket of each slot
@@ -3063,6 +3151,9 @@ module pondweed_qm_tb;
     test_watch = 1'b0;
     test_low_from = -1;
     test_low_to = -1;
+    fall_armed = 1'b0;
+    fall_member = 0;
+    fall_handle = -1;
     gen_on = 1'b0;
     gen_rate = 1000;
     gen_depth = 2;
