@@ -45,6 +45,10 @@ threads, which takes 12 to 14 minutes.
      - commits f477154 and d3529f9 (RTL of 4fcef90)
      - 25 of 30 (83.3%, fails, pending)
      - 17 of 20 (85%, passes)
+   * - falls on the edge of a fresh descriptor, on the same machine
+     - commit 0a98403 (RTL of 4fcef90)
+     - 26 of 30 (86.7%, passes)
+     - 17 of 20 (85%, passes)
 
 The run at 418babb lost one: the queue bank 2 ``write_first`` mutant (below) was set
 aside and redrawn at 7c35441 and 4421ca7 but stayed a survivor at 418babb, where the
@@ -58,6 +62,12 @@ machine's load does not decide it, and two CI runs at f477154 and d3529f9 (the s
 with the function checks alone) both ended at 25 of 30. The check is listed as pending
 with that figure. The margin was one mutant before, and the way back is a test that
 catches one of the survivors below.
+
+The run at 0a98403 (two threads, 32 minutes) catches the ring manager mutant that drops
+slot A's arm of member 1, through the failover run, and is back at 26 of 30 with the
+``write_first`` mutant still counted as a survivor. Both bars pass there, but the check
+still ends as a failure, because sign-off reports that nothing fails under the pending
+row for the mutant check any more and the row must be removed from ``signoff/pending``.
 
 Tests added in this pass
 ------------------------
@@ -82,26 +92,37 @@ All of them follow from the interface.
 - A deferred move whose target falls before the bucket leaves, where the failed
   target's table slot names the old member (moves run). The bucket stays and maps to
   the old member. The model accepts a marker against the old member or none there.
+- Falls on the edge of a fresh descriptor (failover run). A descriptor taken on the
+  edge where the block first sees its member down still goes to that member's own
+  ring, and the walk takes the ring four to seven cycles after that edge. Its own
+  inserts into survivors begin eight cycles after the take. The bench holds the
+  member's port with eight loaded buckets, so four words sit in its FIFO and the new
+  descriptor cannot be lost with the port (the bench reads a dequeue count of 4 in
+  ``COUNTS`` after the core reset and checks the descriptor only then). One bank
+  carries all other traffic, and two of the loaded buckets sit in it, so the walker's
+  reads and the bank's rhythm hold the descriptor back until its insert lands about 9
+  to 21 cycles after the fall, mostly after the take. The survivors of the loaded
+  buckets get no other traffic, so each walk insert writes a single map word and can
+  share the cycle with it. The descriptor must then reach a survivor within 400 cycles
+  while the member stays down. Each fall starts from a core reset, and the length of
+  the traffic before it steps through 12 values, on member 1 and then on one other
+  member, 24 falls in all. On scratch copies with a probe the insert shared its cycle
+  with a walk insert in 4 to 9 of every 12 falls over four seeds and five members, and
+  the mutant that loses the arm of member 1 in that cycle failed the run with 9 of its
+  12 falls undelivered. The run grows from 105 to 120 us of simulated time.
 
 Survivors left
 --------------
 
-At commit 234af13 four of the 30 and three of the 20 survive. None of them shows at
-the ports under the interface's rules, or only in a race that the ports cannot aim at.
+At commit 0a98403 four of the 30 (the ``write_first`` mutant among them) and three of
+the 20 survive. None of them shows at the ports under the interface's rules, or only in
+a race that the ports cannot aim at.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it is left
-   * - ring manager, slot A's arm of member 1 lost when slot B inserts in the same
-       cycle (``pq_ring.sv``, ``inserted_arm``)
-     - It shows only if every enqueue insert into member 1 that lands after its walk
-       has taken the ring goes in the same cycle as one of the walk's inserts into a
-       survivor. The full-bank falls bring one to three such late inserts per fall, at
-       0 to 12 cycles after the walk starts, and the walk's own inserts begin 9 to 12
-       cycles after it. In one flow run three of the sixteen falls had their only late
-       insert beside a walk insert, none of them on member 1.
    * - member 8 clock gate enable stuck at 1 (``pq_clock_gate.sv``)
      - The member's clock never stops, which changes power only.
    * - table acknowledge synchroniser stage inverted (``pq_sync.sv``)
