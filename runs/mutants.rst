@@ -65,9 +65,9 @@ catches one of the survivors below.
 
 The run at 0a98403 (two threads, 32 minutes) catches the ring manager mutant that drops
 slot A's arm of member 1, through the failover run, and is back at 26 of 30 with the
-``write_first`` mutant still counted as a survivor. Both bars pass there, but the check
-still ends as a failure, because sign-off reports that nothing fails under the pending
-row for the mutant check any more and the row must be removed from ``signoff/pending``.
+``write_first`` mutant still counted as a survivor. Both bars pass there. That run still
+ended as a failure only because the mutant check's pending row was stale, and the row was
+taken out of ``signoff/pending`` at 35d7f78. The margin is one mutant again.
 
 Tests added in this pass
 ------------------------
