@@ -81,6 +81,7 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_END_ITERATION = 0
 
 # Final report and GDS
-# The register-file macro has no layout of its own in the platform.
+# The SRAM macros have no layout of their own in the platform, so their cells stay empty
+# in the GDS.
 export PRE_FINAL_REPORT_TCL = flow/final.tcl
-export GDS_ALLOW_EMPTY = fakeregfile.*
+export GDS_ALLOW_EMPTY = fake.*
