@@ -273,6 +273,50 @@ beside this file give the cause and fix for the runs that decided something.
      - 0 (global)
      - 45,606 after the first pass
      - 14,473
+   * - release3
+     - 4fcef90
+     - 370 x 92.5
+     - placement, four cells kept out of mapping
+     - 90,824
+     - -95.2
+     - -3.3
+     - not read
+     - not run
+     - not run
+     - 13,282
+   * - release3
+     - 4fcef90
+     - 370 x 92.5
+     - clock tree and repair at both corners (placement parasitics)
+     - 102,111
+     - +0.1
+     - 0.0
+     - 15 ps margin met (FF)
+     - not run
+     - not run
+     - 15,074
+   * - release3
+     - 4fcef90
+     - 370 x 92.5
+     - global route with slew, setup and hold repair
+     - 105,174
+     - -699.3 (global-route parasitics, after the closing legalisation)
+     - -143.7
+     - -140.7 (FF)
+     - 0 (35.71% in use)
+     - not run
+     - 15,371
+   * - release3
+     - 4fcef90
+     - 370 x 92.5
+     - detailed route, first pass only (127 min), fill, final report, GDS
+     - 105,174
+     - -815.8 (flow's final report, extracted)
+     - -197.7
+     - -119.8 (FF)
+     - 0 (global)
+     - 43,846 after the first pass
+     - 15,371
    * - route3
      - 4fcef90
      - 360 x 90
