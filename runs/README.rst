@@ -340,8 +340,10 @@ beside this file give the cause and fix for the runs that decided something.
      - 18,966 (first pass, unfinished)
      - not read
 
-The RTL column names the working tree at that time, because the RTL changed under the
+``signoff.csv`` holds the main figures of the last whole sign-off run, written by
+``signoff run --record`` (the third release run), which later whole runs are compared
+with. The RTL column names the working tree at that time, because the RTL changed under the
 runs during the trial. Synthesis counts and the engine sizing are in
-``sizing.rst``. The placement picture in the README is from the ``final`` run. Its worst path is the
+``sizing.rst``. The picture in the README is the third release run's GDS (``release3.png``); ``placement.png`` is the ``final`` run's placement. Its worst path is the
 failover mask lookup into ``u_enqueue.e4_mask`` (785 failing endpoints). The ``rtl`` runs that
 closed the core clock at placement are described in the record "Core clock closure at placement".

@@ -9,103 +9,106 @@ table and status registers are on an AHB-Lite port in a second clock domain. The
 is one flat level, `pondweed_qm`, built in ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts.
 
-![Placed design](runs/placement.png)
+![Routed design](runs/release3.png)
 
-The picture is still the `final` placement of `runs/` (360 x 90 um, RTL 7d76749), since
-the release run has no GDS for `scripts/layout_picture.py` to draw: the twelve
-macros in one row against the north edge, grouped by bank, with the pin edges of two
-macros facing each channel, and the standard cells below them.
+The routed layout of the third release run, drawn from its GDS by
+`scripts/layout_picture.py`: the twelve macros in one row against the north edge,
+grouped by bank, and the standard cells below and between them. The macros are empty
+cells, because the platform ships no layout for them.
 
-**Status: not signed off.** The RTL is frozen at commit 4fcef90 and meets the placed
-timing target. Two release runs of that RTL have passed placement, the clock tree with
-its repair at both corners, and global routing with no overflow, but in both the first
-pass of detailed routing left tens of thousands of violations on M2 and M3 where the
-cells' pins are reached (51,990 in 62 minutes, then 45,606 in 104 minutes on the frozen
-outline with padded cells), and neither run reached a routed database. There is
-therefore no GDS, routed timing or whole sign-off run yet (`runs/release.rst`,
-`runs/release2.rst`). Figures below name their run; "second release run" is the run of
-`runs/release2.rst` (flow of commit 0d1b01a, twelve threads).
+**Status: not signed off.** The RTL is frozen at commit 4fcef90. The third release run
+(`runs/release3.rst`, flow of commit 5fdb900, GDS stage of ebbc060) is the first to reach
+a routed database, a GDS and a whole sign-off run, whose verdict is SIGNOFF FAIL with
+every failing check listed in `signoff/pending`. Detailed routing stops after its first
+pass by setting and leaves 43,846 violations, so the routing, DRC and LVS checks fail,
+and timing with extracted parasitics misses setup by 783 ps and hold by 122 ps, most of it
+in the channels between the macros, where the port logic and its hold buffers crowd
+(`runs/release3.rst`). Figures below name their run; "third release run" is that run,
+and its sign-off figures come from `signoff run signoff/pondweed_qm.toml` on the tree
+of commit ebbc060.
 
 ## Targets and results
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS with OCV | slack >= 0 at sign-off; about -55 ps at placement | placement -44.2 ps (first release run) and -58.1 ps (second, padded cells); after the tree and its repair +0.1 ps (placement parasitics); with global-route parasitics -255.1 ps, and +0.1 ps after a repair trial on that database; routed: not yet | second release run |
-| fabric_clk setup at SS with OCV | slack >= 0 | met at placement and after the tree | first release run |
-| hold at FF | slack >= 0 | the 15 ps repair margin met after the tree with 7,144 hold buffers (placement parasitics); routed: not yet | second release run |
-| clock arrival | port registers within 55 ps of the mean (sign-off's clocks check) | core 398 to 548 ps (150 ps spread), fabric 255 to 331 ps, after the tree; port registers not judged yet | release run `base`, `runs/clock_tree.rst` |
+| core_clk setup at SS with OCV | slack >= 0 at sign-off; about -55 ps at placement | routed, sign-off: -783.3 ps, 1,867 of 31,699 endpoints (worst `enq_desc[3]` into `u_enqueue.in_desc[3]`); -313.7 ps at TT and -66.1 ps at FF; placement -95.2 ps, after the tree +0.1 ps (placement parasitics) | third release run, sign-off slack |
+| fabric_clk setup at SS with OCV | slack >= 0 | met in the routed design (no fabric_clk endpoint among the misses) | third release run, sign-off slack |
+| hold at every corner | slack >= 0 | routed, sign-off: -122.2 ps at FF (57 endpoints), -75.9 ps at TT, -14.2 ps at SS, in both modes; the worst into the enqueue's skid registers | third release run, sign-off slack |
+| pulse width | slack >= 0 | -161.3 ps at SS on 14 clock pins of the enqueue's skid registers, whose clock slew is 667 to 725 ps | third release run, sign-off slack |
+| clock slew | at most 60 ps at the clock pins (SDC) | 667 ps worst, 502 of 15,234 pins over | third release run, sign-off clocks |
+| clock arrival | port registers within 55.6 ps of the mean | 112.8 ps worst at SS (`u_enqueue.in_desc[15]`), 16 of 1,731 port registers over | third release run, sign-off clocks |
+| slew and capacitance | Liberty's and the SDC's limits | 612 pins over the 320 ps slew limit at SS (worst 715 ps), one pin over its capacitance limit (53.5 of 46.1 fF) | third release run, sign-off electrical |
+| routing, DRC, LVS | clean | detailed routing's first pass only: 43,846 violations; LVS finds 2,386 shorts | third release run, `runs/release3.rst`, sign-off lvs |
 | `enqueue_interval_cycles` | at most 2.0 | 2.008 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
 | `dequeue_interval_cycles` | at most 2.0 | 2.006 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
 | `relink_move_cycles` | at most 16 | 11.25 | sign-off bench, workload |
 | `enqueue_to_eligible_cycles` | at most 8 | 7 | sign-off bench, latency |
 | one-bank rate (review R10) | documented | 3.995 / 4.005 cycles | sign-off bench, flow |
-| SLVT share | at most 25% of instances | 0.77% (777 of 101,454) after global routing | `scripts/vt_share.tcl` on the second release run's `5_1_grt.odb` |
-| idle standard-cell power | at most 15% of full load | 9.6% (old estimate: placement of 06:09 without a clock tree, typical corner); not redone on this RTL | `scripts/power_ratio.sh` |
-| partial-load standard-cell power | at most 40% of full load | 39.4% (same old estimate); not redone on this RTL | `scripts/power_ratio.sh` |
+| SLVT share | at most 25% of instances | 2.01% (2,116 of 105,174 cells) | `scripts/vt_share.tcl` on the third release run's `6_final.odb` |
+| power at full load | recorded | 50.6 mW at TT on the workload run: standard cells 20.4 mW (clock 10.9), macros 30.2 mW from their Liberty | `signoff run --only power,ir` on the third release run at bbf46d6 |
+| idle standard-cell power | at most 15% of full load | 34.5% (missed): 7.3 mW, of which 5.4 mW is clock | `scripts/power_ratio.sh` on the third release run's routed netlist and SPEF, TT |
+| partial-load standard-cell power | at most 40% of full load | 57.8% (missed): 12.2 mW, of which 7.4 mW is clock | same run |
 | SRAM enables low without an access | no violation | 0 violations on workload, partial and idle (RTL of 4fcef90) | `scripts/sram_enables.sh` |
-| four-state reset | no unknown control output after reset | passes on the RTL and on the release netlist | `scripts/fourstate.sh` |
-| static IR drop | at most 2.4% at full load (3% at 1.25 times) | 1.66% at 1.25 times an estimated full load (old estimate from cell counts, not the bench) | `scripts/ir_estimate.tcl` |
-| starting utilisation | 52% | 52% at floorplan, 51.3% after placement, 57% after the tree and hold repair | second release run, `make check-floorplan` |
-| instances | about 50,000 | 90,532 placed (taps excluded), 101,454 after the tree and hold repair, at RELINK_ENGINES = 6 (off plan, see `runs/sizing.rst`) | second release run |
-| cells in the synthesised netlist | at most 1.5 times the limit's 100,000 | 93,616 (passes) | sign-off size check on the second release run's netlist |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, missed, pending) and 17 of 20 (85%, passes); 26 of 30 on the earlier machine, where the equivalent `write_first` mutant was set aside | sign-off mutants in CI on clean clones of f477154 and d3529f9; `runs/mutants.rst` |
-| coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches, passes, in CI | sign-off coverage on a clean clone of 9f17b70 |
-| scan | 16 chains, one clock domain each | 16 chains, 15,196 of 15,196 scan flops, none ending on a synchroniser's first stage | floorplan check and crossings check on the release run |
-| gate-level bench | the bench passes on the synthesised and the final netlist | synthesised netlist: 12 of 12 items pass (each bench run from three random starts and from all ones); final netlist: none yet | `signoff run --only gatesim,size` on the second release run's netlist |
-| crossings | every crossing listed with its scheme | passes (8 of 8) on the release netlist after the tree | sign-off crossings |
+| four-state reset | no unknown control output after reset | passes on the RTL and on the synthesised netlist | `scripts/fourstate.sh` |
+| static IR drop | at most 2.4% at full load | 1.58% on VDD, 1.48% on VSS, fed at the 42 bump points a rail | `signoff run --only power,ir` on the third release run at bbf46d6 |
+| utilisation | 52% at the start | 52% at floorplan, 59% of the core in the routed design (19,540 um2 of cells, taps and macros) | third release run |
+| instances | about 50,000 | 90,824 placed (taps excluded), 105,174 routed, at RELINK_ENGINES = 6 (off plan, see `runs/sizing.rst`) | third release run |
+| cells in the synthesised netlist | at most 1.5 times the limit's 100,000 | 93,027 (passes) | third release run, sign-off size |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%), both pass; the equivalent `write_first` mutant counts as a survivor on this machine | `signoff run --only mutants` at 0a98403; `runs/mutants.rst` |
+| coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches, passes, in CI | sign-off coverage in the third release run's whole run |
+| scan | 16 chains, one clock domain each | 16 chains, 15,196 of 15,196 scan flops, each pattern out after its length in 1,098 shift cycles on the routed netlist | `scripts/scan_shift.sh` on the third release run's `6_final.odb` |
+| gate-level bench | the bench passes on the synthesised and the final netlist | passes on both, 24 of 24 items (each run from three random starts and from all ones) | third release run, sign-off gatesim |
+| crossings | every crossing listed with its scheme | passes (8 of 8) on the routed netlist | third release run, sign-off crossings |
 
 ## What is closed and open
 
 Closed: the specification, interface and review table; the two protocol models; the
 full-size RTL with its reference model and testbench, which pass sign-off's lock,
-design, bench and coverage checks; constraints for both modes; the flow through
-placement, checked in CI; the placed timing target (-44.2 ps against about -55 ps, see
-`runs/placement_closure.rst`); the clock tree set-up (`runs/clock_tree.rst`); every
-clock-domain crossing listed and passing; the project's own checks listed above.
+design, bench, coverage and mutant checks; constraints for both modes; the flow to a
+routed database and GDS, through placement in CI; coverage in CI; RTL freeze and the
+outline; scan (16 chains, shifted through on the routed netlist); the clock tree set-up
+(`runs/clock_tree.rst`); every clock-domain crossing listed and passing; the static IR
+drop at the bumps (1.58%); the SLVT share; the equivalence of the routed netlist with
+the synthesised one.
 
-Open, and listed in `signoff/pending` where sign-off judges them:
+Open, each failing sign-off item listed in `signoff/pending`:
 
-- Routing and sign-off: detailed routing does not converge. The first release run's
-  first pass left 51,990 violations (15,354 of them M2 end-of-line keep-outs and 5,758
-  M2 shorts). The second release run moved to the frozen outline and padded every cell
-  by a site a side, and its first pass still left 45,606 (13,893 and 4,970) after 104
-  minutes on fifteen threads, at 24.7 CPU hours. Global routing reached no overflow in
-  both. Cropped routing trials (`scripts/route_trials`) put the markers on pin access
-  inside a few cells with three or four short inputs on neighbouring M1 columns
-  (OA211x2 is 12% of the cells and touches 28% of the markers, AO221x1, AO222x2 and
-  AO32x1 more per cell), not on the scan flops, the padding, the hold buffers or the
-  macro channels. Swapping the two worst cells in a crop cut its violations by 18%.
-  The next step is a run that keeps those cells out of synthesis and repair. The pass's CPU time (24.7
-  hours) is not explained yet. There is no GDS, routed timing, DRC, LVS,
-  power or IR figure of this RTL, and no whole sign-off run. With global-route
-  parasitics setup was -255 ps, and a trial showed the repair that the flow had skipped
-  meeting it in 36 minutes, so the flow now repairs before detailed routing (not yet run
-  in the flow). One trial with global-route adjustments of 0.5 on M2 and 0.35 on M3 did
-  not converge in global routing (`runs/release.rst`, `runs/release2.rst`).
-- Mutants: 25 of 30 caught against 26. The equivalent `write_first` mutant in the
-  queue bank arbiter is no longer set aside on this machine, because its proof does not
-  end within the check's CPU limit, and no survivor has a test that catches it yet
-  (`runs/mutants.rst`).
+- Detailed routing: the flow stops after the router's first pass, which leaves 43,846
+  violations (9,258 M2 end-of-line keep-outs, 4,879 M2 shorts) after 127 minutes on
+  fifteen threads. Keeping OA211x2, AO221x1, AO222x2 and AO32x1 out of mapping cut the
+  keep-outs by a third against the second release run, but the total by only 4%.
+  Harder global-route derating of M2 to M4 overflowed on the whole block. The routing,
+  DRC and LVS checks therefore fail; LVS reads the M2 shorts as 2,386 net shorts.
+- Timing: setup misses by 783 ps at SS and hold by 122 ps at FF in the routed design.
+  The worst paths and the clock and data slews of up to 725 ps sit in the channels
+  between the macros, where the enqueue's port registers stand near the north pins and
+  their hold buffers were legalised on both sides of a macro, so each drives 22 to 28 fF
+  across it. The repair at global routing had reached -47 ps before its closing
+  legalisation and reroute, and -699 ps after them (`runs/release3.rst`). Port skew,
+  pulse width, clock slew, slew and capacitance fail for the same cells.
+- Power: idle and partial-load standard-cell power are 34.5% and 57.8% of full load on
+  the routed netlist, against 15% and 40%. The clock takes 5.4 of the 7.3 mW at idle:
+  the bank arbiters and `pq_cdc` run on the free clock, and the ring manager's gate
+  opens on every relink wake, so in the idle run it runs 12 of every 16 cycles beside
+  the relink controller's for a sweep that sends it nothing (`runs/mutants.rst`). The
+  earlier 9.6% and 39.4% came from a placement without a clock tree.
 - Throughput: the enqueue and dequeue intervals are 2.008 and 2.006 cycles in the
   workload's window, against at most 2.0. Most of the loss is the bucket lock between
   an enqueue and a dequeue of one bucket; three changes were tried and none reached 2.0
   on both sides (`runs/throughput.rst`).
-- Size: about 90,000 placed cells against the planned 50,000. The count sits in the RTL
+- Size: about 91,000 placed cells against the planned 50,000. The count sits in the RTL
   (about 15,200 flops, including three 1,024-bit copies of the failover table), and no
   legal RELINK_ENGINES comes near it. Nothing was padded or cut.
-- Power: the idle and partial-load ratios are old estimates from a placement without a
-  clock tree. The bank arbiters have no clock gates, and the partial ratio was 0.6
-  points under its bound.
-- Clock tree: the builder's tree, trimmed and with sized gates, not a trunk of our own
-  (specification, Clock tree). Hold repair took 7,552 buffers in the first release run
-  and 7,144 in the second (about 3% of the area), after the scan chains were stitched
-  again by clock branch.
-- Hand-off views: `make handoff` is written; the Liberty models would still count the
-  clock port's driving cell into their arcs.
+- Mutants: the check passes at 26 of 30 with a margin of one, since the equivalent
+  `write_first` mutant is not set aside on this machine. The two survivors that change
+  power only can be caught only by looking inside the design, which the bench may not.
+- Sign-off's power and IR checks stopped in the whole run on the workload's name, which
+  lacked its seed. They passed in a run of their own after the fix (bbf46d6) and are not
+  in `signoff/pending`.
+- Hand-off views: `make handoff` is written but was not run on this design; the Liberty
+  models would still count the clock port's driving cell into their arcs.
 - The pipeline model was listed as not covering the ring manager's take stage register,
   and that has not been rechecked since the RTL changes that followed.
-- The self-test length, the member FIFO's stale word while `deq_valid` is low and two
-  races are left as mutant survivors with their reasons in `runs/mutants.rst`.
 
 ## RTL freeze and outline
 
@@ -126,16 +129,18 @@ The test command is `bash .ci/run`. It runs the unit tests, `signoff run
 signoff/pondweed_qm.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement (`make ci-flow`) with its own checks and `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make check-floorplan FLOW_VARIANT=ci`).
-The function checks and the flow run one after the other. It passed in 37 minutes
-(2,232 s) on 15 cores on a clean clone of commit c684dcd with an empty HOME, with the
-mutant check open as listed in `signoff/pending`.
+The function checks and the flow run one after the other. It passed in 42 minutes
+(2,528 s) on 15 cores on a clean clone of commit deb022a with an empty HOME, with the
+mutant check then open; the bench changes since then passed sign-off's design, bench,
+coverage and mutant checks in the third release run's whole sign-off run.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the whole `signoff
-run signoff/pondweed_qm.toml` on it and then the project's own checks. On twelve threads
-the second release run took 33 minutes to placement, 36 for the clock tree and its
-repair and 13 for global routing. Detailed routing (`ROUTE_CORES`, fifteen threads) took
-104 minutes for its first pass and was stopped in the second, so no build has reached
-the sign-off run yet.
+run signoff/pondweed_qm.toml` on it and then the project's own checks. The third release
+run took, from its logs: synthesis 7 minutes, floorplan 4, placement 23 and the clock
+tree with its repair 35 (eleven threads); global routing with its repair 92 (fourteen);
+the detailed router's first pass and fill 131 (fifteen); the final report and GDS 13.
+That is about five hours to GDS. The whole sign-off run on eight jobs took 59 minutes,
+and the own checks, beside it, 41 minutes.
 
 Required tools, as installed on the project's machine: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts
