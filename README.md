@@ -32,7 +32,7 @@ of commit ebbc060.
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | core_clk setup at SS with OCV | slack >= 0 at sign-off; about -55 ps at placement | routed, sign-off: -783.3 ps, 1,867 of 31,699 endpoints (worst `enq_desc[3]` into `u_enqueue.in_desc[3]`); -313.7 ps at TT and -66.1 ps at FF; placement -95.2 ps, after the tree +0.1 ps (placement parasitics) | third release run, sign-off slack |
-| fabric_clk setup at SS with OCV | slack >= 0 | met in the routed design (no fabric_clk endpoint among the misses) | third release run, sign-off slack |
+| fabric_clk setup at SS with OCV | slack >= 0 | met in the routed design, worst +166.3 ps (`HRDATA[16]`) | third release run, sign-off slack |
 | hold at every corner | slack >= 0 | routed, sign-off: -122.2 ps at FF (57 endpoints), -75.9 ps at TT, -14.2 ps at SS, in both modes; the worst into the enqueue's skid registers | third release run, sign-off slack |
 | pulse width | slack >= 0 | -161.3 ps at SS on 14 clock pins of the enqueue's skid registers, whose clock slew is 667 to 725 ps | third release run, sign-off slack |
 | clock slew | at most 60 ps at the clock pins (SDC) | 667 ps worst, 502 of 15,234 pins over | third release run, sign-off clocks |
@@ -65,13 +65,15 @@ of commit ebbc060.
 Closed: the specification, interface and review table; the two protocol models; the
 full-size RTL with its reference model and testbench, which pass sign-off's lock,
 design, bench, coverage and mutant checks; constraints for both modes; the flow to a
-routed database and GDS, through placement in CI; coverage in CI; RTL freeze and the
+routed database (first routing pass) and GDS, through placement in CI; the bench on the
+synthesised and the routed netlist; coverage in CI; RTL freeze and the
 outline; scan (16 chains, shifted through on the routed netlist); the clock tree set-up
 (`runs/clock_tree.rst`); every clock-domain crossing listed and passing; the static IR
 drop at the bumps (1.58%); the SLVT share; the equivalence of the routed netlist with
 the synthesised one.
 
-Open, each failing sign-off item listed in `signoff/pending`:
+Open (every failing sign-off item is listed in `signoff/pending`; the power ratios are
+the project's own check):
 
 - Detailed routing: the flow stops after the router's first pass, which leaves 43,846
   violations (9,258 M2 end-of-line keep-outs, 4,879 M2 shorts) after 127 minutes on
