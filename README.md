@@ -107,6 +107,10 @@ the project's own check):
 - Sign-off's power and IR checks stopped in the whole run on the workload's name, which
   lacked its seed. They passed in a run of their own after the fix (bbf46d6) and are not
   in `signoff/pending`.
+- `make signoff` as one unbroken command from a clean checkout has not been run. The
+  third release run ran its stages as `make cts`, `grt`, `route` and `final`, wrote the
+  GDS with the flow's `do-gds` step after the empty-macro fix (ebbc060), and ran the
+  sign-off command and `make own-checks` side by side rather than one after the other.
 - Hand-off views: `make handoff` is written but was not run on this design; the Liberty
   models would still count the clock port's driving cell into their arcs.
 - The pipeline model was listed as not covering the ring manager's take stage register,
