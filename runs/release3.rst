@@ -46,8 +46,8 @@ Placement
 
 Without the four cells synthesis gave 0.6% fewer cells, but placed timing came out 37 ps
 worse than in the second run (-95.2 against -58.1 ps), well past the placement target of
-about -55 ps. The tree's setup repair still met setup (+0.1 ps over 2,727 endpoints with
-placement parasitics).
+about -55 ps. The tree's setup repair still met setup (+0.1 ps over 2,883 endpoints with
+placement parasitics), and hold repair took 4,591 endpoints to the 15 ps margin.
 
 Global routing
 --------------
