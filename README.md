@@ -135,10 +135,9 @@ The test command is `bash .ci/run`. It runs the unit tests, `signoff run
 signoff/pondweed_qm.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement (`make ci-flow`) with its own checks and `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make check-floorplan FLOW_VARIANT=ci`).
-The function checks and the flow run one after the other. It passed in 42 minutes
-(2,528 s) on 15 cores on a clean clone of commit deb022a with an empty HOME, with the
-mutant check then open; the bench changes since then passed sign-off's design, bench,
-coverage and mutant checks in the third release run's whole sign-off run.
+The function checks and the flow run one after the other. It passed in 49 minutes
+(2,964 s) on 15 cores on a clean clone of commit 04058f6 with an empty HOME, with the
+mutant check passing at 26 of 30; the later commits change only documents.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the whole `signoff
 run signoff/pondweed_qm.toml` on it and then the project's own checks. The third release
