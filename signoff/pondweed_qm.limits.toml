@@ -87,3 +87,7 @@ max = 16.0
 [[goal]]
 figure = "bench_enqueue_to_eligible_cycles"
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 34225
