@@ -4,6 +4,11 @@
 set test_pins_free 1
 source constraints/func.sdc
 
+# Clock slew
+# Sign-off allows 60 ps at every clock pin at the typical corner. The tree is built to that
+# figure at the slow corner, which leaves the typical corner its margin.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Reset bypass in test mode
 # With test_mode free, each reset port also reaches every register of its domain through
 # the synchroniser's test bypass. That path is live only in test mode, where the shift

@@ -8,8 +8,10 @@ CHECK_POWER_ODB ?= $(CHECK_ODB)
 CHECK_POWER_NETLIST ?=
 CHECK_POWER_SPEF ?=
 CHECK_SCAN_ODB ?= $(CHECK_ODB)
+CHECK_CLOCK_ODB ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_SPEF_DIR ?= build/signoff/full/parasitics
 
-OWN_CHECKS = check-fourstate check-sram-enables check-power-ratio check-vt check-scan
+OWN_CHECKS = check-fourstate check-sram-enables check-power-ratio check-vt check-scan check-clock-slew
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -40,3 +42,14 @@ check-vt:
 
 check-scan:
 	scripts/scan_shift.sh $(CHECK_SCAN_ODB)
+
+# Clock-tree slew against the flow SDC's limit, at every corner in both modes, on the
+# routed design with sign-off's extracted parasitics
+check-clock-slew:
+	@mkdir -p build/checks/clock_slew; status=0; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  ODB=$(CHECK_CLOCK_ODB) SPEF=$(CHECK_SPEF_DIR)/$$corner.spef CORNER=$$corner MODE=$$mode \
+	    openroad -exit -no_init -no_splash scripts/clock_slew.tcl > build/checks/clock_slew/$$mode.$$corner.log 2>&1 \
+	    || status=1; \
+	  grep "^clock slew\|^CLOCK_SLEW" build/checks/clock_slew/$$mode.$$corner.log || { echo "CLOCK_SLEW FAIL: no result for $$mode $$corner"; status=1; }; \
+	done; done; exit $$status
