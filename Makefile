@@ -35,7 +35,7 @@ synth_settings = DESIGN_NAME PLATFORM VERILOG_FILES SDC_FILE MACROS ADDITIONAL_L
   ASAP7_USE_VT CORNER CORNERS WC_LIB_FILES BC_LIB_FILES SYNTH_HDL_FRONTEND SYNTH_SCRIPT SYNTH_ARGS \
   ADDER_MAP_FILE ABC_CLOCK_PERIOD_IN_PS
 floorplan_settings = DIE_AREA CORE_AREA POST_FLOORPLAN_TCL IO_CONSTRAINTS MACRO_PLACEMENT_TCL PDN_TCL MACRO_PLACE_HALO \
-  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAPCELL_TCL
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAPCELL_TCL FASTROUTE_TCL
 place_settings = PLACE_PINS_ARGS POST_GLOBAL_PLACE_TCL GPL_TIMING_DRIVEN \
   GPL_ROUTABILITY_DRIVEN PLACE_DENSITY PLACE_DENSITY_LB_ADDON POST_DETAIL_PLACE_TCL \
   CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT
@@ -58,7 +58,7 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC)
 
 # Floorplan, pins, macros, taps, power grid and the scan flop swap
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_insert.tcl \
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_insert.tcl flow/fastroute.tcl \
     $(STAMPS)/floorplan.settings
 	$(ORFS) do-floorplan
 
@@ -73,8 +73,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, routing, fill, final report and GDS
-cts_settings = CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING PQ_SDC HOLD_SLACK_MARGIN CTS_ARGS
-route_settings = SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT
+cts_settings = CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING PQ_SDC HOLD_SLACK_MARGIN CTS_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+route_settings = SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT ENABLE_RESISTANCE_AWARE
 drt_settings = DETAILED_ROUTE_END_ITERATION
 final_settings = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 
@@ -120,7 +120,8 @@ signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/pondweed_qm.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(RESULTS) CHECK_ODB=$(RESULTS)/6_final.odb \
-	  CHECK_POWER_NETLIST=$(RESULTS)/6_final.v CHECK_POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	  CHECK_POWER_NETLIST=$(RESULTS)/6_final.v CHECK_POWER_SPEF=$(RESULTS)/6_final.spef \
+	  CHECK_CLOCK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF_DIR=$(SIGNOFF_OUT)/full/parasitics || status=1; \
 	exit $$status
 
 # Hand-off views

@@ -42,16 +42,19 @@ export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = flow/pdn.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
 
 # Placement
 # Timing-driven and routability-driven. The density target is the cells' own lower bound
-# plus a tenth of the free area. Cells are padded so that neighbours' M1 pins keep
+# plus 5% of the free area. With a tenth, the third release run left both ends of the core
+# empty and packed the centre to 79% (padded), where the detailed router's markers
+# gathered, so the target now spreads the cells over the whole core. Cells are padded so that neighbours' M1 pins keep
 # room for their M2 access; without padding, detailed routing left tens of thousands of
 # M2 end-of-line and short violations (runs/release.rst).
 export POST_GLOBAL_PLACE_TCL = flow/scan_insert.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY_LB_ADDON = 0.10
+export PLACE_DENSITY_LB_ADDON = 0.05
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
@@ -63,8 +66,17 @@ export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 export PRE_CTS_TCL = flow/cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Leaf clusters of at most 20 sinks within 25 um. The builder's defaults left register gates
+# driving 30 to 65 flops over tens of microns, and the flow's SDC asks for 60 ps at every
+# clock pin at the slow corner.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
 export PQ_SDC = constraints/flow.sdc
-export HOLD_SLACK_MARGIN = 15
+# The hold margin covers the 4 to 6 ps by which a block's hold reads worse in flat timing
+# at the top than alone. The third run's 15 ps gave 7,466 hold buffers, 2,575 of them
+# driving scan inputs and 2,263 driving further hold buffers.
+export HOLD_SLACK_MARGIN = 5
 
 # Routing
 # Slew, setup and hold are repaired with global-route parasitics before detailed routing,
@@ -72,6 +84,9 @@ export HOLD_SLACK_MARGIN = 15
 # the slew repair took a minute and lifted the worst setup slack from -255 to -115 ps,
 # and setup repair then met it in 35 minutes on three threads (runs/release2.rst).
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# Global routing puts long and critical nets on the upper, less resistive layers.
+export ENABLE_RESISTANCE_AWARE = 1
 
 # The router's first pass only: the routed database, GDS and a whole sign-off run then
 # come within one working day at this size (the first pass alone took 104 minutes on 15

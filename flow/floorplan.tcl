@@ -13,7 +13,7 @@ variable site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 # tracks (offset 0.012, pitch 0.048).
 variable m4_pitch [expr {round(0.048 * $dbu)}]
 variable channel_width [expr {round(14.0 * $dbu)}]
-variable centre_gap [expr {round(20.0 * $dbu)}]
+variable centre_gap [expr {round(28.0 * $dbu)}]
 
 # Macros by master and bank
 variable kinds {
@@ -116,6 +116,41 @@ foreach {key orient} $row {
   utl::info FLW 705 [format "%-40s %-20s %-3s %8.3f %8.3f" [$inst getName] [$master getName] $orient \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set x [expr {$x + [$master getWidth] + [space_after $index]}]
+  incr index
+}
+
+# Channel and gap blockages
+# The placer filled the channels and the centre gap with whatever logic sat nearby, so the
+# enqueue's port registers and the macro inputs' hold buffers were later legalised across
+# the macros. Each channel gets a soft blockage, which keeps global placement out and still
+# lets the tree and the repairs put their buffers there. The gap gets a partial blockage, so
+# the enqueue's port registers can sit under their pins with room left for their hold
+# buffers and clock leaf.
+variable gap_density 35
+variable index 0
+variable previous ""
+foreach {key orient} $row {
+  set inst [dict get $macro_of $key]
+  if {$previous ne ""} {
+    set left [$previous getBBox]
+    set right [$inst getBBox]
+    if {[$right xMin] - [$left xMax] > $dbu} {
+      set y_low [expr {max([$left yMin], [$right yMin])}]
+      if {$index == 6} {
+        create_blockage -region [list [expr {[$left xMax] / double($dbu)}] [expr {$y_low / double($dbu)}] \
+          [expr {[$right xMin] / double($dbu)}] [expr {$core_top / double($dbu)}]] -max_density $gap_density
+        set kind "gap, at most $gap_density%"
+      } else {
+        create_blockage -region [list [expr {[$left xMax] / double($dbu)}] [expr {$y_low / double($dbu)}] \
+          [expr {[$right xMin] / double($dbu)}] [expr {$core_top / double($dbu)}]] -soft
+        set kind "channel, soft"
+      }
+      utl::info FLW 706 [format "Blockage %-24s %8.3f %8.3f %8.3f %8.3f" $kind \
+        [expr {[$left xMax] / double($dbu)}] [expr {$y_low / double($dbu)}] \
+        [expr {[$right xMin] / double($dbu)}] [expr {$core_top / double($dbu)}]]
+    }
+  }
+  set previous $inst
   incr index
 }
 
