@@ -81,4 +81,95 @@ Three changes were tried in copies of the RTL, none of them in the repository:
 None reaches 2.0 on both sides, two bring reference-model errors at other seeds that are
 not explained yet, and the third breaks the single-flow rate. Closing the gap needs the
 enqueue and dequeue updates of one bucket's queue word to merge instead of taking turns.
-Both goals stay on the pending list with this cause.
+
+Fourth attempt: merged queue word
+---------------------------------
+
+The fourth attempt takes the lock out. An enqueue and a dequeue of one bucket are in flight
+together, and their queue word updates merge in one read-modify-write: E3 takes the count
+less one from a dequeue at D4 (and its new head at E4), E3 takes the count and new head
+from a dequeue at D5, and D3 takes the count plus one and the new tail from an enqueue at
+E4. When D5 and E4 write the same bucket in one cycle, E4 writes the merged word and the
+D5 write is dropped. The rule was written into the specification and the pipeline model
+first. The model, extended with the queue word, the link memory and the ring manager's
+stage registers, passed at 1,290,384 states in 91 s with three descriptors (four ran past
+five minutes) and caught each forward left out in 7 to 18 steps. The change was not kept,
+for the reasons below, so the specification, the model and the RTL in the repository keep
+the bucket lock.
+
+The sign-off bench run (seed 1 of each run) gave:
+
+.. code-block:: none
+
+   FIGURE enqueue_interval_cycles 2.001
+   FIGURE dequeue_interval_cycles 2.003
+   FIGURE single_flow_enqueue_interval_cycles 2.667
+   FIGURE single_flow_held_enqueue_interval_cycles 2.026
+   ERROR 3243.625 ns cycle 2917: one bucket takes a descriptor every 2.03 cycles, expected 2
+
+Every bench run was then repeated at seeds 1 to 20 with the compiled bench, on the RTL
+before the change and with it.
+
+.. list-table:: Bench runs at seeds 1 to 20
+   :header-rows: 1
+
+   * - Figure or run
+     - Before (bucket lock)
+     - Merged queue word
+   * - ``enqueue_interval_cycles``, mean and worst
+     - 2.0071, 2.015
+     - 2.0012, 2.003
+   * - ``dequeue_interval_cycles``, mean and worst
+     - 2.0065, 2.018
+     - 2.0030, 2.007
+   * - ``single_flow_enqueue_interval_cycles``
+     - 2.000 on every seed
+     - 2.667 on every seed
+   * - ``single_flow_held_enqueue_interval_cycles``
+     - 2.000 on every seed
+     - 2.026 on every seed
+   * - one-bank enqueue and dequeue, mean
+     - 3.994, 4.010
+     - 3.998, 4.001
+   * - flow
+     - 20 of 20 pass
+     - 0 of 20 pass (held single flow above 2.01)
+   * - moves
+     - 20 of 20 pass
+     - 19 of 20 pass (seed 7)
+   * - workload, partial, idle, latency, failover, resets, regs, mbist, longstall, random
+     - 20 of 20 pass each
+     - 20 of 20 pass each
+
+The single flow slows down because one bucket's enqueues alone fill its queue bank. Each
+enqueue reads and writes the single-port queue macro once, so one enqueue every two cycles
+takes every cycle of the bank. The lock used to cancel the flow's own dequeues while its
+enqueues streamed. Now each dequeue adds a queue read, and a write unless it meets an E4,
+in the same bank, and the enqueue loses those cycles. With the port held, the few
+dequeues before the member's FIFO fills still cost 2.026.
+
+Moves seed 7 fails in the reference model (``bucket 580 delivered on member 2, expected
+member mask 0008``, cycle 6626). Bucket 580 was moved from member 3 to 2 while non-empty,
+and 86 cycles later back to 3, while enqueues and dequeues of it ran every two to six
+cycles. A word then came out on member 2. The second attempt above failed moves 22 in a
+similar way after relaxing the E1 wait, so the bucket lock appears to also order a planned
+move against traffic in a way the specification does not state. This has not been traced.
+
+Both goals stay on the pending list. A merge that keeps the single-flow rate needs the
+dequeue to take the queue word from an enqueue of its bucket in flight instead of reading
+the bank, and the moves failure must be traced before the lock is taken out again.
+
+The changed specification was reviewed from the requirements and the specification alone.
+The review found the merge itself correct in the same-cycle and offset cases it traced, and
+two serious faults in the rule as written. First, the E3, E4 and D5 rows forwarded from any
+dequeue of the bucket, while only a served dequeue may forward: a dequeue held at D3 whose
+link read returns the old head would let the enqueue's E4 overwrite the head and lose a
+handle. The model did not see it, because every dequeue in it serves its bucket. Second,
+nothing stopped two enqueues of one bucket being granted one cycle apart after a lost
+arbitration, and the second E3 would then miss the first one's E4 write and lose a
+descriptor. The review also found that the hazard rule "while a unit holds a bucket, only
+that bucket's ring link can change" no longer held, and that the read-visibility rule was
+stated three ways. Because the change was dropped, these findings need no test in the
+present design. A fifth attempt must carry the served condition and an enqueue-to-enqueue
+rule or forward, model held and moved dequeues and two enqueues in flight, and turn each
+case into a directed test.
