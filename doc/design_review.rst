@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work, and a second set of cases was worked
 through it later. The model checking of the relink protocol and the map
-pipeline added the last two rows. Each row gives the failing case, its
+pipeline added rows M1 and M2, and the review of the merged queue word, which was
+not adopted, added rows T1 and T2. Each row gives the failing case, its
 severity, the fix as built, and the testbench run, model, unit test or check
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -121,3 +122,13 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - The interface requires every member to keep at most 2,048 words delivered and not completed (Completions); the block does not check it.
      - not yet covered
+   * - T1
+     - Merged queue word (fourth throughput attempt): the E3, E4 and D5 rows forward from any dequeue of the bucket, so a dequeue held at D3, whose link read returns the old head, lets the enqueue's E4 overwrite the head (bucket at head 3, tail 4, count 2 becomes 4, 7, 2, and handle 3 is lost).
+     - serious
+     - The merge was not adopted and the bucket lock stays, so the case cannot arise. A later merge must forward from served dequeues only (``runs/throughput.rst``).
+     - not applicable to the design as built
+   * - T2
+     - Merged queue word: after a lost arbitration two enqueues of one bucket can be granted one cycle apart, and the second E3 misses the first one's E4 write, so a descriptor is lost.
+     - serious
+     - The merge was not adopted; with the lock an enqueue waits for the bucket. A later merge needs an enqueue-to-enqueue rule or forward.
+     - not applicable to the design as built
