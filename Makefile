@@ -64,7 +64,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.
 
 # Global placement and scan stitching
 global_place: $(RESULTS)/3_3_place_gp.odb
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_insert.tcl $(STAMPS)/place.settings
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_insert.tcl flow/global_place_post.tcl $(STAMPS)/place.settings
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Resizing and detailed placement

@@ -51,7 +51,7 @@ export FASTROUTE_TCL = flow/fastroute.tcl
 # gathered, so the target now spreads the cells over the whole core. Cells are padded so that neighbours' M1 pins keep
 # room for their M2 access; without padding, detailed routing left tens of thousands of
 # M2 end-of-line and short violations (runs/release.rst).
-export POST_GLOBAL_PLACE_TCL = flow/scan_insert.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.05
