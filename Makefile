@@ -124,21 +124,71 @@ signoff: $(RESULTS)/6_final.gds
 	exit $$status
 
 # Hand-off views
-# GDS, final netlist, SPEF, the flow's final SDC and the mode SDCs, the abstract LEF, a
-# Liberty timing model for each corner and the power reports of the own checks. Each model
-# is written in a session of its own, because with both corners loaded the fast model
-# took the slow corner's clock-to-output.
-HANDOFF = $(WORK_HOME)/handoff/$(FLOW_VARIANT)
+# Into build/handoff/VARIANT: GDS, the netlist with and without supply pins, the SDC of
+# each mode, the abstract LEF, a Liberty model and SPEF for each corner, and the three
+# power reports. The SPEF is sign-off's extraction and the power reports come from
+# check-power-ratio on the final netlist and SPEF, so both must have run.
+# Each model is written in a session of its own with only its corner loaded, because
+# with both corners loaded the fast model took the slow corner's clock-to-output.
+HANDOFF = build/handoff/$(FLOW_VARIANT)
+HANDOFF_SPEF ?= $(SIGNOFF_OUT)/full/parasitics
+HANDOFF_POWER ?= build/checks/power_ratio
+HANDOFF_CORNERS = SS TT FF
+ORFS_PRINT = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk
+corner_libs = $$($(ORFS_PRINT) print-$(1)_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: *//' | tr '\n' ' ')
+liberty_SS = $(call corner_libs,WC)
+liberty_TT = $(call corner_libs,TC)
+liberty_FF = $(call corner_libs,BC)
+
+.PHONY: handoff-check
 handoff: $(RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF)
-	$(ORFS) CORNERS=WC do-generate_abstract
-	cp $(RESULTS)/pondweed_qm_WC.lib $(HANDOFF)/
-	$(ORFS) CORNERS=BC do-generate_abstract
-	cp $(RESULTS)/pondweed_qm_BC.lib $(HANDOFF)/
-	cp $(RESULTS)/pondweed_qm.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
-	  $(RESULTS)/6_final.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF)/
-	if [ -d build/checks/power_ratio ]; then cp build/checks/power_ratio/power.log $(HANDOFF)/power_reports.log; \
-	  else echo "handoff: no power reports, run make own-checks first"; exit 1; fi
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/check $(HANDOFF)/logs
+	for corner in $(HANDOFF_CORNERS); do \
+	  test -s $(HANDOFF_SPEF)/$$corner.spef || { echo "handoff: no $$corner SPEF in $(HANDOFF_SPEF), run make signoff first"; exit 1; }; \
+	done
+	grep -q '^POWER_RATIO' $(HANDOFF_POWER)/power.log || { echo "handoff: no power reports in $(HANDOFF_POWER), run make check-power-ratio first"; exit 1; }
+
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/pondweed_qm.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/pondweed_qm.v
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SPEF)/$$corner.spef $(HANDOFF)/pondweed_qm_$$corner.spef; done
+
+	for mode in func shift; do \
+	  HANDOFF_MODE=$$mode HANDOFF_LIBS="$(liberty_SS)" HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_SPEF)/SS.spef \
+	    HANDOFF_DIR=$(HANDOFF) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff_sdc.tcl \
+	    > $(HANDOFF)/logs/sdc_$$mode.log 2>&1 || { echo "handoff: $$mode SDC failed, see $(HANDOFF)/logs/sdc_$$mode.log"; exit 1; }; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in SS) libs="$(liberty_SS)";; TT) libs="$(liberty_TT)";; FF) libs="$(liberty_FF)";; esac; \
+	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_SPEF)/$$corner.spef \
+	    HANDOFF_DIR=$(HANDOFF) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff_model.tcl \
+	    > $(HANDOFF)/logs/model_$$corner.log 2>&1 || { echo "handoff: $$corner model failed, see $(HANDOFF)/logs/model_$$corner.log"; exit 1; }; \
+	done
+
+	for run in workload partial idle; do \
+	  { grep "^$$run " $(HANDOFF_POWER)/power.log; grep '^POWER_RATIO' $(HANDOFF_POWER)/power.log; } > $(HANDOFF)/power_$$run.rpt; \
+	  test $$(wc -l < $(HANDOFF)/power_$$run.rpt) -eq 2 || { echo "handoff: no $$run line in $(HANDOFF_POWER)/power.log"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory handoff-check
+
+# Read-back of the hand-off views
+# LEF and GDS in KLayout against the database's outline and pins, and each corner's
+# timing model in sta against the netlist with its SPEF.
+handoff-check:
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in SS) libs="$(liberty_SS)";; TT) libs="$(liberty_TT)";; FF) libs="$(liberty_FF)";; esac; \
+	  for view in netlist model; do \
+	    CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_NETLIST=$(HANDOFF)/pondweed_qm.v \
+	      CHECK_SPEF=$(HANDOFF)/pondweed_qm_$$corner.spef CHECK_MODEL=$(HANDOFF)/pondweed_qm_$$corner.lib \
+	      CHECK_WRAPPER=$(HANDOFF)/check/model_top.v CHECK_OUT=$(HANDOFF)/check/arcs_$${corner}_$$view.tsv \
+	      sta -no_init -threads $(NUM_CORES) -exit scripts/handoff_check.tcl > $(HANDOFF)/logs/check_$${corner}_$$view.log 2>&1 \
+	      || { echo "handoff-check: sta failed on the $$view at $$corner, see $(HANDOFF)/logs/check_$${corner}_$$view.log"; status=1; }; \
+	  done; \
+	done; \
+	$$PYTHON_EXE scripts/handoff_check.py $(HANDOFF) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(HANDOFF)/check/readback.txt || status=1; \
+	cat $(HANDOFF)/check/readback.txt; \
+	exit $$status
 
 # Checks in CI
 # The flow through placement in a variant of its own, without the metrics reports of
