@@ -24,12 +24,13 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Board driver and load
-# The hand-off's timing models are written without the driver (timing_model set),
-# because write_timing_model would count its delay into every arc.
+# The hand-off's timing models are written without either (timing_model set), because
+# write_timing_model counts the driver's delay into every input arc and the load into
+# every clock-to-output arc, on top of the load that the top gives the model.
 if {![info exists timing_model]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 4 [all_outputs]
 }
-set_load 4 [all_outputs]
 
 # Clock domain crossings
 # core_clk and fabric_clk are asynchronous. Every crossing ends in a two-flop synchroniser or

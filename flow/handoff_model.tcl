@@ -10,9 +10,9 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 
-# Functional constraints without the board driver
-# write_timing_model sets the port delays, loads and derates aside, but it keeps
-# set_driving_cell and would count the driver's delay into every arc of the model.
+# Functional constraints without the board driver and load
+# write_timing_model sets the port delays, loads and derates aside, but the driver's
+# delay and the load's effect on the output delays stay in its arcs.
 set ::clock_tree_built 1
 set timing_model 1
 source constraints/func.sdc
