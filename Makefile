@@ -124,9 +124,10 @@ signoff: $(RESULTS)/6_final.gds
 	exit $$status
 
 # Hand-off views
-# Into build/handoff/VARIANT: GDS, the netlist with and without supply pins, the SDC of
-# each mode, the abstract LEF, a Liberty model and SPEF for each corner, and the three
-# power reports. The SPEF is sign-off's extraction and the power reports come from
+# Into build/handoff/VARIANT: GDS, the netlist with and without supply pins, the abstract
+# LEF, the SDC of each mode, a Liberty model and SPEF for each corner, and the three power
+# reports. The SDC is written for each corner, because the register nearest the mean clock
+# arrival, from which the port budgets count, differs between corners. The SPEF is sign-off's extraction and the power reports come from
 # check-power-ratio on the final netlist and SPEF, so both must have run.
 # Each model is written in a session of its own with only its corner loaded, because
 # with both corners loaded the fast model took the slow corner's clock-to-output.
@@ -153,10 +154,14 @@ handoff: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/pondweed_qm.v
 	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SPEF)/$$corner.spef $(HANDOFF)/pondweed_qm_$$corner.spef; done
 
-	for mode in func shift; do \
-	  HANDOFF_MODE=$$mode HANDOFF_LIBS="$(liberty_SS)" HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_SPEF)/SS.spef \
-	    HANDOFF_DIR=$(HANDOFF) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff_sdc.tcl \
-	    > $(HANDOFF)/logs/sdc_$$mode.log 2>&1 || { echo "handoff: $$mode SDC failed, see $(HANDOFF)/logs/sdc_$$mode.log"; exit 1; }; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in SS) libs="$(liberty_SS)";; TT) libs="$(liberty_TT)";; FF) libs="$(liberty_FF)";; esac; \
+	  for mode in func shift; do \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_ODB=$(RESULTS)/6_final.odb \
+	      HANDOFF_SPEF=$(HANDOFF_SPEF)/$$corner.spef HANDOFF_DIR=$(HANDOFF) \
+	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$${mode}_$$corner.log 2>&1 \
+	      || { echo "handoff: $$mode SDC at $$corner failed, see $(HANDOFF)/logs/sdc_$${mode}_$$corner.log"; exit 1; }; \
+	  done; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in SS) libs="$(liberty_SS)";; TT) libs="$(liberty_TT)";; FF) libs="$(liberty_FF)";; esac; \
@@ -172,21 +177,24 @@ handoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff-check
 
 # Read-back of the hand-off views
-# LEF and GDS in KLayout against the database's outline and pins, and each corner's
-# timing model in sta against the netlist with its SPEF.
+# LEF and GDS in KLayout against the database's outline and pins, each corner's timing
+# model in sta against the netlist with its SPEF, and the netlist with SPEF and the
+# written functional SDC against sign-off's setup and hold slack.
 handoff-check:
 	status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in SS) libs="$(liberty_SS)";; TT) libs="$(liberty_TT)";; FF) libs="$(liberty_FF)";; esac; \
-	  for view in netlist model; do \
+	  for view in netlist model constraints; do \
 	    CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_NETLIST=$(HANDOFF)/pondweed_qm.v \
 	      CHECK_SPEF=$(HANDOFF)/pondweed_qm_$$corner.spef CHECK_MODEL=$(HANDOFF)/pondweed_qm_$$corner.lib \
-	      CHECK_WRAPPER=$(HANDOFF)/check/model_top.v CHECK_OUT=$(HANDOFF)/check/arcs_$${corner}_$$view.tsv \
+	      CHECK_WRAPPER=$(HANDOFF)/check/model_top.v CHECK_SDC=$(HANDOFF)/pondweed_qm_func_$$corner.sdc \
+	      CHECK_OUT=$(HANDOFF)/check/arcs_$${corner}_$$view.tsv \
 	      sta -no_init -threads $(NUM_CORES) -exit scripts/handoff_check.tcl > $(HANDOFF)/logs/check_$${corner}_$$view.log 2>&1 \
 	      || { echo "handoff-check: sta failed on the $$view at $$corner, see $(HANDOFF)/logs/check_$${corner}_$$view.log"; status=1; }; \
 	  done; \
 	done; \
-	$$PYTHON_EXE scripts/handoff_check.py $(HANDOFF) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(HANDOFF)/check/readback.txt || status=1; \
+	$$PYTHON_EXE scripts/handoff_check.py $(HANDOFF) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(SIGNOFF_OUT)/full/report.json \
+	  > $(HANDOFF)/check/readback.txt || status=1; \
 	cat $(HANDOFF)/check/readback.txt; \
 	exit $$status
 

@@ -1,11 +1,14 @@
 """Read-back of the hand-off views of pondweed_qm against the routed database.
 
-    $PYTHON_EXE scripts/handoff_check.py HANDOFF_DIR KLAYOUT_TECH_FILE
+    $PYTHON_EXE scripts/handoff_check.py HANDOFF_DIR KLAYOUT_TECH_FILE SIGNOFF_REPORT
 
 The LEF and the GDS are read in KLayout and held to the outline and pins that the
 database gave (check/pins.tsv). The port arcs of each timing model are held to those of
-the netlist with SPEF (check/arcs_*.tsv, from scripts/handoff_check.tcl in sta).
+the netlist with SPEF, and the slack of the netlist with SPEF and the written SDC to
+sign-off's (check/arcs_*.tsv, from scripts/handoff_check.tcl in sta).
 """
+
+import json
 
 import os
 import re
@@ -16,13 +19,16 @@ import klayout.db as kdb
 CORNERS = ["SS", "TT", "FF"]
 # Model and netlist arcs may differ by rounding in the model's tables, not by more.
 ARC_TOLERANCE_PS = 5.0
+# write_timing_model gives each clock-to-output arc its latest delay alone, so the model's
+# earliest clock-to-output is a late figure and is reported, not compared.
+LATE_ONLY = {"clock_to_output_min"}
 
 VIEWS = (
     ["pondweed_qm.gds", "pondweed_qm.v", "pondweed_qm_pg.v", "pondweed_qm.lef",
-     "pondweed_qm_func.sdc", "pondweed_qm_shift.sdc",
      "power_workload.rpt", "power_partial.rpt", "power_idle.rpt"]
     + [f"pondweed_qm_{corner}.lib" for corner in CORNERS]
     + [f"pondweed_qm_{corner}.spef" for corner in CORNERS]
+    + [f"pondweed_qm_{mode}_{corner}.sdc" for mode in ["func", "shift"] for corner in CORNERS]
 )
 
 
@@ -198,6 +204,7 @@ def check_arcs(directory, report):
                 corner_name, view_name, group, quantity, value = line.split()
                 arcs[(corner_name, view_name, group, quantity)] = float(value)
     keys = sorted({key[2:] for key in arcs}, key=lambda key: (key[0], key[1]))
+    late_only = 0.0
     report.append("")
     report.append(f"{'ports':<14} {'arc (ps)':<20} " + " ".join(f"{corner + ' netlist':>11} {corner + ' model':>9}" for corner in CORNERS))
     for group, quantity in keys:
@@ -208,14 +215,47 @@ def check_arcs(directory, report):
             cells.append(f"{netlist if netlist is not None else '-':>11} {model if model is not None else '-':>9}")
             if netlist is None or model is None:
                 failures.append(f"timing: {group} {quantity} at {corner} is missing from the netlist or the model")
+            elif quantity in LATE_ONLY:
+                late_only = max(late_only, model - netlist)
             elif abs(netlist - model) > ARC_TOLERANCE_PS:
                 failures.append(f"timing: {group} {quantity} at {corner} is {model} ps in the model and {netlist} ps in the netlist")
-        report.append(f"{group:<14} {quantity:<20} " + " ".join(cells))
+        marker = " (model: late only)" if quantity in LATE_ONLY else ""
+        report.append(f"{group:<14} {quantity:<20} " + " ".join(cells) + marker)
+    report.append("")
+    report.append(f"Arcs compared within {ARC_TOLERANCE_PS} ps. The models' earliest clock-to-output is up to "
+                  f"{late_only:.1f} ps later than the netlist's, so hold at the block's outputs must be timed "
+                  "with the netlist and SPEF.")
+    return failures
+
+
+def check_slack(directory, signoff_report, report):
+    failures = []
+    if not os.path.exists(signoff_report):
+        return [f"slack: no sign-off report {signoff_report}"]
+    figures = json.load(open(signoff_report)).get("figures", {})
+    report.append("")
+    report.append(f"{'func slack (ps)':<20} {'corner':<7} {'sta':>8} {'sign-off':>9}")
+    for corner in CORNERS:
+        path = os.path.join(directory, f"arcs_{corner}_constraints.tsv")
+        found = {}
+        if os.path.exists(path):
+            for line in open(path):
+                _, _, _, name, value = line.split()
+                found[name] = float(value)
+        for name in ["setup_slack", "hold_slack"]:
+            key = f"{name}_func_{corner}_ns"
+            if name not in found or key not in figures:
+                failures.append(f"slack: no {name} at {corner} from sta or from sign-off")
+                continue
+            signoff = figures[key] * 1000.0
+            report.append(f"{name:<20} {corner:<7} {found[name]:>8.1f} {signoff:>9.1f}")
+            if abs(found[name] - signoff) > ARC_TOLERANCE_PS:
+                failures.append(f"slack: {name} at {corner} is {found[name]:.1f} ps in sta and {signoff:.1f} ps in sign-off")
     return failures
 
 
 def main():
-    directory, tech_file = sys.argv[1], sys.argv[2]
+    directory, tech_file, signoff_report = sys.argv[1], sys.argv[2], sys.argv[3]
     report = []
     failures = [f"missing or empty view {name}" for name in VIEWS
                 if not os.path.exists(os.path.join(directory, name))
@@ -230,6 +270,7 @@ def main():
         if os.path.exists(os.path.join(directory, "pondweed_qm.gds")):
             failures += check_gds(os.path.join(directory, "pondweed_qm.gds"), outline, pins, tech_file, report)
     failures += check_arcs(os.path.join(directory, "check"), report)
+    failures += check_slack(os.path.join(directory, "check"), signoff_report, report)
     for line in report:
         print(line)
     for failure in failures:

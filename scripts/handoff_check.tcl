@@ -1,20 +1,39 @@
 # Port arcs of pondweed_qm at one corner, from the netlist with SPEF or from the timing model
 #
-#   CHECK_VIEW=netlist|model CHECK_CORNER=SS CHECK_LIBS=... CHECK_NETLIST=... CHECK_SPEF=... \
-#     CHECK_MODEL=... CHECK_WRAPPER=... CHECK_OUT=... sta -no_init -exit scripts/handoff_check.tcl
+#   CHECK_VIEW=netlist|model|constraints CHECK_CORNER=SS CHECK_LIBS=... CHECK_NETLIST=... CHECK_SPEF=... \
+#     CHECK_MODEL=... CHECK_WRAPPER=... CHECK_SDC=... CHECK_OUT=... sta -no_init -exit scripts/handoff_check.tcl
 #
-# Both views get the same constraints: ideal inputs, no load, no derate and no uncertainty,
-# which is how write_timing_model measures. Each figure is an arc as seen from the pins, so
-# the two views must agree.
+# The constraints view reads the netlist with SPEF and the written functional SDC, for the
+# block's worst setup and hold slack. The netlist and model views get the same constraints:
+# ideal inputs, no derate and no uncertainty, which is how write_timing_model measures, and
+# the specification's 4 fF on every output. Each figure is then an arc as seen from the
+# pins, so the two views must agree.
 
 set view $::env(CHECK_VIEW)
 set corner $::env(CHECK_CORNER)
 
-suppress_message STA 1212
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
-if {$view eq "netlist"} {
+if {$view eq "constraints"} {
+  read_verilog $::env(CHECK_NETLIST)
+  link_design pondweed_qm
+  read_spef $::env(CHECK_SPEF)
+  read_sdc $::env(CHECK_SDC)
+  set file [open $::env(CHECK_OUT) w]
+  foreach {name side} {setup_slack max hold_slack min} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts $file [join [list $corner constraints all $name [format %.1f $worst]] \t]
+  }
+  close $file
+  exit
+} elseif {$view eq "netlist"} {
   read_verilog $::env(CHECK_NETLIST)
   link_design pondweed_qm
   read_spef $::env(CHECK_SPEF)
@@ -47,6 +66,7 @@ set groups {
   dequeue       core_clk   output {deq_valid[*] deq_data[*]}
   ahb_out       fabric_clk output {HRDATA[*] HREADYOUT HRESP}
 }
+set_load 4 [all_outputs]
 foreach {group clock direction names} $groups {
   if {$direction eq "input"} {
     set_input_delay 0 -clock $clock [get_ports $names]
