@@ -347,3 +347,6 @@ runs during the trial. Synthesis counts and the engine sizing are in
 ``sizing.rst``. The picture in the README is the third release run's GDS (``release3.png``); ``placement.png`` is the ``final`` run's placement. Its worst path is the
 failover mask lookup into ``u_enqueue.e4_mask`` (785 failing endpoints). The ``rtl`` runs that
 closed the core clock at placement are described in the record "Core clock closure at placement".
+
+The record "Hand-off views of the third release run" covers the views that ``make handoff``
+built from that run's routed database and how each of them read back.

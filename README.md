@@ -111,8 +111,11 @@ the project's own check):
   third release run ran its stages as `make cts`, `grt`, `route` and `final`, wrote the
   GDS with the flow's `do-gds` step after the empty-macro fix (ebbc060), and ran the
   sign-off command and `make own-checks` side by side rather than one after the other.
-- Hand-off views: `make handoff` is written but was not run on this design; the Liberty
-  models would still count the clock port's driving cell into their arcs.
+- Hand-off views: `make handoff` ran on the third release run's database (run record
+  "Hand-off views of the third release run"), so the views are those of a design that
+  is not signed off. The Liberty models carry the late clock-to-output only, so hold at
+  the block's outputs must be timed with the netlist and SPEF (integration notes,
+  Views).
 - The pipeline model was listed as not covering the ring manager's take stage register,
   and that has not been rechecked since the RTL changes that followed.
 
@@ -157,7 +160,8 @@ Verilog, KLayout and, outside CI, rumur for the protocol models.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages to GDS, each rebuilt only when its inputs or its settings change |
 | `make signoff` | the whole sign-off run on the routed design, then `make own-checks` on the same results |
 | `make eco` | timing ECO on the routed database into the `_eco` variant, then its final stage (written, not run yet) |
-| `make handoff` | GDS, netlist, SPEF, SDC, abstract LEF, a Liberty model for each corner and the power reports |
+| `make handoff` | GDS, netlist, SPEF, SDC, abstract LEF, a Liberty model for each corner and the power reports, then `make handoff-check` |
+| `make handoff-check` | reads the hand-off views back: LEF and GDS in KLayout, the models and the netlist with SPEF in sta |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make unit` | unit tests of the periphery (bank arbiter, self-test, registers, crossing) |
 | `make model` | the two Murphi models (rumur), outside CI |
@@ -177,5 +181,5 @@ Verilog, KLayout and, outside CI, rumur for the protocol models.
 | `flow/` | ORFS configuration and the hook scripts: synthesis, floorplan, pins, power grid, scan, clock tree, ECO |
 | `scripts/` | the project's own checks, the early IR estimate and the layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes for the top level |
 | `runs/` | table of runs, run records, the layout picture |
