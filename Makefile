@@ -125,12 +125,13 @@ signoff: $(RESULTS)/6_final.gds
 
 # Hand-off views
 # Into build/handoff/VARIANT: GDS, the netlist with and without supply pins, the abstract
-# LEF, the SDC of each mode, a Liberty model and SPEF for each corner, and the three power
-# reports. The SDC is written for each corner, because the register nearest the mean clock
-# arrival, from which the port budgets count, differs between corners. The SPEF is sign-off's extraction and the power reports come from
+# LEF, the SDC of each mode and a Liberty model and SPEF for each corner, and the three
+# power reports. The SPEF is sign-off's extraction and the power reports come from
 # check-power-ratio on the final netlist and SPEF, so both must have run.
-# Each model is written in a session of its own with only its corner loaded, because
-# with both corners loaded the fast model took the slow corner's clock-to-output.
+# The SDC is written at each corner, because the register nearest the mean clock
+# arrival, from which the port budgets count, differs between corners. Each model is
+# written in a session of its own with only its corner loaded, because with both
+# corners loaded the fast model took the slow corner's clock-to-output.
 HANDOFF = build/handoff/$(FLOW_VARIANT)
 HANDOFF_SPEF ?= $(SIGNOFF_OUT)/full/parasitics
 HANDOFF_POWER ?= build/checks/power_ratio
