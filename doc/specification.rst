@@ -749,11 +749,23 @@ their M4 pins must land on tracks.
 
 The macros stand in one row against the north core edge, unrotated, grouped by
 bank and mirrored so that two macros face each of six channels of 14 um (R12).
-Each channel holds that pair's bank arbiters and write buffers and the macro
-inputs' hold buffers, and keeps 12 um rows inside 1 um keep-outs. A gap of about
-20 um in the middle lets the enqueue pins in, and the enqueue pipeline sits
-below them. The row is 102.6 + 6 x 14 + 20 = 207 um wide, centred, 75 um from
-each end. The dequeue unit, ring manager, counters and relink units sit in the
+The channels keep 12 um rows inside 1 um keep-outs and hold the macro inputs'
+hold buffers and the clock buffers of the macro gates. A gap of 28 um in the
+middle lets the enqueue pins in, with the enqueue's port registers under them and
+the rest of the enqueue pipeline below. The row is 102.6 + 6 x 14 + 28 = 215 um
+wide, centred, 77 um from each end.
+
+On the third release run the placer filled the channels and the gap with whatever
+logic sat nearby. After the tree and the repairs the gap was at 69% and the
+channels at 60%, and the enqueue's hold buffers and clock leaves were legalised on
+both sides of the map macros beside the gap, with clock-pin slews up to 717 ps
+(``runs/release3_layout.rst``). Each channel therefore has a soft placement
+blockage over the macro row's height, which keeps global placement out and still
+lets the tree and the repairs put buffers there. The gap has a partial blockage of
+35% during global placement only, because the detailed placer treats a partial
+blockage as a hard one. The density target is the cells' own bound plus 5% of the
+free area, so the cells cover the whole core: with a tenth, the ends of the die
+stayed half empty while the band under the row was packed. The dequeue unit, ring manager, counters and relink units sit in the
 band below the row, with the walker against the map macros. The member
 schedulers sit along the south edge in member order, each in its 22.4 um
 sixteenth under its own pins. The AHB register file, ``pq_cdc`` and the MBIST

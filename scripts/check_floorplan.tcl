@@ -112,7 +112,7 @@ set expected_row {
   map2 MY  queue2 R0  link2 MY  map3 R0  queue3 MY  link3 R0
 }
 set channel_range {13.0 16.0}
-set gap_range {18.0 24.0}
+set gap_range {26.0 30.0}
 
 proc macro_bank {name kind} {
   if {[regexp "${kind}_ram\[_\\\[\]*(\[0-9\]+)" $name -> bank]} {
