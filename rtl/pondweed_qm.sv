@@ -59,6 +59,15 @@ module pondweed_qm #(
   logic        mbist_on;
   logic [ENGINES-1:0] engine_on;
   logic [15:0] member_on;
+  logic [3:0]  map_arb_clk;
+  logic [3:0]  queue_arb_clk;
+  logic [3:0]  link_arb_clk;
+  logic [3:0]  map_arb_on;
+  logic [3:0]  queue_arb_on;
+  logic [3:0]  link_arb_on;
+  logic [3:0]  map_arb_wake;
+  logic [3:0]  queue_arb_wake;
+  logic [3:0]  link_arb_wake;
 
   // bank arbiters, bank b of each store
   logic [19:0]  map_rd_req;
@@ -260,11 +269,18 @@ module pondweed_qm #(
   logic         enqueue_wake;
   logic         dequeue_wake;
   logic         relink_wake;
+  logic [3:0]   relink_map_wake;
+  logic [3:0]   relink_queue_wake;
+  logic         relink_ring_wake;
+  logic         traffic_wake;
 
   // crossing, registers and self-test
   logic [1023:0] failover_table;
   logic [255:0]  usable_slots;
+  logic [15:0]   service_loaded;
+  logic          table_fresh;
   logic          table_loaded;
+  logic          table_update;
   logic          cmd_valid;
   logic [9:0]    cmd_bucket;
   logic [3:0]    cmd_member;
@@ -341,6 +357,10 @@ module pondweed_qm #(
   );
 
   // Unit clock enables are flops on the free clock, computed a cycle ahead, and held on in reset.
+  // A bank arbiter wakes for its own work and for every unit that may ask it in the next cycle.
+  // The map arbiters also follow the ring manager's clock, whose write register feeds them.
+  assign traffic_wake = enqueue_wake || dequeue_wake;
+
   always_ff @(posedge core_clk) begin
     if (!dp_rst_n) begin
       enqueue_on <= 1'b1;
@@ -349,13 +369,19 @@ module pondweed_qm #(
       relink_on <= 1'b1;
       engine_on <= '1;
       member_on <= '1;
+      map_arb_on <= '1;
+      queue_arb_on <= '1;
+      link_arb_on <= '1;
     end else begin
       enqueue_on <= enqueue_wake;
       dequeue_on <= dequeue_wake;
-      ring_on <= enqueue_wake || dequeue_wake || relink_wake || (|map_wr_req) || (|lane_q_valid);
+      ring_on <= traffic_wake || relink_ring_wake || (|map_wr_req) || (|lane_q_valid);
       relink_on <= relink_wake || insert_wake;
       engine_on <= engine_wake;
       member_on <= member_active | member_wake | member_word_valid;
+      map_arb_on <= map_arb_wake | relink_map_wake | {4{traffic_wake || ring_on}};
+      queue_arb_on <= queue_arb_wake | relink_queue_wake | {4{traffic_wake}};
+      link_arb_on <= link_arb_wake | {4{traffic_wake}};
     end
   end
 
@@ -434,6 +460,28 @@ module pondweed_qm #(
     logic        unused_link_ram_we;
     logic [6:0]  unused_link_ram_addr;
 
+    // arbiter clocks
+    pq_clock_gate u_map_arb_gate (
+      .clk         (core_clk),
+      .enable      (map_arb_on[b]),
+      .test_enable (scan_en),
+      .gated_clk   (map_arb_clk[b])
+    );
+
+    pq_clock_gate u_queue_arb_gate (
+      .clk         (core_clk),
+      .enable      (queue_arb_on[b]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_arb_clk[b])
+    );
+
+    pq_clock_gate u_link_arb_gate (
+      .clk         (core_clk),
+      .enable      (link_arb_on[b]),
+      .test_enable (scan_en),
+      .gated_clk   (link_arb_clk[b])
+    );
+
     // map: walker, enqueue, dequeue, engines, registers. The walker goes first so that a failover
     // keeps its pace under full traffic.
     assign map_rd_req[b*5 +: 5] = {access_map_rd_req[b], engine_map_rd_req[b], deq_map_rd_req[b], enq_map_rd_req[b], walk_rd_req[b]};
@@ -454,7 +502,7 @@ module pondweed_qm #(
       .BANK   (b),
       .DUAL   (0)
     ) u_map_arb (
-      .clk        (core_clk),
+      .clk        (map_arb_clk[b]),
       .rst_n      (dp_rst_n),
       .rd_req     (map_rd_req[b*5 +: 5]),
       .rd_addr    (map_rd_addr[b*40 +: 40]),
@@ -477,7 +525,8 @@ module pondweed_qm #(
       .ram_wen    (unused_map_ram_wen),
       .ram_waddr  (unused_map_ram_waddr),
       .ram_wmask  (unused_map_ram_wmask),
-      .ram_rdata  (map_ram_rdata[b*32 +: 32])
+      .ram_rdata  (map_ram_rdata[b*32 +: 32]),
+      .wake       (map_arb_wake[b])
     );
 
     pq_map_ram u_map_ram (
@@ -514,7 +563,7 @@ module pondweed_qm #(
       .BANK   (b),
       .DUAL   (0)
     ) u_queue_arb (
-      .clk        (core_clk),
+      .clk        (queue_arb_clk[b]),
       .rst_n      (dp_rst_n),
       .rd_req     (queue_rd_req[b*4 +: 4]),
       .rd_addr    (queue_rd_addr[b*32 +: 32]),
@@ -537,7 +586,8 @@ module pondweed_qm #(
       .ram_wen    (unused_queue_ram_wen),
       .ram_waddr  (unused_queue_ram_waddr),
       .ram_wmask  (unused_queue_ram_wmask),
-      .ram_rdata  (queue_ram_rdata[b*34 +: 34])
+      .ram_rdata  (queue_ram_rdata[b*34 +: 34]),
+      .wake       (queue_arb_wake[b])
     );
 
     pq_queue_ram u_queue_ram (
@@ -566,7 +616,7 @@ module pondweed_qm #(
       .BANK   (b),
       .DUAL   (1)
     ) u_link_arb (
-      .clk        (core_clk),
+      .clk        (link_arb_clk[b]),
       .rst_n      (dp_rst_n),
       .rd_req     (link_rd_req[b]),
       .rd_addr    (link_rd_addr[b*7 +: 7]),
@@ -589,7 +639,8 @@ module pondweed_qm #(
       .ram_wen    (link_ram_wen[b]),
       .ram_waddr  (link_ram_waddr[b*7 +: 7]),
       .ram_wmask  (link_ram_wmask[b*64 +: 64]),
-      .ram_rdata  (link_ram_rdata[b*64 +: 64])
+      .ram_rdata  (link_ram_rdata[b*64 +: 64]),
+      .wake       (link_arb_wake[b])
     );
 
     pq_link_ram u_link_ram (
@@ -631,9 +682,15 @@ module pondweed_qm #(
   // The table is registered, so it follows the service state one cycle late. A choice made in that
   // cycle is the one it would have been a cycle earlier, and an insert into a ring that has just
   // gone out of service arms that member's walk again, as for any choice made before a fall.
+  // The table reloads only when the service state or the table copy has changed since its last
+  // load, or in reset, which leaves it exactly as a load in every cycle would.
   always_ff @(posedge core_clk) begin
-    for (int slot = 0; slot < 256; slot++) begin
-      usable_slots[slot] <= in_service[failover_table[slot*4 +: 4]];
+    table_fresh <= table_update;
+    if (!dp_rst_n || table_fresh || in_service != service_loaded) begin
+      service_loaded <= in_service;
+      for (int slot = 0; slot < 256; slot++) begin
+        usable_slots[slot] <= in_service[failover_table[slot*4 +: 4]];
+      end
     end
   end
 
@@ -947,7 +1004,10 @@ module pondweed_qm #(
     .acc_rdata            (acc_rdata),
     .acc_error            (acc_error),
     .core_ready           (core_ready),
-    .wake                 (relink_wake)
+    .wake                 (relink_wake),
+    .map_wake             (relink_map_wake),
+    .queue_wake           (relink_queue_wake),
+    .ring_wake            (relink_ring_wake)
   );
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
@@ -1079,6 +1139,7 @@ module pondweed_qm #(
     .table_write       (table_write),
     .failover_table    (failover_table),
     .table_loaded      (table_loaded),
+    .table_update      (table_update),
     .cmd_valid         (cmd_valid),
     .cmd_bucket        (cmd_bucket),
     .cmd_member        (cmd_member),

@@ -42,7 +42,9 @@ module pq_bank_arb #(
   output logic                     ram_wen,
   output logic [ADDR_W-1:0]        ram_waddr,
   output logic [DATA_W-1:0]        ram_wmask,
-  input  logic [DATA_W-1:0]        ram_rdata
+  input  logic [DATA_W-1:0]        ram_rdata,
+
+  output logic                     wake
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -277,6 +279,10 @@ module pq_bank_arb #(
       rd_data <= merged;
     end
   end
+
+  // Work left for the next edge: reset, the clear, buffered or arriving writes and the read
+  // pipeline. New requests are foreseen by the requesters' own wakes in the top level.
+  assign wake = !rst_n || clearing || count != '0 || (|wr_req) || read_go || read_q || drained_valid;
 
   // writers must respect wr_room
   always_ff @(posedge clk) begin

@@ -27,6 +27,7 @@ module pq_cdc (
 
   output logic [1023:0] failover_table,
   output logic          table_loaded,
+  output logic          table_update,
   output logic          cmd_valid,
   output logic [9:0]    cmd_bucket,
   output logic [3:0]    cmd_member,
@@ -252,6 +253,10 @@ module pq_cdc (
   logic          table_capture;
   logic          table_clk;
   logic [1023:0] table_copy;
+  logic          access_change;
+  logic          table_change;
+  logic          core_awake;
+  logic          core_gated_clk;
 
   pq_sync #(.WIDTH(3)) u_core_sync (
     .clk (core_clk),
@@ -259,11 +264,29 @@ module pq_cdc (
     .q   ({fabric_hold_sync, access_toggle_sync, table_toggle_sync})
   );
 
+  // Core half clock. It runs in reset, while either half holds, while an access is served and
+  // on a toggle of either request. The toggle compares are the only logic after the flops, because
+  // the gate sees an early clock; the flop adds the cycle that follows each of them. The first edge
+  // of a core reset is lost here, so the half clears an edge after the others.
+  assign access_change = access_toggle_sync != access_seen;
+  assign table_change = table_toggle_sync != table_seen;
+
+  always_ff @(posedge core_clk) begin
+    core_awake <= !core_rst_n || core_hold || core_resetting || fabric_hold_sync || busy || access_change;
+  end
+
+  pq_clock_gate u_core_gate (
+    .clk         (core_clk),
+    .enable      (core_awake || fabric_hold_sync || access_change || table_change),
+    .test_enable (test_enable),
+    .gated_clk   (core_gated_clk)
+  );
+
   // Blocking. The core half blocks on its own reset or when the fabric half holds, and it is released
   // only after it has seen the fabric hold rise and fall again, that is after the fabric half is clear.
   // The resetting flag stays up until the fabric half is seen holding, so even a short core reset
   // cannot be missed by the slower fabric clock.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gated_clk) begin
     if (!core_rst_n) begin
       core_hold <= 1'b1;
       hold_seen <= fabric_hold_sync;
@@ -287,16 +310,16 @@ module pq_cdc (
   end
 
   // access capture and service
-  assign capture = !core_hold && !busy && (access_toggle_sync != access_seen);
+  assign capture = !core_hold && !busy && access_change;
   assign core_usable = core_ready && table_loaded && !bist_active;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gated_clk) begin
     if (core_hold || capture) begin
       access_seen <= access_toggle_sync;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gated_clk) begin
     if (capture) begin
       taken_write <= held_write;
       taken_addr <= held_addr;
@@ -328,7 +351,7 @@ module pq_cdc (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gated_clk) begin
     if (!core_rst_n) begin
       busy <= 1'b0;
       decided <= 1'b0;
@@ -368,13 +391,13 @@ module pq_cdc (
 
   // The acknowledge toggles have no reset. Resetting one would look like an answer to the fabric
   // half, which may see the toggle a cycle before it sees the core half blocked.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gated_clk) begin
     if (core_rst_n && busy && answer && !stale && !core_hold) begin
       access_ack <= !access_ack;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gated_clk) begin
     if (answer) begin
       answer_error <= answer_fail;
       answer_data <= answer_word;
@@ -386,15 +409,15 @@ module pq_cdc (
   assign cmd_member = taken_command[13:10];
 
   // table capture
-  assign table_capture = !core_hold && (table_toggle_sync != table_seen);
+  assign table_capture = !core_hold && table_change;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gated_clk) begin
     if (core_hold || table_capture) begin
       table_seen <= table_toggle_sync;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gated_clk) begin
     if (!core_rst_n || core_hold) begin
       table_loaded <= 1'b0;
     end else if (table_capture) begin
@@ -402,7 +425,7 @@ module pq_cdc (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gated_clk) begin
     if (table_capture) begin
       table_ack <= !table_ack;
     end
@@ -420,6 +443,7 @@ module pq_cdc (
   end
 
   assign failover_table = table_copy;
+  assign table_update = table_capture;
 
   // status toward the fabric
   always_ff @(posedge core_clk) begin

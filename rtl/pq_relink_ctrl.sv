@@ -127,7 +127,10 @@ module pq_relink_ctrl #(
   output logic                    acc_error,
   input  logic                    core_ready,
 
-  output logic                    wake
+  output logic                    wake,
+  output logic [3:0]              map_wake,
+  output logic [3:0]              queue_wake,
+  output logic                    ring_wake
 );
 
   import pq_pkg::*;
@@ -1018,5 +1021,38 @@ module pq_relink_ctrl #(
              || cmd_valid || cmd_count != 5'd0 || acc_valid || acc_state != ACC_IDLE || sweep_due || sweep_timer == 4'd14
              || (|engine_busy) || (|reserved) || w3_valid || (|walk_choice_valid) || (|release_member) || disp_valid || edit_valid || v0_valid || v1_valid || r1_valid || r2_valid
              || (|engine_eval_valid) || (|(inserted & out_of_service));
+
+
+  // Bank and ring manager clock enables, a cycle ahead
+  // An engine reads only from READ, which it enters from LOCK or with a sweep job, and it edits the
+  // ring only when it holds its lock or runs a failover. A sweep of a word without a live marker
+  // therefore neither locks nor wakes the ring manager.
+  always_comb begin
+    map_wake = '0;
+    queue_wake = '0;
+    if (walk_state != WALK_IDLE || start_found) begin
+      map_wake = '1;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (engine_read_request[e] || engine_lock_request[e]) begin
+        map_wake[engine_bucket[e*10 +: 2]] = 1'b1;
+        if (engine_read_count_needed[e]) begin
+          queue_wake[engine_bucket[e*10 +: 2]] = 1'b1;
+        end
+      end
+    end
+    if (|job_load) begin
+      map_wake[job_bucket[1:0]] = 1'b1;
+      if (job_kind == JOB_MOVE) begin
+        queue_wake[job_bucket[1:0]] = 1'b1;
+      end
+    end
+    if (acc_valid || acc_state != ACC_IDLE) begin
+      map_wake[acc_bank] = 1'b1;
+      queue_wake[acc_bank] = 1'b1;
+    end
+  end
+
+  assign ring_wake = walk_state != WALK_IDLE || start_found || edit_valid || (|(engine_failover | engine_lock_request | (engine_lock_held & engine_busy)));
 
 endmodule

@@ -40,12 +40,28 @@ module bank_arb_harness #(
   logic [ADDR_W-1:0] ram_waddr;
   logic [DATA_W-1:0] ram_wmask;
   logic [DATA_W-1:0] ram_rdata;
+  logic wake;
+  logic clock_on = 1'b1;
+  logic gated_clk;
 
   int passed = 0;
   int failed = 0;
   bit finished = 0;
 
   always #0.5 clk = !clk;
+
+  // The arbiter runs behind its clock gate as in the top level. Its own wake opens the gate a
+  // cycle ahead, and the requests of this cycle stand in for the requesters' wakes.
+  always @(posedge clk) begin
+    clock_on <= wake || !rst_n;
+  end
+
+  pq_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_on || rd_req != '0 || wr_req != '0),
+    .test_enable (1'b0),
+    .gated_clk   (gated_clk)
+  );
 
   pq_bank_arb #(
     .DATA_W (DATA_W),
@@ -56,7 +72,7 @@ module bank_arb_harness #(
     .INIT   (INIT),
     .BANK   (1),
     .DUAL   (DUAL)
-  ) dut (.*);
+  ) dut (.clk (gated_clk), .*);
 
   if (KIND == 0) begin : g_queue
     pq_queue_ram u_ram (
@@ -96,6 +112,7 @@ module bank_arb_harness #(
   int full_block = 0;
   int clears_seen = 0;
   int reads_checked = 0;
+  int gated_cycles = 0;
 
   task automatic check(input bit ok, input string what);
     if (ok) begin
@@ -155,6 +172,12 @@ module bank_arb_harness #(
       if (check_valid) begin
         reads_checked++;
         check(((rd_data ^ check_data) & check_known) == '0, $sformatf("rd_data %h expected %h known %h", rd_data, check_data, check_known));
+      end
+
+      // A closed gate needs an idle arbiter: nothing buffered, no clear and no read in flight.
+      if (!clock_on && rd_req == '0 && wr_req == '0) begin
+        gated_cycles++;
+        check(occupancy == 0 && clear_done && !check_valid && grant_prev == '0, "clock gated with work left");
       end
 
       // clear length
@@ -267,6 +290,13 @@ module bank_arb_harness #(
         rst_n = 1'b1;
       end
 
+      // now and then a quiet stretch, in which the gate closes
+      if ($urandom_range(49) == 0) begin
+        rd_req = '0;
+        wr_req = '0;
+        repeat ($urandom_range(12, 1)) @(negedge clk);
+      end
+
       // requesters hold until granted
       rd_req = rd_req & ~granted_last;
       for (int i = 0; i < N_RD; i++) begin
@@ -307,14 +337,15 @@ module bank_arb_harness #(
     check(reads_checked > 1000, $sformatf("only %0d reads checked", reads_checked));
     check(late_bypass > 0, "no write in the cycle after a grant");
     check(clears_seen > 1, "no reset in mid-traffic");
+    check(gated_cycles > 100, $sformatf("only %0d cycles with the clock gated", gated_cycles));
     if (DUAL != 0) begin
       check(masked_merge > 0, "no masked merge");
     end else begin
       check(urgent_block > 0, "no read held by wr_urgent");
       check(full_block > 0, "no read held by a full buffer");
     end
-    $display("kind %0d: %0d reads, %0d late bypasses, %0d masked merges, %0d urgent holds, %0d full holds, %0d clears",
-             KIND, reads_checked, late_bypass, masked_merge, urgent_block, full_block, clears_seen);
+    $display("kind %0d: %0d reads, %0d late bypasses, %0d masked merges, %0d urgent holds, %0d full holds, %0d clears, %0d gated cycles",
+             KIND, reads_checked, late_bypass, masked_merge, urgent_block, full_block, clears_seen, gated_cycles);
   endtask
 
 endmodule
