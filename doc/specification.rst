@@ -70,8 +70,9 @@ the entry by AND-OR, with no adder or slot multiplexer after the grant. The
 dequeue forms the grant already at D3 and registers it, because its D4 runs on
 into the ring manager's stage register.
 
-The table is a register in the top level, loaded every cycle, so it follows the
-service state one cycle late. The service state fans out from the south edge
+The table is a register in the top level that reloads whenever the service
+state or the table copy has changed since its last load, so it follows the
+service state one cycle late, exactly as if it were loaded every cycle. The service state fans out from the south edge
 to all 256 lookups, and the register keeps that fan-out out of the choice
 paths. A choice made in the cycle after a member falls can still name it. The
 bucket is then inserted into a ring that is out of service, which arms that
@@ -632,17 +633,50 @@ no lockup latches are needed. ``scan_out`` is gated by ``scan_en``.
 
 Clock gates use the ICG cell behind ``pq_clock_gate`` with its test enable on
 ``scan_en``. There are unit gates on the enqueue, dequeue, ring manager, relink
-controller, each engine and MBIST, and one gate per member scheduler. The bank
-arbiters and ``pq_cdc`` run on the free clock, apart from the two table copies
-in ``pq_cdc``, and each macro clock is gated by its own access in its wrapper.
+controller, each engine, each of the twelve bank arbiters, MBIST and the core half
+of ``pq_cdc``, and one gate per member scheduler. Each macro clock is gated by its
+own access in its wrapper, and the two table copies in ``pq_cdc`` have gates of
+their own. The free core clock still drives the reset synchronisers, the
+synchronisers and ready flag of ``pq_cdc``, the port, completion and status
+registers of the member schedulers, the enqueue's input register, the sweep
+timer, the core readiness flags, the usable-slot table behind the register gate
+that synthesis gives it, and the enable flops of the unit gates. On the fabric
+clock everything runs on the free clock apart from the snapshot in ``pq_cdc``.
+
 Unit gates sit near the root and see an early clock, so their enables come from
-flops on the free clock, with at most two gates after the flop. The MBIST gate
-opens on a registered copy of its run, start and reset terms, ORed with the
-start pulse itself, which gives the self-test one idle edge after each. The two
-gates in ``pq_cdc`` (the fabric snapshot and the core table copy) take their
-enables from the handshake flops alone. Every pulse into a gated unit comes
-from a flop whose setting condition is in that unit's wake, so its clock is
-open in the cycle the pulse is high.
+flops on the free clock, with at most two gates after the flop. Each enable flop is
+set a cycle ahead by its unit's wake, which covers every flop of the unit that can
+change at the next edge, and is held on in reset. Every pulse into a gated unit
+comes from a flop whose setting condition is in that unit's wake, so its clock is
+open in the cycle the pulse is high. Where a unit is asked by others, its wake also
+takes the wakes of the units that may ask it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Opens a cycle after
+   * - bank arbiter
+     - its own reset, clear, buffered or arriving write or read in flight; the enqueue or dequeue wake; for a map bank also the ring manager's clock, and the relink controller's walker, an engine about to read that bank or a register access to it (for a queue bank only engines on a planned move)
+   * - ring manager
+     - the enqueue or dequeue wake, its own map writes and write lanes, and from the relink controller only the walker, a pending edit, a failover engine and an engine that holds or asks for its lock
+   * - core half of ``pq_cdc``
+     - reset, a hold of either half, an access being served or a new access toggle, and without the flop also a fabric hold or a toggle of either request
+
+A sweep of a map word without a live marker takes no lock, so it opens the relink
+controller, one engine and one map bank, but not the ring manager. The MBIST gate
+opens on a registered copy of its run, start and reset terms, ORed with the start
+pulse itself, which gives the self-test one idle edge after each. The self-test
+holds the bank arbiters in reset, so their gates stay open while it runs. The
+gates of the table copy and the snapshot take their enables from the handshake
+flops alone. The core half of ``pq_cdc`` takes the first edge of a core reset one
+cycle after the other units, which the reset's length covers many times over.
+
+These gates were added after the third release run, whose routed design gave idle
+standard-cell power at 34.5% and partial load at 57.8% of full load, against
+limits of 15% and 40%. The clock took 5.4 of 7.3 mW at idle and 7.4 of 12.2 mW at
+partial load, because the bank arbiters and the core half of ``pq_cdc`` ran on the
+free clock and every sweep opened the ring manager.
 
 The background paper "A Consideration on Improvement of Fault Diagnostic
 Resolution by Control-Point Insertion Using Multiplexer Default Inputs"
