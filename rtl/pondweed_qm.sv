@@ -222,6 +222,9 @@ module pondweed_qm #(
   logic [15:0]  inserted;
   logic [15:0]  inserted_arm;
   logic         insert_wake;
+  logic         ring_wake;
+  logic         enq_ring_wake;
+  logic         deq_ring_wake;
 
   // engines
   logic [ENGINES-1:0]    job_load;
@@ -361,6 +364,11 @@ module pondweed_qm #(
   // The map arbiters also follow the ring manager's clock, whose write register feeds them.
   assign traffic_wake = enqueue_wake || dequeue_wake;
 
+  // The ring manager is asked only from the enqueue's insert queue, which E4 fills, and from the
+  // dequeue's D4 and edit queue, which D3 fills. Their bucket locks show exactly these stages.
+  assign enq_ring_wake = |enq_lock_valid[6:2];
+  assign deq_ring_wake = |deq_lock_valid[7:2];
+
   always_ff @(posedge core_clk) begin
     if (!dp_rst_n) begin
       enqueue_on <= 1'b1;
@@ -375,7 +383,7 @@ module pondweed_qm #(
     end else begin
       enqueue_on <= enqueue_wake;
       dequeue_on <= dequeue_wake;
-      ring_on <= traffic_wake || relink_ring_wake || (|map_wr_req) || (|lane_q_valid);
+      ring_on <= ring_wake || enq_ring_wake || deq_ring_wake || relink_ring_wake;
       relink_on <= relink_wake || insert_wake;
       engine_on <= engine_wake;
       member_on <= member_active | member_wake | member_word_valid;
@@ -892,7 +900,8 @@ module pondweed_qm #(
     .lane_q_word    (lane_q_word),
     .inserted       (inserted),
     .inserted_arm   (inserted_arm),
-    .insert_wake    (insert_wake)
+    .insert_wake    (insert_wake),
+    .wake           (ring_wake)
   );
 
   // relink controller and engines

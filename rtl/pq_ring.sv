@@ -60,7 +60,8 @@ module pq_ring (
 
   output logic [15:0]   inserted,
   output logic [15:0]   inserted_arm,
-  output logic          insert_wake
+  output logic          insert_wake,
+  output logic          wake
 );
 
   import pq_pkg::*;
@@ -583,5 +584,9 @@ module pq_ring (
   end
 
   assign insert_wake = (a_go && a_op_q == OP_INSERT) || (b_go && b_insert);
+
+  // own work for the next edge: a staged edit, the write register, the urgent flags and the
+  // insert pulses, each of which must fall again
+  assign wake = a_valid_q || b_waited || (|map_wr_req) || (|lane_q_valid) || (|map_wr_urgent) || (|inserted);
 
 endmodule
