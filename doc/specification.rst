@@ -659,7 +659,7 @@ takes the wakes of the units that may ask it:
    * - bank arbiter
      - its own reset, clear, buffered or arriving write or read in flight; the enqueue or dequeue wake; for a map bank also the ring manager's clock, and the relink controller's walker, an engine about to read that bank or a register access to it (for a queue bank only engines on a planned move)
    * - ring manager
-     - the enqueue or dequeue wake, its own map writes and write lanes, and from the relink controller only the walker, a pending edit, a failover engine and an engine that holds or asks for its lock
+     - its own staged edit, write register, urgent flags and insert pulses, the enqueue's E4 and insert queue, the dequeue's D3, D4 and edit queue, and from the relink controller only the walker, a pending edit, a failover engine and an engine that holds or asks for its lock
    * - core half of ``pq_cdc``
      - reset, a hold of either half, an access being served or a new access toggle, and without the flop also a fabric hold or a toggle of either request
 
@@ -676,7 +676,8 @@ These gates were added after the third release run, whose routed design gave idl
 standard-cell power at 34.5% and partial load at 57.8% of full load, against
 limits of 15% and 40%. The clock took 5.4 of 7.3 mW at idle and 7.4 of 12.2 mW at
 partial load, because the bank arbiters and the core half of ``pq_cdc`` ran on the
-free clock and every sweep opened the ring manager.
+free clock, every sweep opened the ring manager, and any enqueue or dequeue work
+opened it too.
 
 The background paper "A Consideration on Improvement of Fault Diagnostic
 Resolution by Control-Point Insertion Using Multiplexer Default Inputs"
