@@ -158,6 +158,26 @@ module pq_cdc_tb;
     end
   end
 
+  // ---------------------------------------------------------------- core half clock
+  // The core half runs behind its own clock gate, which must let through the edge that takes a
+  // request and the edge that takes a table toggle, each in the cycle after the synchronised
+  // toggle changes.
+  bit take_due = 0;
+  bit table_due = 0;
+  int takes_seen = 0;
+
+  always @(posedge core_clk) begin
+    if (take_due && core_rst_n) begin
+      takes_seen++;
+      check(dut.busy, "request not taken on the edge after its toggle");
+    end
+    if (table_due && core_rst_n) begin
+      check(dut.table_seen == dut.table_toggle_sync || dut.core_hold, "table toggle not taken on the edge after it changed");
+    end
+    take_due = core_rst_n && dut.capture;
+    table_due = core_rst_n && dut.table_capture;
+  end
+
   // ---------------------------------------------------------------- table order
   logic [1023:0] history [$];
   int history_at = 0;
@@ -396,6 +416,7 @@ module pq_cdc_tb;
     check(okay_commands > 200, $sformatf("only %0d commands answered", okay_commands));
     check(lost_commands > 50, $sformatf("only %0d commands cut by a fabric reset", lost_commands));
     check(history_at > 100, $sformatf("table copy moved through only %0d states", history_at));
+    check(takes_seen > 200, $sformatf("only %0d requests taken", takes_seen));
     $display("%0d reads, %0d commands OKAY, %0d ERROR, %0d cut, %0d table states, %0d core and %0d fabric resets",
              okay_reads, okay_commands, error_commands, lost_commands, history_at, core_resets, fabric_resets);
     $display("%0d passed, %0d failed", passed, failed);
