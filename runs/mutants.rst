@@ -49,6 +49,10 @@ threads, which takes 12 to 14 minutes.
      - commit 0a98403 (RTL of 4fcef90)
      - 26 of 30 (86.7%, passes)
      - 17 of 20 (85%, passes)
+   * - clock gates on the bank arbiters, the core half of ``pq_cdc`` and the ring manager
+     - commit 357a3c4
+     - 24 of 30 (80%, fails)
+     - 17 of 20 (85%, passes)
 
 The run at 418babb lost one: the queue bank 2 ``write_first`` mutant (below) was set
 aside and redrawn at 7c35441 and 4421ca7 but stayed a survivor at 418babb, where the
@@ -164,4 +168,33 @@ margin has to come from a port-level test of another survivor.
 The same trial showed that the ring manager's clock gate opens on every relink wake,
 so in the idle run it runs in 12 of every 16 cycles beside the relink controller's,
 while the sweep that wakes them sends no edit to the ring. This costs idle power and
-is not a functional fault. The RTL is frozen and this has not been changed.
+is not a functional fault. It was changed with the clock gates below, and a sweep
+without a live marker no longer opens the ring manager.
+
+Clock gates run
+---------------
+
+The clock gates that followed the third release run's power-ratio failure (idle 34.5%
+and partial load 57.8% of full load, against 15% and 40%) moved the draw. The run at
+357a3c4 (two threads, 47 minutes) draws three mutants in the bank arbiter's new wake,
+which the proof shows equivalent, and two new survivors among all modules, so the check
+fails at 24 of 30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it is left
+   * - ``mbist_on`` stuck at 1 (``pondweed_qm.sv``)
+     - The self-test clock never stops while the self-test is idle, which changes
+       power only. The line is unchanged, and only the draw reached it.
+   * - request compare inverted in the enable of the core half's clock gate
+       (``pq_cdc.sv``)
+     - The core half takes a new request one core cycle later, so an access is
+       answered a cycle later. The interface leaves the access latency free, so no
+       port test can hold it. The unit test of ``pq_cdc`` now checks the edge that takes
+       each request and table toggle, and fails from the first request on a scratch copy
+       with this mutant, but unit tests do not count in the check.
+
+The other four survivors are those listed above. The margin still has to come from a
+port-level test of one of them.
