@@ -116,6 +116,33 @@ if {[llength $plain_flops]} {
     return ""
   }
 
+  # Clock gate of a flop
+  # The nearest clock gate behind the clock net, through buffers. Registers on the
+  # free clock answer with their clock port, so they form one group per domain.
+  proc clock_gate {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [$bterm getName]
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        return [$inst getName]
+      } elseif {[regexp {^(BUF|HB|CKINVDC|INV)} $master]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        return ""
+      }
+    }
+    return ""
+  }
+
   # Loads of a flop output
   # The flops and other cells that a net reaches through buffers and inverters.
   proc output_loads {net} {
@@ -144,7 +171,6 @@ if {[llength $plain_flops]} {
   # A synchroniser's first stage (a register named stage1) is followed by the flop that it
   # feeds, its own second stage. It then drives that stage and nothing else, and no chain
   # ends on it.
-  set domain_flops [dict create core_clk {} fabric_clk {}]
   set flops {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -168,115 +194,212 @@ if {[llength $plain_flops]} {
     if {$inst in $first_stages || $inst in $second_stages} continue
     lappend units [list $inst]
   }
+
+  # Clock gate groups
+  # Units are grouped by domain and by the clock gate of their first flop. A synchroniser
+  # whose stages hang under two gates stops the flow, because no lockup latch may follow
+  # its first stage.
+  set domain_groups [dict create core_clk {} fabric_clk {}]
   foreach unit $units {
-    set domain [clock_port [[[lindex $unit 0] findITerm CLK] getNet]]
-    if {![dict exists $domain_flops $domain]} {
+    set head_clock [[[lindex $unit 0] findITerm CLK] getNet]
+    set domain [clock_port $head_clock]
+    if {![dict exists $domain_groups $domain]} {
       utl::error FLW 904 "[[lindex $unit 0] getName] is clocked from '$domain', not from core_clk or fabric_clk"
     }
-    set tail_domain [clock_port [[[lindex $unit end] findITerm CLK] getNet]]
-    if {$tail_domain ne $domain} {
+    set gate [clock_gate $head_clock]
+    set tail_clock [[[lindex $unit end] findITerm CLK] getNet]
+    if {[clock_port $tail_clock] ne $domain} {
       utl::error FLW 905 "synchroniser [[lindex $unit 0] getName] has its stages in two clock domains"
     }
-    set location [[lindex $unit end] getLocation]
-    dict lappend domain_flops $domain [list [lindex $location 0] [lindex $location 1] $unit]
+    if {[clock_gate $tail_clock] ne $gate} {
+      utl::error FLW 909 "synchroniser [[lindex $unit 0] getName] has its stages under two clock gates"
+    }
+    lassign [[lindex $unit end] getLocation] x y
+    set groups [dict get $domain_groups $domain]
+    dict lappend groups $gate [list $x $y $unit]
+    dict set domain_groups $domain $groups
   }
 
   # Chain split
   # Chains 0 to 12 are in the core domain and 13 to 15 in the fabric domain, as the SDC
-  # declares for the scan ports. That keeps every chain near 900 flops (11,838 core and
-  # 2,175 fabric scan flops at RELINK_ENGINES = 8).
+  # declares for the scan ports.
   set domain_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12} fabric_clk {13 14 15}}
 
-  # Stitching
-  # Each chain takes a band of rows, west to east along its upper half and back along its
-  # lower half, so that both ends sit at the west edge beside the scan ports.
-  set report [open $report_dir/scan_chains.txt w]
-  set and_master [$db findMaster AND2x2_ASAP7_75t_$primary_vt]
+  # Chain filling
+  # The groups of a domain are taken south to north by their centre and fill the chains
+  # in turn. A chain takes whole groups while it stays within 2% of its share of the
+  # domain's flops, so that chain lengths stay within a few percent of each other. Only a group
+  # that would overrun that is split, west part first, and the rest opens the next chain.
+  set chain_pieces [dict create]
   dict for {domain chains} $domain_chains {
-    set entries [lsort -integer -index 1 [dict get $domain_flops $domain]]
+    set queue {}
     set flop_total 0
-    foreach entry $entries {
-      incr flop_total [llength [lindex $entry 2]]
+    dict for {gate entries} [dict get $domain_groups $domain] {
+      set size 0
+      set sum_y 0
+      foreach entry $entries {
+        set count [llength [lindex $entry 2]]
+        incr size $count
+        incr sum_y [expr {[lindex $entry 1] * $count}]
+      }
+      incr flop_total $size
+      lappend queue [list $gate [expr {$sum_y / $size}] [lsort -integer -index 0 $entries] $size]
     }
+    set queue [lsort -integer -index 1 $queue]
     set chain_count [llength $chains]
+    set margin [expr {$flop_total / $chain_count / 50}]
     set position 0
     set taken 0
     foreach chain $chains {
-      set goal [expr {($flop_total * ($position + 1)) / $chain_count}]
-      set band {}
-      while {$taken < $goal && [llength $entries]} {
-        set entry [lindex $entries 0]
-        set entries [lrange $entries 1 end]
-        lappend band $entry
-        incr taken [llength [lindex $entry 2]]
-      }
       incr position
-      if {![llength $band]} {
+      set goal [expr {($flop_total * $position) / $chain_count}]
+      set pieces {}
+      while {[llength $queue]} {
+        lassign [lindex $queue 0] gate centre entries size
+        if {$position == $chain_count || $taken + $size <= $goal + $margin} {
+          lappend pieces [list $gate $entries]
+          incr taken $size
+          set queue [lrange $queue 1 end]
+          continue
+        }
+        if {$taken >= $goal - $margin} {
+          break
+        }
+        set part {}
+        while {$taken < $goal} {
+          set entries [lassign $entries entry]
+          lappend part $entry
+          set count [llength [lindex $entry 2]]
+          incr taken $count
+          incr size -$count
+        }
+        lappend pieces [list $gate $part]
+        lset queue 0 [list $gate $centre $entries $size]
+        break
+      }
+      if {![llength $pieces]} {
         utl::error FLW 906 "chain $chain of $domain has no flops"
       }
-      set middle [lindex [lindex $band [expr {[llength $band] / 2}]] 1]
-      set upper {}
-      set lower {}
-      foreach entry $band {
-        if {[lindex $entry 1] >= $middle} {
-          lappend upper $entry
-        } else {
-          lappend lower $entry
-        }
-      }
-      set ordered [concat [lsort -integer -index 0 $upper] [lsort -integer -decreasing -index 0 $lower]]
-      set chain_flops {}
-      foreach entry $ordered {
-        lappend chain_flops {*}[lindex $entry 2]
-      }
+      dict set chain_pieces $chain [list $domain $pieces]
+    }
+  }
 
-      # Chain head: scan_in, through its port buffer if there is one
-      set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-      foreach iterm [$head_net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set head_net [[[$iterm getInst] findITerm Y] getNet]
-        }
+  # Stitching
+  # A chain runs east along its northern pieces and back west along its southern ones,
+  # both in the order of each piece's westmost flop, so that the chain starts and ends
+  # at the westmost flops of its two halves, toward the scan ports on the west edge. Each piece keeps its flops together, in
+  # the direction of travel. Where the chain passes from one clock
+  # gate's group to the next, a lockup latch (DLLx1, open while its clock is low) on the
+  # launching flop's clock holds the bit for half a cycle, so the hop needs no hold buffers.
+  set report [open $report_dir/scan_chains.txt w]
+  set and_master [$db findMaster AND2x2_ASAP7_75t_$primary_vt]
+  set latch_master [$db findMaster DLLx1_ASAP7_75t_$primary_vt]
+  set latch_total 0
+  dict for {chain record} $chain_pieces {
+    lassign $record domain pieces
+    set placed {}
+    foreach piece $pieces {
+      lassign $piece gate entries
+      set sum_y 0
+      foreach entry $entries {
+        incr sum_y [lindex $entry 1]
       }
-      set previous $head_net
-      foreach flop $chain_flops {
-        set scan_pin [$flop findITerm SI]
-        if {[$scan_pin getNet] ne "NULL"} {
-          utl::error FLW 907 "[$flop getName] already has its scan input connected"
-        }
-        $scan_pin connect $previous
-        set previous [[$flop findITerm QN] getNet]
+      set west [lindex [lsort -integer [lmap entry $entries {lindex $entry 0}]] 0]
+      lappend placed [list $gate $west [expr {$sum_y / [llength $entries]}] $entries]
+    }
+    set middle [lindex [lsort -integer [lmap piece $placed {lindex $piece 2}]] [expr {[llength $placed] / 2}]]
+    set upper {}
+    set lower {}
+    foreach piece $placed {
+      if {[lindex $piece 2] >= $middle} {
+        lappend upper $piece
+      } else {
+        lappend lower $piece
       }
+    }
+    set course {}
+    foreach piece [lsort -integer -index 1 $upper] {
+      lappend course [list [lindex $piece 0] [lsort -integer -index 0 [lindex $piece 3]]]
+    }
+    foreach piece [lsort -integer -decreasing -index 1 $lower] {
+      lappend course [list [lindex $piece 0] [lsort -integer -decreasing -index 0 [lindex $piece 3]]]
+    }
 
-      # Chain tail: scan_out is the last flop ANDed with scan_en, so it is low in functional use.
-      # The gate takes the place of the tie cell that held the port low.
-      set tail_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    # Chain head: scan_in, through its port buffer if there is one
+    set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach iterm [$head_net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set head_net [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set previous $head_net
+    set previous_gate ""
+    set last ""
+    set chain_flops {}
+    set latches 0
+    foreach piece $course {
+      lassign $piece gate entries
+      if {$last ne "" && $gate ne $previous_gate} {
+        set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+        set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+        [$latch findITerm Q] connect $latch_net
+        lassign [$last getLocation] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        set previous $latch_net
+        incr latches
+      }
+      foreach entry $entries {
+        foreach flop [lindex $entry 2] {
+          set scan_pin [$flop findITerm SI]
+          if {[$scan_pin getNet] ne "NULL"} {
+            utl::error FLW 907 "[$flop getName] already has its scan input connected"
+          }
+          $scan_pin connect $previous
+          set previous [[$flop findITerm QN] getNet]
+          lappend chain_flops $flop
+          set last $flop
+        }
+      }
+      set previous_gate $gate
+    }
+    incr latch_total $latches
+
+    # Chain tail: scan_out is the last flop ANDed with scan_en, so it is low in functional use.
+    # The gate takes the place of the tie cell that held the port low.
+    set tail_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [$tail_net getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set tail_net [[[$driver getInst] findITerm A] getNet]
       set driver [$tail_net getFirstOutput]
-      while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set tail_net [[[$driver getInst] findITerm A] getNet]
-        set driver [$tail_net getFirstOutput]
-      }
-      if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-        utl::error FLW 908 "scan_out\[$chain\] is not held low by a tie cell"
-      }
-      odb::dbInst_destroy [$driver getInst]
-      set last [lindex $chain_flops end]
-      set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
-      [$gate findITerm A] connect $previous
-      [$gate findITerm B] connect [[$last findITerm SE] getNet]
-      [$gate findITerm Y] connect $tail_net
-      lassign [$last getLocation] x y
-      $gate setLocation $x $y
-      $gate setPlacementStatus PLACED
+    }
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 908 "scan_out\[$chain\] is not held low by a tie cell"
+    }
+    odb::dbInst_destroy [$driver getInst]
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$last findITerm SE] getNet]
+    [$gate findITerm Y] connect $tail_net
+    lassign [$last getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 
-      set first_location [[lindex $chain_flops 0] getLocation]
-      set last_location [$last getLocation]
-      puts $report "chain $chain $domain [llength $chain_flops] flops, head [lindex $first_location 0] [lindex $first_location 1], tail [lindex $last_location 0] [lindex $last_location 1]"
-      foreach flop $chain_flops {
-        puts $report "  [$flop getName]"
+    set first_location [[lindex $chain_flops 0] getLocation]
+    set last_location [$last getLocation]
+    puts $report "chain $chain $domain [llength $chain_flops] flops, [llength $course] clock gate groups, $latches lockup latches, head [lmap value $first_location {expr {$value / 1000.0}}] um, tail [lmap value $last_location {expr {$value / 1000.0}}] um"
+    foreach piece $course {
+      puts $report "  group [lindex $piece 0]"
+      foreach entry [lindex $piece 1] {
+        foreach flop [lindex $entry 2] {
+          puts $report "    [$flop getName]"
+        }
       }
     }
   }
   close $report
   global_connect
-  puts "Scan chains stitched, see $report_dir/scan_chains.txt"
+  puts "Scan chains stitched by clock gate with $latch_total lockup latches, see $report_dir/scan_chains.txt"
 }
