@@ -395,7 +395,8 @@ report [expr {[llength $high_nets] == 0}] routing_layers \
 
 # Scan chains
 # A chain runs from scan_in[i] through scan flops, SI to QN, to the gate that
-# drives scan_out[i]. Buffers added by the placer may sit on any link.
+# drives scan_out[i]. Buffers added by the placer may sit on any link, and a
+# lockup latch (D to Q) on a link between two clock gates' groups.
 set chain_target 16
 proc follow_buffers {net} {
   # Sinks of a net, looking through buffers
@@ -405,7 +406,8 @@ proc follow_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master] || ([regexp {^DLL} $master] && [[$iterm getMTerm] getName] eq "D")} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend sinks {*}[follow_buffers [$output getNet]]

@@ -43,4 +43,5 @@ read failed cycles <<< "$result"
 lengths=$(awk '{printf "%s%s", sep, $2; sep = " "}' $out/chains.txt)
 flops=$(awk '{total += $2} END {print total}' $out/chains.txt)
 [ "$failed" -eq 0 ] || fail "$failed of 16 chains did not shift their pattern through (lengths $lengths)"
-echo "SCAN_SHIFT PASS: 16 chains, $flops flops, each pattern out after exactly its length in $cycles shift cycles at 100 MHz (lengths $lengths) on the netlist of $database"
+latches=$(sed -n 's/^SCAN_SHIFT chains .*, \([0-9]*\) lockup latches$/\1/p' $out/chains.log)
+echo "SCAN_SHIFT PASS: 16 chains, $flops flops and ${latches:-no} lockup latches, each pattern out after exactly its length in $cycles shift cycles at 100 MHz (lengths $lengths) on the netlist of $database"

@@ -26,8 +26,10 @@ if {[catch {read_db $::env(SCAN_ODB)} message]} {
 set block [ord::get_db_block]
 
 # Next links of a chain
-# From a net, through buffers and inverters, to every scan input and every
-# scan_out gate that it reaches, each with the parity of the inverters passed.
+# From a net, through buffers, inverters and lockup latches, to every scan input
+# and every scan_out gate that it reaches, each with the parity of the inverters
+# passed. A lockup latch opens while its clock is low, so it hands the bit on in
+# the same shift cycle and adds nothing to the chain's length.
 proc chain_sinks {net parity} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -43,6 +45,9 @@ proc chain_sinks {net parity} {
       lappend found {*}[chain_sinks [[$inst findITerm Y] getNet] $parity]
     } elseif {[regexp {^INV} $master]} {
       lappend found {*}[chain_sinks [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
+    } elseif {[regexp {^DLL} $master] && $pin eq "D"} {
+      incr ::lockup_latches
+      lappend found {*}[chain_sinks [[$inst findITerm Q] getNet] $parity]
     }
   }
   return $found
@@ -67,6 +72,7 @@ proc gate_port {net parity} {
 }
 
 set lines {}
+set lockup_latches 0
 for {set chain 0} {$chain < $chain_target} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -106,4 +112,4 @@ set file [open $::env(SCAN_OUT)/chains.txt w]
 puts $file [join $lines \n]
 close $file
 write_verilog $::env(SCAN_OUT)/netlist.v
-puts "SCAN_SHIFT chains [join [lmap line $lines {lindex $line 1}] { }]"
+puts "SCAN_SHIFT chains [join [lmap line $lines {lindex $line 1}] { }], $lockup_latches lockup latches"
