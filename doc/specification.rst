@@ -627,8 +627,29 @@ about three times over. ``enq_ready`` rises only after the memory clear and the
 table reload. In ``test_mode`` the synchronisers are bypassed.
 
 In ``shift`` both clock ports run at 100 MHz from the tester with ``scan_en``
-and ``test_mode`` high. Scan is full, in 16 chains, each in one clock domain, so
-no lockup latches are needed. ``scan_out`` is gated by ``scan_en``.
+and ``test_mode`` high. Scan is full, in 16 chains, each in one clock domain:
+chains 0 to 12 in the core domain and 13 to 15 in the fabric domain.
+``scan_out`` is gated by ``scan_en``.
+
+The chains are stitched after global placement by clock gate. The registers
+under one gate form a group, and so do the registers on each domain's free
+clock. A synchroniser's two stages are one unit, so no chain ends on a first
+stage. A domain's groups are taken from south to north and fill its chains in
+turn. A group is split only where a chain would otherwise end more than 2% off
+its share of the domain's flops, which keeps the chains of a domain within a few
+percent of each other in length. Each chain runs east through the groups of its
+northern half and back west through those of its southern half, and each group's
+flops follow each other in the direction of travel.
+
+Where a chain passes from one group to the next, a lockup latch (``DLLx1``,
+open while its clock is low) sits between the two flops, clocked from the
+launching flop's clock net. The next flop's scan input then changes only at the
+falling edge after the launch, so the hop holds across the skew between two gate
+branches without hold buffers, and the latch adds no shift cycle. The latches
+are named ``scan_lockup_<chain>_<n>``. After the clock tree, each stretch of a
+chain between two latches is stitched again by leaf clock net, with the leaf
+that clocks the next latch last, so that the latch and its launching flop share
+a net. The latches and the groups keep their places in the chain.
 
 Clock gates use the ICG cell behind ``pq_clock_gate`` with its test enable on
 ``scan_en``. There are unit gates on the enqueue, dequeue, ring manager, relink
