@@ -72,6 +72,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # clock pin at the slow corner.
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
+
+# Trunk buffers every 60 um. On the first closure trial the builder's spacing left three upper
+# nets of the core register tree 165 um long behind one buffer, at 136 to 180 ps of slew.
+export CTS_BUF_DISTANCE = 60
 export PQ_SDC = constraints/flow.sdc
 # The hold margin covers the 4 to 6 ps by which a block's hold reads worse in flat timing
 # at the top than alone. The third run's 15 ps gave 7,466 hold buffers, 2,575 of them

@@ -16,7 +16,8 @@ create_ndr -name clock_trunk \
 # Clock gate sizes
 # Synthesis maps every gate to the smallest cell. A macro gate drives a 25 fF clock pin and
 # a unit gate a whole subtree, so both are upsized here, and every gate moves to LVT like
-# the clock buffers.
+# the clock buffers. An x5 macro gate gave the macro pins 70 to 86 ps of slew at SS on the
+# first closure trial, against the 60 ps the flow's SDC asks for, so macro gates take x8.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -26,7 +27,7 @@ foreach inst [$block getInsts] {
   set size ICGx2_ASAP7_75t_L
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL" && [lsearch -exact [lmap iterm [$gated getITerms] {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} {
-    set size ICGx5_ASAP7_75t_L
+    set size ICGx8DC_ASAP7_75t_L
   } elseif {[string match *_gate.u_icg [$inst getName]]} {
     set size ICGx4_ASAP7_75t_L
   }
@@ -39,7 +40,7 @@ foreach inst [$block getInsts] {
 # starts where its registers are, and the enable (one flop and at most two gates) takes the
 # longer wire instead.
 foreach inst [$block getInsts] {
-  if {![string match *_gate.u_icg [$inst getName]] || [[$inst getMaster] getName] eq "ICGx5_ASAP7_75t_L"} {
+  if {![string match *_gate.u_icg [$inst getName]] || [[$inst getMaster] getName] eq "ICGx8DC_ASAP7_75t_L"} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
@@ -57,6 +58,29 @@ foreach inst [$block getInsts] {
   }
   if {$sinks > 0} {
     $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  }
+}
+# Macro gates at their macro's clock pin
+# Each macro gate stands just outside the macro's keep-out, level with its clock pin, so the
+# gated net is a short stub.
+set macro_halo [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx8DC_ASAP7_75t_L"} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {([$pin xMin] + [$pin xMax]) / 2 < ([$macro xMin] + [$macro xMax]) / 2} {
+      set x [expr {[$macro xMin] - $macro_halo - [[$inst getMaster] getWidth]}]
+    } else {
+      set x [expr {[$macro xMax] + $macro_halo}]
+    }
+    $inst setLocation $x $pin_y
   }
 }
 detailed_placement

@@ -1,5 +1,25 @@
 # After the clock tree: timing from the built tree, then repair at both corners
 
+# Clock port buffers
+# The tree builder puts each root buffer at the middle of its tree, about 60 um from the
+# clock pin, and the board's driver then reached it with 70 ps of slew at SS on the first
+# closure trial. A buffer beside each clock pin takes that wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port {core_clk fabric_clk} {
+  set bterm [$block findBTerm $port]
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net $port -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port
+  set buffer [[lindex [[$block findNet $port] getITerms] 0] getInst]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  puts "Clock port buffer [$buffer getName] beside $port"
+}
+
 set ::clock_tree_built 1
 source $::env(PQ_SDC)
 

@@ -2,6 +2,7 @@
 #
 #   ODB=... SPEF=... CORNER=SS|TT|FF MODE=func|shift openroad -exit -no_init scripts/clock_slew.tcl
 #
+# SPEF=placement estimates the wires from placement instead, for a database before routing.
 # The limit is the flow SDC's clock-path transition, which the tree is built to at the slow
 # corner. Every pin on a clock net counts: buffer and gate pins, macro and register clocks.
 
@@ -17,7 +18,11 @@ foreach name {ODB SPEF CORNER MODE} {
 }
 set corner $::env(CORNER)
 set mode $::env(MODE)
-foreach path [list $::env(ODB) $::env(SPEF) constraints/flow.sdc constraints/$mode.sdc] {
+set paths [list $::env(ODB) constraints/flow.sdc constraints/$mode.sdc]
+if {$::env(SPEF) ne "placement"} {
+  lappend paths $::env(SPEF)
+}
+foreach path $paths {
   if {![file exists $path]} {
     fail "no $path"
   }
@@ -49,9 +54,15 @@ foreach library $libraries {
 foreach macro {fakeregfile_128x64 fakeram7_256x34 fakeram7_256x32} {
   read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$macro.lib
 }
-read_spef $::env(SPEF)
 source constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+if {$::env(SPEF) eq "placement"} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(SPEF)
+}
 
 # Every flop, gate and macro clock pin must sit on a net marked as clock, or the count
 # below would miss it
