@@ -711,12 +711,22 @@ Clock tree
 
 The tree is built by the flow's tree builder on the placed design, with the clock
 wires estimated on M5. Before it runs, the clock gates are sized for what they drive
-(x5 for a macro gate, whose clock pin is 25 fF, x4 for a unit gate and x2 for a
+(x8 for a macro gate, whose clock pin is 25 fF, x4 for a unit gate and x2 for a
 register gate, all LVT like the clock buffers), and each unit gate is moved to the
 middle of the registers and gates it clocks, so its subtree starts among them. The
 enable of a unit gate comes from one flop and at most two gates, so it can take the
-longer wire. Each macro gate is a sink of the register tree, which clocks the macros
-within the spread of the registers around them.
+longer wire. Each macro gate is placed beside its macro's clock pin, just outside the
+keep-out, and is a sink of the register tree, which clocks the macros within the
+spread of the registers around them.
+
+Every clock pin must see at most 60 ps of slew at the typical corner, and the tree is
+built to that figure at the slow corner (the flow's SDC sets it on the clock paths, and
+the project's own check reads every pin of the tree at each corner in both modes). The
+builder takes leaf clusters of at most 20 sinks within 25 um and a trunk buffer every
+60 um, and a buffer beside each clock pin takes the wire from the pin to the root
+buffer, which the builder puts in the middle of its tree. On the first closure trial
+the builder's defaults left three upper nets of the core tree 165 um long behind one
+buffer, at up to 180 ps at SS, and the macro pins at 70 to 86 ps behind x5 gates.
 
 The builder balances every gated branch with a chain of delay buffers, and it delays
 some branches (the root's own registers among them) beyond the mean of their domain.
@@ -836,7 +846,11 @@ the 360 x 90 um die (32,400 um2), where it started at 53.8%, and the flow uses t
 frozen outline from the second on.
 
 Signals route on M1 to M7, and macros block M1 to M4, so wires over the row use
-M5 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps that carry
+M5 to M7. Global routing derates M2 to 55% of its tracks and gives M4 and M6 90% and
+95%, which keeps the horizontal capacity about the same and moves demand off M2, where
+the detailed router's markers gathered on the third release run (59.6% of M2 in use,
+against 25% of M6). Long and critical nets are routed on the upper layers first
+(resistance-aware global routing), and clock nets use M4 and above. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps that carry
 M6 up, and wide M8 and M9 straps fed from the chip's bumps (50 um grid, VDD and
 VSS alternating, so each rail has a bump every 100 um along a row). The block
 assumes bump rows 12.5 and 62.5 um above its south edge and columns every 50 um

@@ -10,6 +10,7 @@ iteration of the full block can be studied in minutes instead of hours.
 | --- | --- |
 | `crop.tcl` | keeps the instances inside `WINDOW` (macros that reach into it stay too), removes every block terminal and every net left with fewer than two pins, keeps the power grid |
 | `route.tcl` | global route and iteration 0 of detailed routing on `INPUT`, four threads, markers to `DRC` |
+| `route_full.tcl` | global route with the flow's layer settings and every detailed routing iteration on `INPUT`, `THREADS` threads, markers to `DRC` |
 | `dump.tcl` | instances, signal pin boxes and supply vias of a window, for the statistics |
 | `markers.py` | per-master marker shares and the scan-flop, supply-via, abutment and pin-density checks |
 | `near_vias.py` | marker types against the distance to the nearest V2 to V4 supply via |
