@@ -317,6 +317,39 @@ beside this file give the cause and fix for the runs that decided something.
      - 0 (global)
      - 43,846 after the first pass
      - 15,371
+   * - closure1
+     - 4fcef90
+     - 370 x 92.5
+     - placement, soft blockages over the channels, 28 um gap, density 5% over the bound
+     - 90,872
+     - -89.2
+     - -1.7
+     - not read
+     - 0.38% of tiles (placer's estimate)
+     - not run
+     - 13,282
+   * - closure1
+     - 4fcef90
+     - 370 x 92.5
+     - clock tree and repair at both corners (placement parasitics), 5 ps hold margin
+     - 98,707
+     - +0.1
+     - 0.0
+     - 5 ps margin met (FF)
+     - not run
+     - not run
+     - 14,778
+   * - closure1
+     - 4fcef90
+     - 370 x 92.5
+     - global route with M2 derated and M4, M6 given back, slew, setup and hold repair
+     - 99,176
+     - -3.2 (global-route parasitics, after the closing legalisation)
+     - -0.01
+     - met (FF)
+     - 0 (31.72% in use)
+     - not run
+     - 14,817
    * - route3
      - 4fcef90
      - 360 x 90
