@@ -53,6 +53,10 @@ threads, which takes 12 to 14 minutes.
      - commit 357a3c4
      - 24 of 30 (80%, fails)
      - 17 of 20 (85%, passes)
+   * - port checks for the six survivors
+     - commit cba1817
+     - 24 of 30 (80%, fails)
+     - 17 of 20 (85%, passes)
 
 The run at 418babb lost one: the queue bank 2 ``write_first`` mutant (below) was set
 aside and redrawn at 7c35441 and 4421ca7 but stayed a survivor at 418babb, where the
@@ -198,3 +202,70 @@ fails at 24 of 30:
 
 The other four survivors are those listed above. The margin still has to come from a
 port-level test of one of them.
+
+Port checks for the six survivors
+---------------------------------
+
+We went through the six survivors of the clock gates run again, looking for a check at
+the ports that follows from the interface or the specification. None was found, so the
+bench is unchanged, and the run at cba1817 (three threads, 33 minutes) ends at 24 of
+30 with the same six survivors, and at 17 of 20 in control logic. Coverage in the same
+run reached 98.4% of lines and 97.7% of branches.
+
+The request compare in the core half's gate is the only one of the six that changes
+what the bus sees. With the compare inverted, the gate stays shut on the edge where a
+new access toggle first shows, so the core half takes the access one core cycle late.
+On a scratch copy of the RTL with the mutant, the regs run gave these wait states at
+idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - RTL as built
+     - With the mutant
+   * - ``MBIST_STATUS``
+     - 6 to 7
+     - 7
+   * - ``MEMBERS``, ``COUNTS[m]``
+     - 7 to 8
+     - 8 to 9
+   * - ``CMD``
+     - 7 to 8
+     - 7 to 8
+   * - ``MAP_DATA``
+     - 9 to 10
+     - 10 to 11
+
+A bound of 8 wait states on ``MEMBERS`` would catch it, but that bound holds only in
+simulation, where a crossing takes no time. On the chip each crossing path may take up
+to 1,111 ps (integration notes, Clocks and resets), and a toggle that reaches a
+synchroniser at its clock edge can be taken an edge later. One core period more on the
+request and one more on the acknowledge add up to 2.2 ns, which is two more fabric
+cycles at the worst phase. The bound that the crossing design gives an integrator is
+therefore 10 wait states for ``MEMBERS``, and the mutant's 9 lies inside it. Any bound
+tight enough to see one core cycle would be a requirement of the simulation and not
+of the block, so we did not add one. The interface's "typically 10 to 20 fabric
+cycles" for a core access is also loose against the 7 to 11 cycles of these data
+phases, which we left as it is.
+
+The other five cannot be seen at the ports:
+
+- The queue bank 2 ``write_first`` mutant is equivalent (see above).
+- The table acknowledge synchroniser stage only inverts the acknowledge. The fabric
+  half reloads its reference copy from the synchronised signal during every hold, and
+  every reset passes through a hold, so after any reset both sides carry the same
+  inversion.
+- ``mbist_on`` stuck at 1 and the member 8 gate enable stuck at 1 only keep a clock
+  running. The self-test's flops and the member scheduler's flops hold their values
+  while their units are idle, so the extra edges change nothing at the ports, and the
+  bench may not look at clocks inside the design.
+- Engine 3's ``walk_wait`` term changes only the cycle in which the walker's choice
+  arrives after a write to the bucket has already made the engine drop it. In that
+  cycle the mutant clears ``asked`` again, so the engine asks the shared choice unit
+  again before its stale answer is back, where the original asks once that answer has
+  come back. Both ask from the current word. We found no port sequence that aims at
+  that cycle.
+
+The check therefore stays at 24 of 30 and is listed as pending with that figure. The
+bench passes all twelve runs at cba1817, in 47 s together against the 40 s aim.
