@@ -407,7 +407,11 @@ proc follow_buffers {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master] || ([regexp {^DLL} $master] && [[$iterm getMTerm] getName] eq "D")} {
+    set latch [expr {[regexp {^DLL} $master] && [[$iterm getMTerm] getName] eq "D"}]
+    if {$latch} {
+      set ::latch_passed 1
+    }
+    if {[regexp {^(BUF|HB)} $master] || $latch} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend sinks {*}[follow_buffers [$output getNet]]
@@ -425,6 +429,31 @@ proc follow_buffers {net} {
   return $sinks
 }
 
+proc clock_gate {net} {
+  # The clock gate or clock port behind a clock net, through buffers
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    } elseif {[regexp {^(BUF|HB|CKINVDC|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 set scan_flops [lmap inst $cells {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set inst
@@ -440,6 +469,8 @@ if {[llength $scan_flops] == 0 || $stitched == 0} {
   set complete 0
   set chain_errors {}
   set lengths {}
+  set gate_changes 0
+  set unlatched {}
   for {set chain 0} {$chain < $chain_target} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -449,8 +480,10 @@ if {[llength $scan_flops] == 0 || $stitched == 0} {
     set net [$bterm getNet]
     set length 0
     set ending ""
+    set previous_gate ""
     while {$ending eq ""} {
       set next ""
+      set ::latch_passed 0
       foreach sink [follow_buffers $net] {
         if {[string match *dbBTerm* $sink]} {
           set ending [$sink getName]
@@ -476,6 +509,14 @@ if {[llength $scan_flops] == 0 || $stitched == 0} {
         break
       }
       dict set seen [$next getName] $chain
+      set gate [clock_gate [[$next findITerm CLK] getNet]]
+      if {$previous_gate ne "" && $gate ne $previous_gate} {
+        incr gate_changes
+        if {!$::latch_passed} {
+          lappend unlatched "[$next getName] ($previous_gate to $gate)"
+        }
+      }
+      set previous_gate $gate
       incr length
       set net [[$next findITerm QN] getNet]
     }
@@ -490,6 +531,10 @@ if {[llength $scan_flops] == 0 || $stitched == 0} {
     "$complete of $chain_target chains complete, lengths $lengths [lrange $chain_errors 0 4]"
   set left_out [expr {[llength $scan_flops] - [dict size $seen]}]
   report [expr {$left_out == 0}] scan_flops_chained "[dict size $seen] of [llength $scan_flops] scan flops on a chain"
+
+  # A hop from one clock gate's registers to another's holds only through a lockup latch.
+  report [expr {[llength $unlatched] == 0}] scan_lockups \
+    "$gate_changes clock gate changes along the chains, [llength $unlatched] without a lockup latch [lrange $unlatched 0 4]"
 }
 
 puts "floorplan check: $failures failures"
