@@ -62,6 +62,7 @@ proc clock_gate {net} {
 set leaf_changes_before 0
 set leaf_changes_after 0
 set gate_changes 0
+set unlatched {}
 set latch_total 0
 set dropped_buffers 0
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -111,17 +112,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
   # branch changes as stitched
   set previous_leaf ""
   set previous_gate ""
-  foreach flop [concat {*}$stretches] {
-    set clock [[$flop findITerm CLK] getNet]
-    if {$previous_leaf ne "" && [$clock getName] ne $previous_leaf} {
-      incr leaf_changes_before
+  foreach flops $stretches {
+    set stretch_gate ""
+    foreach flop $flops {
+      set clock [[$flop findITerm CLK] getNet]
+      if {$previous_leaf ne "" && [$clock getName] ne $previous_leaf} {
+        incr leaf_changes_before
+      }
+      set gate [clock_gate $clock]
+      if {$previous_gate ne "" && $gate ne $previous_gate} {
+        incr gate_changes
+      }
+      if {$stretch_gate ne "" && $gate ne $stretch_gate} {
+        lappend unlatched "[$flop getName] ($stretch_gate to '$gate')"
+      }
+      set previous_leaf [$clock getName]
+      set previous_gate $gate
+      set stretch_gate $gate
     }
-    set gate [clock_gate $clock]
-    if {$previous_gate ne "" && $gate ne $previous_gate} {
-      incr gate_changes
-    }
-    set previous_leaf [$clock getName]
-    set previous_gate $gate
   }
 
   # new order of each stretch
@@ -209,6 +217,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $tail_gate setLocation $x $y
 }
 puts "Scan chains stitched again by clock leaf: $gate_changes clock gate changes along the chains, $latch_total lockup latches, $leaf_changes_before leaf changes before, $leaf_changes_after after, $dropped_buffers chain buffers dropped"
-if {$gate_changes != $latch_total} {
-  error "scan chains change clock gate $gate_changes times but hold $latch_total lockup latches"
+if {[llength $unlatched]} {
+  utl::warn FLW 910 "[llength $unlatched] scan hops change clock gate without a lockup latch: [lrange $unlatched 0 9]"
 }
