@@ -115,13 +115,15 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final.tcl $(STAMPS)/
 # Sign-off
 # The whole sign-off run on the routed design in both modes, then the project's own checks
 # on the same results. Both always run, and the target fails if either failed.
+# The design that is signed off and handed over is the ECO stage's result.
 SIGNOFF_JOBS ?= 4
-signoff: $(RESULTS)/6_final.gds
+signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/pondweed_qm.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(RESULTS) CHECK_ODB=$(RESULTS)/6_final.odb \
-	  CHECK_POWER_NETLIST=$(RESULTS)/6_final.v CHECK_POWER_SPEF=$(RESULTS)/6_final.spef \
-	  CHECK_CLOCK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF_DIR=$(SIGNOFF_OUT)/full/parasitics || status=1; \
+	signoff run signoff/pondweed_qm.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO_RESULTS) CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
+	  CHECK_POWER_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_POWER_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  CHECK_CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF_DIR=$(SIGNOFF_OUT)/full/parasitics || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-check FINAL_RESULTS=$(ECO_RESULTS) HANDOFF=build/handoff/$(ECO_VARIANT) || status=1; \
 	exit $$status
 
 # Hand-off views
@@ -133,7 +135,8 @@ signoff: $(RESULTS)/6_final.gds
 # arrival, from which the port budgets count, differs between corners. Each model is
 # written in a session of its own with only its corner loaded, because with both
 # corners loaded the fast model took the slow corner's clock-to-output.
-HANDOFF = build/handoff/$(FLOW_VARIANT)
+FINAL_RESULTS ?= $(RESULTS)
+HANDOFF ?= build/handoff/$(FLOW_VARIANT)
 HANDOFF_SPEF ?= $(SIGNOFF_OUT)/full/parasitics
 HANDOFF_POWER ?= build/checks/power_ratio
 HANDOFF_CORNERS = SS TT FF
@@ -144,7 +147,7 @@ liberty_TT = $(call corner_libs,TC)
 liberty_FF = $(call corner_libs,BC)
 
 .PHONY: handoff-check
-handoff: $(RESULTS)/6_final.gds
+handoff: $(FINAL_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/check $(HANDOFF)/logs
 	for corner in $(HANDOFF_CORNERS); do \
@@ -152,14 +155,14 @@ handoff: $(RESULTS)/6_final.gds
 	done
 	grep -q '^POWER_RATIO' $(HANDOFF_POWER)/power.log || { echo "handoff: no power reports in $(HANDOFF_POWER), run make check-power-ratio first"; exit 1; }
 
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/pondweed_qm.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/pondweed_qm.v
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/pondweed_qm.gds
+	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF)/pondweed_qm.v
 	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SPEF)/$$corner.spef $(HANDOFF)/pondweed_qm_$$corner.spef; done
 
 	for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in SS) libs="$(liberty_SS)";; TT) libs="$(liberty_TT)";; FF) libs="$(liberty_FF)";; esac; \
 	  for mode in func shift; do \
-	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_ODB=$(RESULTS)/6_final.odb \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb \
 	      HANDOFF_SPEF=$(HANDOFF_SPEF)/$$corner.spef HANDOFF_DIR=$(HANDOFF) \
 	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$${mode}_$$corner.log 2>&1 \
 	      || { echo "handoff: $$mode SDC at $$corner failed, see $(HANDOFF)/logs/sdc_$${mode}_$$corner.log"; exit 1; }; \
@@ -167,7 +170,7 @@ handoff: $(RESULTS)/6_final.gds
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in SS) libs="$(liberty_SS)";; TT) libs="$(liberty_TT)";; FF) libs="$(liberty_FF)";; esac; \
-	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_SPEF)/$$corner.spef \
+	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_SPEF)/$$corner.spef \
 	    HANDOFF_DIR=$(HANDOFF) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff_model.tcl \
 	    > $(HANDOFF)/logs/model_$$corner.log 2>&1 || { echo "handoff: $$corner model failed, see $(HANDOFF)/logs/model_$$corner.log"; exit 1; }; \
 	done
