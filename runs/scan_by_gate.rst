@@ -2,7 +2,7 @@ Scan chains stitched by clock gate
 ==================================
 
 The third release run's tree stage inserted 7,466 hold buffers, and 3,895 of them sat on
-scan shift hops (``release3_layout.rst``). Almost all of those hops joined two flops under
+scan shift hops (Third release run, layout, section Hold buffers of the tree stage). Almost all of those hops joined two flops under
 different clock gates. This run stitches the chains by clock gate instead, with a lockup
 latch wherever a chain must pass from one gate's registers to another's, and takes the
 flow from the floorplan through the tree stage to compare with the closure trial t1.
