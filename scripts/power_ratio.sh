@@ -4,10 +4,10 @@
 #   scripts/power_ratio.sh DATABASE [NETLIST [SPEF]]
 #
 # Without NETLIST the database's netlist is written out and simulated. Without
-# SPEF the wires are estimated from placement.
+# SPEF the wires are estimated from placement. POWER_RATIO_OUT moves the work folder.
 set -u
 cd "$(dirname "$0")/.."
-out=build/checks/power_ratio
+out=${POWER_RATIO_OUT:-build/checks/power_ratio}
 runs="workload partial idle"
 
 fail() {
