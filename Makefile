@@ -47,29 +47,48 @@ $(STAMPS)/%.settings: flow/config.mk
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
+# Stage inputs
+# Each stage also depends on the content of its scripts and sources, not on their dates,
+# so a fresh checkout over a kept build folder redoes only the stages whose inputs
+# changed. The stamp is rewritten only when a checksum differs.
+synth_inputs = $(RTL) flow/synth.tcl
+netlist_inputs = $(SDC)
+floorplan_inputs = flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_insert.tcl flow/fastroute.tcl
+place_inputs = flow/scan_insert.tcl flow/global_place_post.tcl
+detail_inputs = flow/connect_supplies.tcl
+cts_inputs = flow/cts.tcl flow/post_cts.tcl flow/delay_trim.tcl flow/scan_reorder.tcl $(SDC)
+final_inputs = flow/final.tcl
+eco_inputs = flow/eco.tcl
+
+.PHONY: FORCE
+$(STAMPS)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $($*_inputs) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
 # Synthesis
 # The netlist does not depend on the SDC, which is read when the netlist becomes a database.
 synth: $(RESULTS)/1_synth.odb
-$(RESULTS)/1_2_yosys.v: $(RTL) flow/synth.tcl $(STAMPS)/synth.settings
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.inputs $(STAMPS)/synth.settings
 	$(ORFS) do-yosys-canonicalize do-yosys
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC)
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/netlist.inputs
 	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # Floorplan, pins, macros, taps, power grid and the scan flop swap
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_insert.tcl flow/fastroute.tcl \
-    $(STAMPS)/floorplan.settings
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.inputs $(STAMPS)/floorplan.settings
 	$(ORFS) do-floorplan
 
 # Global placement and scan stitching
 global_place: $(RESULTS)/3_3_place_gp.odb
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_insert.tcl flow/global_place_post.tcl $(STAMPS)/place.settings
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.inputs $(STAMPS)/place.settings
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Resizing and detailed placement
 place: $(RESULTS)/3_place.odb
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/detail.inputs
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, routing, fill, final report and GDS
@@ -79,7 +98,7 @@ drt_settings = DETAILED_ROUTE_END_ITERATION
 final_settings = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/delay_trim.tcl flow/scan_reorder.tcl $(SDC) $(STAMPS)/cts.settings
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.inputs $(STAMPS)/cts.settings
 	$(ORFS) do-4_1_cts do-4_cts
 
 # Detailed routing runs alone on the machine (about 25 GB), so it takes its own thread
@@ -94,7 +113,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.settings
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final.tcl $(STAMPS)/final.settings
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.inputs $(STAMPS)/final.settings
 	$(ORFS) do-finish do-gds
 
 # Timing ECO on the routed database, into a variant of its own
@@ -103,13 +122,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final.tcl $(STAMPS)/final.se
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/pondweed_qm/$(ECO_VARIANT)
 eco: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.inputs
 	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/pondweed_qm/$(ECO_VARIANT)
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final.tcl $(STAMPS)/final.settings
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final.inputs $(STAMPS)/final.settings
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
 # Sign-off
