@@ -20,6 +20,12 @@ foreach port {core_clk fabric_clk} {
   puts "Clock port buffer [$buffer getName] beside $port"
 }
 
+# Long clock wires
+# The builder still left upper and leaf nets of up to 160 um behind one buffer on the
+# second closure trial, 145 clock pins over 60 ps at SS. A buffer every 40 um of clock
+# wire took that to 13 pins and 70 ps at worst in a trial on its tree.
+repair_clock_nets -max_wire_length 40
+
 set ::clock_tree_built 1
 source $::env(PQ_SDC)
 
