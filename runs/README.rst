@@ -350,6 +350,39 @@ beside this file give the cause and fix for the runs that decided something.
      - 0 (31.72% in use)
      - not run
      - 14,817
+   * - closure2
+     - 668eca7
+     - 370 x 92.5
+     - placement, new clock gates, scan stitched by clock gate with 368 lockup latches
+     - 91,557
+     - -66.4
+     - -12.0
+     - not read
+     - 0.49% of tiles (placer's estimate)
+     - not run
+     - 13,414
+   * - closure2
+     - 668eca7
+     - 370 x 92.5
+     - clock tree with x8 macro gates, 60 um trunk spacing and port buffers, repair at both corners
+     - 97,737
+     - +0.2
+     - 0.0
+     - 5 ps margin met (FF)
+     - not run
+     - not run
+     - 14,818
+   * - closure2
+     - 668eca7
+     - 370 x 92.5
+     - global route with slew, setup and hold repair
+     - 98,115
+     - -1.0 (global-route parasitics, after the closing legalisation)
+     - -0.001
+     - met (FF)
+     - 0 (32.91% in use)
+     - not run
+     - 14,854
    * - route3
      - 4fcef90
      - 360 x 90
