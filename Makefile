@@ -101,7 +101,8 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.inputs $(STAMPS)/cts.settings
 	$(ORFS) do-4_1_cts do-4_cts
 
-# Detailed routing runs alone on the machine (about 25 GB), so it takes its own thread
+# Detailed routing runs alone on the machine (36.6 GB at the peak of the third release
+# run's first pass), so it takes its own thread
 # count.
 ROUTE_CORES ?= 15
 grt: $(RESULTS)/5_1_grt.odb

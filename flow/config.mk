@@ -92,12 +92,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Global routing puts long and critical nets on the upper, less resistive layers.
 export ENABLE_RESISTANCE_AWARE = 1
 
-# The router's first pass only: the routed database, GDS and a whole sign-off run then
-# come within one working day at this size (the first pass alone took 104 minutes on 15
-# threads on the second release run). A later detailed_route starts from the routed wires:
-# on cropped window A a second first pass took 1,946 violations to 1,090, so the ECO stage
-# can go on from the routed database.
-export DETAILED_ROUTE_END_ITERATION = 0
+# Detailed routing runs the router's whole schedule, to zero violations. Cropped windows
+# fell from 1,944 to 238 violations in the iteration after the first pass, and the block
+# needs about five hours on fifteen threads (runs/route_convergence.rst). The router cannot
+# resume its schedule from a saved database, so the stage is one run.
 
 # Final report and GDS
 # The SRAM macros have no layout of their own in the platform, so their cells stay empty

@@ -16,16 +16,32 @@ The routed layout of the third release run, drawn from its GDS by
 grouped by bank, and the standard cells below and between them. The macros are empty
 cells, because the platform ships no layout for them.
 
-**Status: not signed off.** The RTL is frozen at commit 4fcef90. The third release run
-(`runs/release3.rst`, flow of commit 5fdb900, GDS stage of ebbc060) is the first to reach
-a routed database, a GDS and a whole sign-off run, whose verdict is SIGNOFF FAIL with
-every failing check listed in `signoff/pending`. Detailed routing stops after its first
-pass by setting and leaves 43,846 violations, so the routing, DRC and LVS checks fail,
-and timing with extracted parasitics misses setup by 783 ps and hold by 122 ps, most of it
-in the channels between the macros, where the port logic and its hold buffers crowd
-(`runs/release3.rst`). Figures below name their run; "third release run" is that run,
-and its sign-off figures come from `signoff run signoff/pondweed_qm.toml` on the tree
-of commit ebbc060.
+**Status: not signed off.** The newest whole sign-off run is still the third release
+run's (`runs/release3.rst`, RTL 4fcef90, flow of commit 5fdb900, GDS stage of ebbc060),
+whose verdict is SIGNOFF FAIL with every failing check listed in `signoff/pending`. Its
+detailed routing stopped after the router's first pass with 43,846 violations, and its
+timing missed setup by 783 ps and hold by 122 ps in the channels between the macros,
+where the port logic and its hold buffers crowded. The targets table below gives that
+run's figures; "third release run" is that run, and its sign-off figures come from
+`signoff run signoff/pondweed_qm.toml` on the tree of commit ebbc060.
+
+Since then the design has had one round of RTL changes for the power-ratio check (clock
+gates on the bank arbiters, the core half of `pq_cdc` and a narrower ring-manager wake),
+and the flow a new floorplan, scan order and clock-tree set-up. Two closure trials took
+them to global routing; neither has been routed or signed off yet:
+
+| Figure | Third release run | First closure trial (`runs/closure1.rst`) | Second closure trial (`runs/closure2.rst`) |
+|---|---|---|---|
+| RTL | 4fcef90 | 4fcef90 | 668eca7 (new clock gates) |
+| hold buffers of the tree stage | 7,466 | 4,281 | 2,472 (16 onto scan inputs, 368 lockup latches) |
+| WNS at global route, after the repair | -699.3 ps | -3.2 ps | -1.0 ps, hold met |
+| global-route overflow, M2 in use | 0, 59.6% | 0, 53.7% | 0, 53.0% |
+| idle and partial-load power, share of full load | 34.5%, 57.8% (routed) | 33.3%, 56.8% (tree stage) | 17.0%, 51.0% (tree stage) |
+
+Detailed routing is the gate to everything else. On cropped windows the router clears
+most of its first pass's violations in one more iteration (1,944 to 238), but the whole
+block needs about five hours on fifteen threads, and the router cannot resume its
+schedule from a saved database (`runs/route_convergence.rst`).
 
 ## Targets and results
 
@@ -54,7 +70,7 @@ of commit ebbc060.
 | utilisation | 52% at the start | 52% at floorplan, 59% of the core in the routed design (19,540 um2 of cells, taps and macros) | third release run |
 | instances | about 50,000 | 90,824 placed (taps excluded), 105,174 routed, at RELINK_ENGINES = 6 (off plan, see `runs/sizing.rst`) | third release run |
 | cells in the synthesised netlist | at most 1.5 times the limit's 100,000 | 93,027 (passes) | third release run, sign-off size |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 17 of 20 (85%), both pass; the equivalent `write_first` mutant counts as a survivor on this machine | `signoff run --only mutants` at 0a98403; `runs/mutants.rst` |
+| mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%, missed, pending) and 17 of 20 (85%) after the clock gates; 26 of 30 before them at 0a98403 | `signoff run --only coverage,mutants` at cba1817; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches, passes, in CI | sign-off coverage in the third release run's whole run |
 | scan | 16 chains, one clock domain each | 16 chains, 15,196 of 15,196 scan flops, each pattern out after its length in 1,098 shift cycles on the routed netlist | `scripts/scan_shift.sh` on the third release run's `6_final.odb` |
 | gate-level bench | the bench passes on the synthesised and the final netlist | passes on both, 24 of 24 items (each run from three random starts and from all ones) | third release run, sign-off gatesim |
@@ -64,65 +80,70 @@ of commit ebbc060.
 
 Closed: the specification, interface and review table; the two protocol models; the
 full-size RTL with its reference model and testbench, which pass sign-off's lock,
-design, bench, coverage and mutant checks; constraints for both modes; the flow to a
-routed database (first routing pass) and GDS, through placement in CI; the bench on the
-synthesised and the routed netlist; coverage in CI; RTL freeze and the
-outline; scan (16 chains, shifted through on the routed netlist); the clock tree set-up
-(`runs/clock_tree.rst`); every clock-domain crossing listed and passing; the static IR
-drop at the bumps (1.58%); the SLVT share; the equivalence of the routed netlist with
-the synthesised one.
+design, bench and coverage checks; constraints for both modes; the flow to a routed
+database (first routing pass) and GDS, through placement in CI; the bench on the
+synthesised and the routed netlist of the third release run; coverage in CI; RTL freeze
+and the outline; scan (16 chains, shifted through on the routed netlist, and now stitched
+by clock gate with lockup latches); every clock-domain crossing listed and passing; the
+static IR drop at the bumps (1.58%); the SLVT share; the equivalence of the routed netlist
+with the synthesised one; a floorplan that keeps the channels and the centre gap free
+and covers the whole core, which took the global-route timing from -699 ps to -1 ps; the
+hand-off views and their read-back on the third release run's database.
 
-Open (every failing sign-off item is listed in `signoff/pending`; the power ratios are
-the project's own check):
+Open (every failing sign-off item is listed in `signoff/pending`; the power ratio and
+the clock slew are the project's own checks):
 
-- Detailed routing: the flow stops after the router's first pass, which leaves 43,846
-  violations (9,258 M2 end-of-line keep-outs, 4,879 M2 shorts) after 127 minutes on
-  fifteen threads. Keeping OA211x2, AO221x1, AO222x2 and AO32x1 out of mapping cut the
-  keep-outs by a third against the second release run, but the total by only 4%.
-  Harder global-route derating of M2 to M4 overflowed on the whole block. The routing,
-  DRC and LVS checks therefore fail; LVS reads the M2 shorts as 2,386 net shorts.
-- Timing: setup misses by 783 ps at SS and hold by 122 ps at FF in the routed design.
-  The worst paths and the clock and data slews of up to 725 ps sit in the channels
-  between the macros, where the enqueue's port registers stand near the north pins and
-  their hold buffers were legalised on both sides of a macro, so each drives 22 to 28 fF
-  across it. The repair at global routing had reached -47 ps before its closing
-  legalisation and reroute, and -699 ps after them (`runs/release3.rst`). Port skew,
-  pulse width, clock slew, slew and capacitance fail for the same cells.
-- Power: idle and partial-load standard-cell power are 34.5% and 57.8% of full load on
-  the routed netlist, against 15% and 40%. The clock takes 5.4 of the 7.3 mW at idle:
-  the bank arbiters and `pq_cdc` run on the free clock, and the ring manager's gate
-  opens on every relink wake, so in the idle run it runs 12 of every 16 cycles beside
-  the relink controller's for a sweep that sends it nothing (`runs/mutants.rst`). The
-  earlier 9.6% and 39.4% came from a placement without a clock tree.
+- Detailed routing: the release runs stop after the router's first pass (43,846
+  violations on the third). On cropped windows the next iteration removes most of them
+  (1,944 to 238), so the router converges, but the block's run to zero violations is
+  estimated at five hours on fifteen threads and cannot be split into stages that resume
+  from a saved database (`runs/route_convergence.rst`). The routing, DRC and LVS checks
+  fail until that run is made on the second closure trial's global route or its
+  successor.
+- Timing: on the third release run setup misses by 783 ps at SS and hold by 122 ps at FF,
+  with clock slews up to 725 ps, in the channels between the macros. The closure trials
+  keep those channels free of unrelated logic and meet setup and hold at global routing
+  (-1.0 ps), but have not been routed, extracted or signed off.
+- Clock slew: the tree is now built to 60 ps at SS. The second closure trial's tree still
+  had 145 pins over with placement parasitics (worst 135 ps), on long upper and leaf nets;
+  buffering clock wires longer than 40 um after the tree took a trial copy to 13 pins
+  (worst 70 ps) and is in the flow from the next run.
+- Power: idle and partial-load standard-cell power are 17.0% and 51.0% of full load at
+  the second closure trial's tree stage, against 15% and 40% (34.5% and 57.8% on the
+  third release run). The relink controller's sweep keeps it and engine 0 clocking at
+  idle, and under partial load the enqueue, dequeue and bank arbiters stay open for most
+  cycles because they are gated by unit, not by stage (`runs/closure2.rst`).
 - Throughput: the enqueue and dequeue intervals are 2.008 and 2.006 cycles in the
-  workload's window, against at most 2.0. Most of the loss is the bucket lock between
-  an enqueue and a dequeue of one bucket; three changes were tried and none reached 2.0
-  on both sides (`runs/throughput.rst`).
-- Size: about 91,000 placed cells against the planned 50,000. The count sits in the RTL
+  workload's window, against at most 2.0. A fourth attempt merged the enqueue and
+  dequeue updates of one bucket's queue word (2.0012 and 2.0030 over 20 seeds) but broke
+  the single-flow rate and failed one moves seed, and its review found two serious
+  faults in the rule as written, so it was not adopted (`runs/throughput.rst`).
+- Mutants: 24 of 30 since the clock gates, against 26. None of the six survivors can be
+  caught at the ports: one is equivalent, two only keep a clock running, one inverts a
+  polarity that every reset realigns, one needs a race no port sequence aims at, and one
+  answers a register access one core cycle later, inside the latency that the crossing
+  allows (`runs/mutants.rst`).
+- Size: about 91,500 placed cells against the planned 50,000. The count sits in the RTL
   (about 15,200 flops, including three 1,024-bit copies of the failover table), and no
   legal RELINK_ENGINES comes near it. Nothing was padded or cut.
-- Mutants: the check passes at 26 of 30 with a margin of one, since the equivalent
-  `write_first` mutant is not set aside on this machine. The two survivors that change
-  power only can be caught only by looking inside the design, which the bench may not.
-- Sign-off's power and IR checks stopped in the whole run on the workload's name, which
-  lacked its seed. They passed in a run of their own after the fix (bbf46d6) and are not
-  in `signoff/pending`.
-- `make signoff` as one unbroken command from a clean checkout has not been run. The
-  third release run ran its stages as `make cts`, `grt`, `route` and `final`, wrote the
-  GDS with the flow's `do-gds` step after the empty-macro fix (ebbc060), and ran the
-  sign-off command and `make own-checks` side by side rather than one after the other.
-- Hand-off views: `make handoff` ran on the third release run's database (run record
-  "Hand-off views of the third release run"), so the views are those of a design that
-  is not signed off. The Liberty models carry the late clock-to-output only, so hold at
-  the block's outputs must be timed with the netlist and SPEF (integration notes,
-  Views).
-- The pipeline model was listed as not covering the ring manager's take stage register,
-  and that has not been rechecked since the RTL changes that followed.
+- `make signoff` as one unbroken command from a clean checkout has not been run. It now
+  runs the ECO stage (`flow/eco.tcl`, written and never run), the whole sign-off run,
+  the own checks and `make handoff` on the ECO stage's result.
+- Hand-off views: `make handoff` ran on the third release run's database, so the views
+  are those of a design that is not signed off. The Liberty models carry the late
+  clock-to-output only, so hold at the block's outputs must be timed with the netlist
+  and SPEF (integration notes, Views).
+- Not run on the new RTL yet: the gate-level bench on its netlists, the protocol models
+  (their RTL paths did not change) and a whole sign-off run.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 4fcef90, the RTL of both release runs. A later RTL change
-needs a reason from a report, a review finding or a failing test, and says which.
+The RTL was frozen at commit 4fcef90, the RTL of the release runs. One round of changes
+followed for the power-ratio check (commits 929cbed to 357a3c4, merged at 668eca7): clock
+gates on the bank arbiters and the core half of `pq_cdc`, a ring-manager wake that
+follows only its own work and the stages that feed it, and a usable-slot table that
+reloads only on a change. A later RTL change needs a reason from a report, a review
+finding or a failing test, and says which.
 
 The first release run's floorplan holds 12,823 um2 of standard cells (after the scan swap),
 about 125 um2 of taps and 4,028 um2 of macros, 16,976 um2 in all. At 52% that needs a
@@ -142,13 +163,17 @@ The function checks and the flow run one after the other. It passed in 49 minute
 (2,964 s) on 15 cores on a clean clone of commit 04058f6 with an empty HOME, with the
 mutant check passing at 26 of 30; the later commits change only documents.
 
-`make signoff` builds the design from a clean checkout to GDS, runs the whole `signoff
-run signoff/pondweed_qm.toml` on it and then the project's own checks. The third release
+`make signoff` builds the design from a clean checkout to GDS, runs the ECO stage on the
+routed database, the whole `signoff run signoff/pondweed_qm.toml` on its result, the
+project's own checks and the hand-off views. A stage is redone only when the checksum of
+its scripts, sources or settings changes, so a new checkout over a kept build folder
+starts where its inputs changed. With the router's first pass only, the third release
 run took, from its logs: synthesis 7 minutes, floorplan 4, placement 23 and the clock
 tree with its repair 35 (eleven threads); global routing with its repair 92 (fourteen);
 the detailed router's first pass and fill 131 (fifteen); the final report and GDS 13.
 That is about five hours to GDS. The whole sign-off run on eight jobs took 59 minutes,
-and the own checks, beside it, 41 minutes.
+and the own checks, beside it, 41 minutes. The router's full schedule, which the flow
+now runs, adds an estimated four hours to the routing stage.
 
 Required tools, as installed on the project's machine: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts
@@ -158,14 +183,14 @@ Verilog, KLayout and, outside CI, rumur for the protocol models.
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages to GDS, each rebuilt only when its inputs or its settings change |
-| `make signoff` | the whole sign-off run on the routed design, then `make own-checks` on the same results |
+| `make signoff` | the ECO stage, the whole sign-off run on its result, `make own-checks` on the same results, then `make handoff` |
 | `make eco` | timing ECO on the routed database into the `_eco` variant, then its final stage (written, not run yet) |
 | `make handoff` | GDS, netlist, SPEF, SDC, abstract LEF, a Liberty model for each corner and the power reports, then `make handoff-check` |
 | `make handoff-check` | reads the hand-off views back: LEF and GDS in KLayout, the models and the netlist with SPEF in sta |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make unit` | unit tests of the periphery (bank arbiter, self-test, registers, crossing) |
 | `make model` | the two Murphi models (rumur), outside CI |
-| `make own-checks` | the project's own checks: four-state reset, SRAM enables, power ratios, SLVT share, scan shift |
+| `make own-checks` | the project's own checks: four-state reset, SRAM enables, power ratios, SLVT share, scan shift, clock-tree slew at every corner in both modes |
 | `make check-floorplan` | outline, utilisation, keep-outs, pin sides, macro order and orientation, routing layers, chains |
 
 ## Repository
