@@ -346,9 +346,11 @@ run.
      - 1.70 mW
      - 34.5% (limit 15%)
 
-The two ratios are not met. The clock is most of the idle power, because the bank
-arbiters and the crossing run on the free clock and the ring manager's gate opens
-on every relink wake. The macro column is the macros' own Liberty power. Sign-off's
+The two ratios are not met. The clock is most of the idle power, because in that RTL
+the bank arbiters and the crossing ran on the free clock and the ring manager's gate
+opened on every relink wake. The RTL has since gated them, and at the tree stage of
+the second closure trial the ratios are 17.0% and 51.0% (run record "Second closure
+trial"); the routed figures of that RTL are not measured yet. The macro column is the macros' own Liberty power. Sign-off's
 power check reports 30.2 mW for the macros and 50.6 mW in all at full load. Its
 macro figure matches the Liberty's 10.1 mW plus the specification's IR figures for
 the twelve macros (2.0 mW for each 1R1W and 1.5 mW for each single-port macro, 20 mW
@@ -419,7 +421,8 @@ third release run, are:
   and 612 pins over the slew limit, most of them in the channels between the macros
   near the enqueue port. The timing models reflect this layout, and their enqueue
   arcs will change when the timing is closed.
-- The idle and partial-load power ratios are 34.5% and 57.8% against 15% and 40%.
+- The idle and partial-load power ratios are 34.5% and 57.8% against 15% and 40%
+  (17.0% and 51.0% at the tree stage with the new clock gates).
 - The enqueue and dequeue intervals are 2.008 and 2.006 cycles against at most 2.0.
 - The block has about 105,000 cells against the planned 50,000.
 
