@@ -10,6 +10,15 @@ the tree: x8 macro gates beside their macro's clock pin, trunk buffers every 60 
 buffer beside each clock pin. The flow is that of commit 3672503, and the RTL that of
 668eca7.
 
+The channels stay empty after placement and the gap holds only the enqueue's port logic,
+while the cells now reach the ends of the die (compare ``release3_placed.png``). Global
+routing uses most of its tracks in the band under the macro row and at the west end,
+where the register file, ``pq_cdc`` and the self-test controller sit. Both pictures are
+drawn by ``scripts/layout_view.py`` from the trial's databases.
+
+.. image:: closure2_placed.png
+.. image:: closure2_congestion.png
+
 Power at the tree stage
 -----------------------
 
