@@ -159,9 +159,12 @@ The test command is `bash .ci/run`. It runs the unit tests, `signoff run
 signoff/pondweed_qm.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement (`make ci-flow`) with its own checks and `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make check-floorplan FLOW_VARIANT=ci`).
-The function checks and the flow run one after the other. It passed in 49 minutes
-(2,964 s) on 15 cores on a clean clone of commit 04058f6 with an empty HOME, with the
-mutant check passing at 26 of 30; the later commits change only documents.
+The function checks and the flow run side by side. It passed in 35 minutes (2,075 s) on
+15 cores on a clean clone of commit 89a6b0d with an empty HOME, while a tree-stage run
+on four threads and a routing trial on three shared the machine. The mutant check was
+open at 24 of 30 under its pending row, so the function run ended SIGNOFF PARTIAL. The
+later commits change documents, run records, the pending list and the routing settings,
+which CI does not reach.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the ECO stage on the
 routed database, the whole `signoff run signoff/pondweed_qm.toml` on its result, the
