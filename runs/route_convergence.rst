@@ -26,7 +26,7 @@ Iterations
    * - A, first closure trial's global route
      - 8,848
      - 2,055 violations, 33 min on three threads (96 CPU minutes)
-     - see below
+     - 282 violations, 15 min; 186 after iteration 2 (30 min, with the machine shared)
    * - small window (x 150 to 168, y 4 to 18 um), first closure trial
      - 1,032
      - 145 violations
@@ -69,6 +69,6 @@ needs about five hours with the machine to itself, and a stop loses the whole st
 next full run starts it from a global route that meets timing, with nothing else on the
 machine.
 
-Not run: the full schedule on window A to zero violations (its iteration 1 on the first
-closure trial was still running when this record was written), and detailed routing of
-the whole block.
+Not run: the full schedule on window A to zero violations (the first closure trial's
+window was in its repair iterations when this record was written), and detailed routing
+of the whole block.
