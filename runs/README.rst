@@ -383,6 +383,17 @@ beside this file give the cause and fix for the runs that decided something.
      - 0 (32.91% in use)
      - not run
      - 14,854
+   * - closure3
+     - 668eca7
+     - 370 x 92.5
+     - clock tree of the second trial's placement with clock wires over 40 um buffered, repair at both corners
+     - 99,110
+     - +0.3
+     - 0.0
+     - +3.7 (FF, margin 5 ps not reached)
+     - not run
+     - not run
+     - 14,934
    * - route3
      - 4fcef90
      - 360 x 90

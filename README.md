@@ -27,8 +27,9 @@ run's figures; "third release run" is that run, and its sign-off figures come fr
 
 Since then the design has had one round of RTL changes for the power-ratio check (clock
 gates on the bank arbiters, the core half of `pq_cdc` and a narrower ring-manager wake),
-and the flow a new floorplan, scan order and clock-tree set-up. Two closure trials took
-them to global routing; neither has been routed or signed off yet:
+and the flow a new floorplan, scan order and clock-tree set-up. Closure trials took
+them to global routing (a third, `runs/closure3.rst`, rebuilt the second's tree with the
+long clock wires buffered); none has been routed or signed off yet:
 
 | Figure | Third release run | First closure trial (`runs/closure1.rst`) | Second closure trial (`runs/closure2.rst`) |
 |---|---|---|---|
@@ -37,6 +38,7 @@ them to global routing; neither has been routed or signed off yet:
 | WNS at global route, after the repair | -699.3 ps | -3.2 ps | -1.0 ps, hold met |
 | global-route overflow, M2 in use | 0, 59.6% | 0, 53.7% | 0, 53.0% |
 | idle and partial-load power, share of full load | 34.5%, 57.8% (routed) | 33.3%, 56.8% (tree stage) | 17.0%, 51.0% (tree stage) |
+| gate-level bench | 24 of 24 (synthesised and routed netlists) | not run | 24 of 24 (synthesised netlist and the global-route database's netlist, with scan and lockup latches) |
 
 Detailed routing is the gate to everything else. On cropped windows the router clears
 most of its first pass's violations in one more iteration (1,944 to 238), but the whole
@@ -105,9 +107,10 @@ the clock slew are the project's own checks):
   keep those channels free of unrelated logic and meet setup and hold at global routing
   (-1.0 ps), but have not been routed, extracted or signed off.
 - Clock slew: the tree is now built to 60 ps at SS. The second closure trial's tree still
-  had 145 pins over with placement parasitics (worst 135 ps), on long upper and leaf nets;
-  buffering clock wires longer than 40 um after the tree took a trial copy to 13 pins
-  (worst 70 ps) and is in the flow from the next run.
+  had 145 pins over with placement parasitics (worst 135 ps), on long upper and leaf nets.
+  With clock wires over 40 um buffered after the tree, the third closure trial's tree has
+  none over at TT (worst 50.8 ps) and one at SS (60.1 ps), for 87 ps more insertion delay
+  and 1,150 more hold buffers (`runs/closure3.rst`). Not yet read on a routed design.
 - Power: idle and partial-load standard-cell power are 17.0% and 51.0% of full load at
   the second closure trial's tree stage, against 15% and 40% (34.5% and 57.8% on the
   third release run). The relink controller's sweep keeps it and engine 0 clocking at
@@ -133,8 +136,12 @@ the clock slew are the project's own checks):
   are those of a design that is not signed off. The Liberty models carry the late
   clock-to-output only, so hold at the block's outputs must be timed with the netlist
   and SPEF (integration notes, Views).
-- Not run on the new RTL yet: the gate-level bench on its netlists, the protocol models
-  (their RTL paths did not change) and a whole sign-off run.
+- Not run on the new RTL yet: a routed database, a whole sign-off run and the own checks
+  other than the power ratio and the clock slew. The gate-level bench passes on its
+  synthesised netlist and on the second closure trial's global-route netlist (sign-off's
+  gatesim through a trial configuration pointing at that database), and both protocol
+  models pass again (relink protocol 16,061,824 states in 256 s, pipeline 1,219,154 in
+  123 s).
 
 ## RTL freeze and outline
 
