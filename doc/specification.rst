@@ -726,7 +726,11 @@ builder takes leaf clusters of at most 20 sinks within 25 um and a trunk buffer 
 60 um, and a buffer beside each clock pin takes the wire from the pin to the root
 buffer, which the builder puts in the middle of its tree. On the first closure trial
 the builder's defaults left three upper nets of the core tree 165 um long behind one
-buffer, at up to 180 ps at SS, and the macro pins at 70 to 86 ps behind x5 gates.
+buffer, at up to 180 ps at SS, and the macro pins at 70 to 86 ps behind x5 gates. The
+builder's spacing still left upper and leaf nets of up to 160 um, so after the tree
+every clock wire longer than 40 um gets a buffer. On the third closure trial that left
+no pin over 60 ps at TT and one at 60.1 ps at SS, for 87 ps more insertion delay and
+about 1,150 more hold buffers.
 
 The builder balances every gated branch with a chain of delay buffers, and it delays
 some branches (the root's own registers among them) beyond the mean of their domain.
