@@ -26,7 +26,7 @@ Iterations
    * - A, first closure trial's global route
      - 8,848
      - 2,055 violations, 33 min on three threads (96 CPU minutes)
-     - 282 violations, 15 min; 186 after iteration 2 (30 min, with the machine shared)
+     - 282 violations, 15 min; 186 after iteration 2 (30 min, with the machine shared), 12 after iteration 3, the first repair iteration
    * - small window (x 150 to 168, y 4 to 18 um), first closure trial
      - 1,032
      - 145 violations
