@@ -41,7 +41,8 @@ describe the first pass rather than a converged route.
 The cost is the schedule's first three iterations, which rip up and reroute every net in
 each worker. From the windows, iteration 1 takes about 0.65 of the first pass, so the
 block needs about 29 CPU hours for the first pass and about 19 for each of the next two,
-before the repair iterations that only work around markers. That is about five hours on
+before the repair iterations that only work around markers (iteration 3 of the first
+closure trial's window took 90 s and left 12 violations). That is about five hours on
 fifteen threads, beyond one run of a few hours.
 
 Stages
