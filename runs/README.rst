@@ -394,6 +394,17 @@ beside this file give the cause and fix for the runs that decided something.
      - not run
      - not run
      - 14,934
+   * - closure3
+     - 668eca7
+     - 370 x 92.5
+     - global route with slew, setup and hold repair
+     - not read
+     - -0.6 (global-route parasitics, after the closing legalisation)
+     - -0.001
+     - met (FF)
+     - 0 (32.93% in use)
+     - not run
+     - not read
    * - route3
      - 4fcef90
      - 360 x 90

@@ -5,8 +5,7 @@ The third closure trial takes the second trial's placement (RTL 668eca7, the sam
 databases copied into flow variant ``base``) through the tree stage again, now with
 every clock wire longer than 40 um buffered after the tree (``flow/post_cts.tcl``), the
 step that the second trial's tree had called for. It ran on four threads with the flow
-of commit 939d0b0, beside other work on the machine. Its global route was still running
-when this record was written.
+of commit 939d0b0, beside other work on the machine, and went on to global routing.
 
 .. code-block:: none
 
@@ -61,3 +60,19 @@ and misses the flow's own slow-corner target on one pin by 0.1 ps. It costs 87 p
 insertion delay, and the skew it adds between branches took 1,150 more hold buffers.
 Routing and extraction will move these figures, so the check runs again on the routed
 design in ``make signoff``.
+
+Global routing had no overflow (M2 53.2%, M4 43.9%, M6 37.9% in use), and its repair
+took setup from -47.5 ps on 292 endpoints and met hold with 101 buffers:
+
+.. code-block:: none
+
+   M2              526848        280294           53.20%             0 /  0 /  0
+   [INFO RSZ-0094] Found 292 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 101 hold buffers.
+   tns max -1.30
+   wns max -0.57
+
+This global route, at -0.6 ps with hold met and no overflow, is where the next full run
+starts its detailed routing. Not run on this trial: detailed routing, extraction and the
+sign-off checks.
+

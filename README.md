@@ -35,7 +35,7 @@ long clock wires buffered); none has been routed or signed off yet:
 |---|---|---|---|
 | RTL | 4fcef90 | 4fcef90 | 668eca7 (new clock gates) |
 | hold buffers of the tree stage | 7,466 | 4,281 | 2,472 (16 onto scan inputs, 368 lockup latches) |
-| WNS at global route, after the repair | -699.3 ps | -3.2 ps | -1.0 ps, hold met |
+| WNS at global route, after the repair | -699.3 ps | -3.2 ps | -1.0 ps, hold met (third trial's tree: -0.6 ps) |
 | global-route overflow, M2 in use | 0, 59.6% | 0, 53.7% | 0, 53.0% |
 | idle and partial-load power, share of full load | 34.5%, 57.8% (routed) | 33.3%, 56.8% (tree stage) | 17.0%, 51.0% (tree stage) |
 | gate-level bench | 24 of 24 (synthesised and routed netlists) | not run | 24 of 24 (synthesised netlist and the global-route database's netlist, with scan and lockup latches) |
