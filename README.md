@@ -41,7 +41,8 @@ long clock wires buffered); none has been routed or signed off yet:
 | gate-level bench | 24 of 24 (synthesised and routed netlists) | not run | 24 of 24 (synthesised netlist and the global-route database's netlist, with scan and lockup latches) |
 
 Detailed routing is the gate to everything else. On cropped windows the router clears
-most of its first pass's violations in one more iteration (1,944 to 238), but the whole
+most of its first pass's violations in one more iteration (1,944 to 238; on the first
+closure trial's window 2,055, 282, 186 and 12 over iterations 0 to 3), but the whole
 block needs about five hours on fifteen threads, and the router cannot resume its
 schedule from a saved database (`runs/route_convergence.rst`).
 
