@@ -58,6 +58,7 @@ place_inputs = flow/scan_insert.tcl flow/global_place_post.tcl
 detail_inputs = flow/connect_supplies.tcl
 cts_inputs = flow/cts.tcl flow/post_cts.tcl flow/delay_trim.tcl flow/scan_reorder.tcl $(SDC)
 final_inputs = flow/final.tcl
+drt_inputs = flow/pre_route.tcl
 eco_inputs = flow/eco.tcl
 
 .PHONY: FORCE
@@ -94,7 +95,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/detail.inputs
 # Clock tree, routing, fill, final report and GDS
 cts_settings = CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING PQ_SDC HOLD_SLACK_MARGIN CTS_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 route_settings = SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT ENABLE_RESISTANCE_AWARE
-drt_settings = DETAILED_ROUTE_END_ITERATION
+drt_settings = DETAILED_ROUTE_END_ITERATION PRE_DETAIL_ROUTE_TCL
 final_settings = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 
 cts: $(RESULTS)/4_cts.odb
@@ -110,7 +111,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.settings
 	$(ORFS) do-5_1_grt
 
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.settings
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.settings $(STAMPS)/drt.inputs
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds

@@ -96,6 +96,10 @@ export ENABLE_RESISTANCE_AWARE = 1
 # fell from 1,944 to 238 violations in the iteration after the first pass, and the block
 # needs about five hours on fifteen threads (runs/route_convergence.rst). The router cannot
 # resume its schedule from a saved database, so the stage is one run.
+# Before it starts, the clock trunk rule goes back to each layer's own width, keeping its
+# double spacing: wide M5 trunk wires left rect-only markers that the router never removed
+# (flow/pre_route.tcl).
+export PRE_DETAIL_ROUTE_TCL = flow/pre_route.tcl
 
 # Final report and GDS
 # The SRAM macros have no layout of their own in the platform, so their cells stay empty
