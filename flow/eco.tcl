@@ -1,8 +1,15 @@
 # Timing ECO on the routed database
 # Run in the flow's environment by `make eco`: the routed database of a variant is copied to
-# the results of its _eco variant as 5_eco_start.odb, timed with extracted parasitics at
-# both corners, repaired, legalised and routed again where cells moved or changed. The
-# result is that variant's 5_route.odb, which the flow's final stage takes as usual.
+# the results of its _eco variant as 5_eco_start.odb and timed with extracted parasitics at
+# both corners. A design that meets setup, hold, slew and capacitance there is kept as
+# routed. Otherwise it is repaired, legalised and routed again where cells moved or changed,
+# and the result is that variant's 5_route.odb, which the flow's final stage takes as usual.
+#
+# The second routing is not small. The router keeps no state between sessions, and even in
+# the session that routed the design a second detailed_route redoes pin access and works
+# through every tile again: on a cropped window of 939 instances, five swapped buffers took
+# 384 s to route again against 516 s for the whole window (runs/route_convergence.rst). On
+# the block the repair branch therefore costs about as much as the detailed route itself.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 set_propagated_clock [all_clocks]
@@ -16,6 +23,18 @@ puts "Before the ECO:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_count [sta::max_slew_violation_count]
+set cap_count [sta::max_capacitance_violation_count]
+puts "ECO check: setup $setup_wns, hold $hold_wns, slew violations $slew_count, capacitance violations $cap_count"
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
+  puts "ECO: the routed design meets setup, hold, slew and capacitance and is kept as routed"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
 
 # Cells as routed
 set routed [dict create]

@@ -73,3 +73,87 @@ machine.
 Not run: the full schedule on window A to zero violations (the first closure trial's
 window was in its repair iterations when this record was written), and detailed routing
 of the whole block.
+
+The markers that never cleared
+------------------------------
+
+The full schedule on window A of the first closure trial did not reach zero. After
+iteration 3 it held 12 violations through iterations 4 to 11, and every one of them was
+the same kind::
+
+  [INFO DRT-0199]   Number of violations = 12.
+  Viol/Layer          M5
+  Rect Only           12
+  [INFO DRT-0267] cpu time = 01:32:07, elapsed time = 00:31:12, memory = 5926.44 (MB), peak = 6559.91 (MB)
+
+That is iteration 6, a stubborn-tiles iteration, 31 minutes on three threads for no gain.
+The run was stopped in iteration 11. M5 is a rect-only layer in the kit, and the markers
+of the small window's first pass name only clock trunk nets, at the ends of M5 wires
+(``clknet_0__086215_``, ``clknet_1_0__leaf__086185_``,
+``clknet_3_0_0_dequeue_clk_regs``, boxes 24 to 36 nm across). The tree stage gives the
+trunk a rule of twice the width and twice the spacing on M5 to M7, and a 48 nm M5 wire
+with a 24 nm via landing at its end is not a rectangle. The third release run's first
+pass had 2,181 such markers on M5 and 33 on M6, and window A went 176, 24, 18, 12 over
+iterations 0 to 3, then stayed. Scaled by area, the block would have kept about two
+hundred of them, and the router would have spent its remaining iterations on them.
+
+The fix (``flow/pre_route.tcl``) runs before detailed routing: each layer of the trunk
+rule goes back to the layer's own width and keeps the double spacing. The tree was
+estimated with default-width M5 wire (``set_wire_rc -clock -layer M5``), so its
+parasitics assumed that width already. The rule is changed after the global route rather
+than in the tree stage, so that the third closure trial's tree and global route, which
+meet timing, are routed as they are.
+
+The small window (x 150 to 168, y 4 to 18 um) of the third closure trial's global route,
+every iteration of the schedule on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Rule as built
+     - Default widths, double spacing
+   * - 0
+     - 216 (22 M5 rect-only)
+     - 185 (none rect-only)
+   * - 1
+     - 42 (8 M5 rect-only)
+     - 31 (none)
+   * - 2
+     - 6
+     - 7 (recheck only)
+   * - end
+     - 0, 628 s
+     - 0, 648 s
+
+The small window clears even with the wide rule, so the decisive case is the block.
+
+Routing again after an ECO
+--------------------------
+
+The ECO stage (``flow/eco.tcl``) was written on the assumption that the router would
+route only the nets whose cells changed. Two trials on the small window show it does
+not:
+
+- A new session on the routed window, five BUFx2 cells swapped to BUFx4 and their nets'
+  wires removed, then ``global_route -end_incremental`` and ``detailed_route`` on one
+  thread: iteration 0 worked through every tile for 11 minutes (the window's whole first
+  pass had taken 8 CPU minutes) and left 7 violations, which later iterations cleared.
+- The same change in the session that had just routed the window, on fourteen threads:
+  the second ``detailed_route`` repeated pin access for all 939 instances, read every
+  guide again and ran the schedule over every tile, 384 s against the first route's
+  516 s.
+
+So a repair after detailed routing costs about as much as the detailed route itself,
+in or out of the routing session. The ECO stage now first times the routed database with
+extracted parasitics at both corners and keeps it as routed when setup, hold, slew and
+capacitance are met; only a design that misses goes through the repair and the second
+route.
+
+Whole block
+-----------
+
+The block's detailed route was started from the third closure trial's global route
+(``runs/closure3.rst``) at commit 3cf70f5, on fifteen threads with nothing else on the
+machine. A start twenty minutes earlier, without the rule change, was stopped during pin
+access once the cause above was found.
