@@ -134,16 +134,24 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final.inputs $(
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
 # Sign-off
-# The whole sign-off run on the routed design in both modes, then the project's own checks
-# on the same results. Both always run, and the target fails if either failed.
+# The whole sign-off run on the routed design in both modes, with the project's own checks
+# on the same results beside it. The clock-slew check reads sign-off's parasitics, so it
+# follows the run. Every part always runs, and the target fails if any one failed.
 # The design that is signed off and handed over is the ECO stage's result.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_CHECKS = $(filter-out check-clock-slew,$(OWN_CHECKS))
 signoff: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/pondweed_qm.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO_RESULTS) CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
-	  CHECK_POWER_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_POWER_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  CHECK_CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF_DIR=$(SIGNOFF_OUT)/full/parasitics || status=1; \
+	signoff run signoff/pondweed_qm.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) \
+	  > $(SIGNOFF_OUT)/full.log 2>&1 & signoff_job=$$!; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SIGNOFF_CHECKS)" CHECK_RESULTS=$(ECO_RESULTS) \
+	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_POWER_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  CHECK_POWER_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	wait $$signoff_job || status=1; \
+	tail -n 40 $(SIGNOFF_OUT)/full.log; \
+	$(MAKE) --no-print-directory check-clock-slew CHECK_CLOCK_ODB=$(ECO_RESULTS)/6_final.odb \
+	  CHECK_SPEF_DIR=$(SIGNOFF_OUT)/full/parasitics || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-check FINAL_RESULTS=$(ECO_RESULTS) HANDOFF=build/handoff/$(ECO_VARIANT) || status=1; \
 	exit $$status
 
