@@ -44,7 +44,11 @@ Detailed routing is the gate to everything else. On cropped windows the router c
 most of its first pass's violations in one more iteration (1,944 to 238; on the first
 closure trial's window 2,055, 282, 186 and 12 over iterations 0 to 3), but the whole
 block needs about five hours on fifteen threads, and the router cannot resume its
-schedule from a saved database (`runs/route_convergence.rst`).
+schedule from a saved database. The 12 markers that window A kept through eight more
+iterations were all M5 rect-only markers on the clock trunk's double-width wires; the
+trunk rule now goes back to each layer's own width before detailed routing, keeping its
+double spacing, which took a window's first pass from 22 such markers to none
+(`runs/route_convergence.rst`, commit 3cf70f5).
 
 ## Targets and results
 
@@ -131,8 +135,12 @@ the clock slew are the project's own checks):
   (about 15,200 flops, including three 1,024-bit copies of the failover table), and no
   legal RELINK_ENGINES comes near it. Nothing was padded or cut.
 - `make signoff` as one unbroken command from a clean checkout has not been run. It now
-  runs the ECO stage (`flow/eco.tcl`, written and never run), the whole sign-off run,
-  the own checks and `make handoff` on the ECO stage's result.
+  runs the ECO stage (`flow/eco.tcl`, never run on the block), the whole sign-off run with
+  the own checks beside it, and `make handoff` on the ECO stage's result. A second detailed
+  route after an ECO redoes pin access and every tile, in the routing session or out of
+  it (384 s against 516 s on a cropped window), so the ECO stage keeps a routed design that
+  meets setup, hold, slew and capacitance as it is, and only a design that misses pays
+  for a second route.
 - Hand-off views: `make handoff` ran on the third release run's database, so the views
   are those of a design that is not signed off. The Liberty models carry the late
   clock-to-output only, so hold at the block's outputs must be timed with the netlist
