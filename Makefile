@@ -138,12 +138,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final.inputs $(
 # on the same results beside it. The clock-slew check reads sign-off's parasitics, so it
 # follows the run. Every part always runs, and the target fails if any one failed.
 # The design that is signed off and handed over is the ECO stage's result.
+# The run writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECKS = $(filter-out check-clock-slew,$(OWN_CHECKS))
 signoff: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/pondweed_qm.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) \
+	signoff run signoff/pondweed_qm.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) --record \
 	  > $(SIGNOFF_OUT)/full.log 2>&1 & signoff_job=$$!; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SIGNOFF_CHECKS)" CHECK_RESULTS=$(ECO_RESULTS) \
 	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_POWER_NETLIST=$(ECO_RESULTS)/6_final.v \
