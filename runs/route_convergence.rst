@@ -156,4 +156,64 @@ Whole block
 The block's detailed route was started from the third closure trial's global route
 (``runs/closure3.rst``) at commit 3cf70f5, on fifteen threads with nothing else on the
 machine. A start twenty minutes earlier, without the rule change, was stopped during pin
-access once the cause above was found.
+access once the cause above was found. The first pass left no rect-only marker::
+
+  [INFO DRT-0199]   Number of violations = 38842.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Corner Spacing       0      0      0      0      0      1      0      0      0      0      0      0
+  CutSpcTbl            0      0      0      0    330      0    413      0    947      0    394      0
+  EOL                  0    983      0    235      0    400      0    221      0    150      0     48
+  Metal Spacing      148    439      0   1626      0    581      0    894      0   3059      0    363
+  Recheck             29   5829      0   3746      0   1329      0    692      0    349      0     33
+  Short                0   1305     57    430      7    771     97    305    120   2063     19    149
+  eolKeepOut           0   5838      0    798      0   1733      0    969      0    777      0    165
+  [INFO DRT-0267] cpu time = 27:44:59, elapsed time = 02:11:50, memory = 31589.72 (MB), peak = 36156.52 (MB)
+
+.. list-table:: First pass of the block
+   :header-rows: 1
+
+   * - Figure
+     - Third release run
+     - Third closure trial
+   * - violations
+     - 43,846
+     - 38,842
+   * - M2 end-of-line keep-outs, M2 shorts
+     - 9,258, 4,879
+     - 5,838, 1,305
+   * - M5 rect-only
+     - 2,181
+     - 0
+   * - M6 metal spacing, M6 shorts
+     - 97, 154
+     - 3,059, 2,063
+   * - wire length
+     - 943,532 um
+     - 874,371 um
+   * - time on fifteen threads
+     - 127 min (29.3 CPU hours)
+     - 132 min (27.7 CPU hours)
+
+M2 is far cleaner than on the third release run, and the markers have moved up to M6,
+where the global route now puts more of the long nets (M6 derated by 0.05 against the
+earlier settings, and resistance-aware layer assignment). The next iteration, which rips
+up and reroutes every net again, had reached 10% after 18 minutes, twice as slow as the
+first pass, which puts it near four hours. With a third rip-up iteration to follow, the
+schedule does not fit in one working session of the machine, and the run was stopped
+there to use the machine for the trials below.
+
+Where the time goes
+-------------------
+
+A rip-up mode that routes only unrouted nets (``drt::step_dr`` with rip-up mode
+incremental) was tried on the small window after the ECO change above, in a new session
+on one thread: it took 656 s and left 7 violations, as long as the full pass that routes
+every net, and one repair step then cleared the 7 in 84 s. Each tile of the router costs
+about the same whether it has one net to route or all of them, so the cost of an
+iteration follows the number of tiles it visits. Iterations 0 to 2 visit every tile, and
+the repair iterations visit only the tiles around markers.
+
+That suggests skipping the two later rip-up-all iterations and repairing straight after
+the first pass. Window A of the third closure trial's global route was routed both ways
+side by side (``drt::step_dr`` with the schedule's own arguments, the trunk rule at default
+widths):
