@@ -405,6 +405,28 @@ beside this file give the cause and fix for the runs that decided something.
      - 0 (32.93% in use)
      - not run
      - not read
+   * - closure3
+     - 668eca7
+     - 370 x 92.5
+     - detailed route, first pass complete, stopped 10% into iteration 1 (the trunk rule at default widths)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (global)
+     - 38,842 (first pass)
+     - not read
+   * - gating2
+     - branch rtl-power2
+     - 370 x 92.5
+     - clock tree, post-tree repair unfinished at -55.0 ps
+     - not read
+     - -55.0 (during the repair)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
    * - route3
      - 4fcef90
      - 360 x 90
