@@ -199,7 +199,7 @@ where the global route now puts more of the long nets (M6 derated by 0.05 agains
 earlier settings, and resistance-aware layer assignment). The next iteration, which rips
 up and reroutes every net again, had reached 10% after 18 minutes, twice as slow as the
 first pass, which puts it near four hours. With a third rip-up iteration to follow, the
-schedule does not fit in one working session of the machine, and the run was stopped
+schedule would take well over seven hours in one run, and the run was stopped
 there to use the machine for the trials below.
 
 Where the time goes

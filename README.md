@@ -40,15 +40,17 @@ long clock wires buffered); none has been routed or signed off yet:
 | idle and partial-load power, share of full load | 34.5%, 57.8% (routed) | 33.3%, 56.8% (tree stage) | 17.0%, 51.0% (tree stage) |
 | gate-level bench | 24 of 24 (synthesised and routed netlists) | not run | 24 of 24 (synthesised netlist and the global-route database's netlist, with scan and lockup latches) |
 
-Detailed routing is the gate to everything else. On cropped windows the router clears
-most of its first pass's violations in one more iteration (1,944 to 238; on the first
-closure trial's window 2,055, 282, 186 and 12 over iterations 0 to 3), but the whole
-block needs about five hours on fifteen threads, and the router cannot resume its
-schedule from a saved database. The 12 markers that window A kept through eight more
-iterations were all M5 rect-only markers on the clock trunk's double-width wires; the
-trunk rule now goes back to each layer's own width before detailed routing, keeping its
-double spacing, which took a window's first pass from 22 such markers to none
-(`runs/route_convergence.rst`, commit 3cf70f5).
+Detailed routing is the gate to everything else, and its run time is now the binding
+limit. With the clock trunk rule at each layer's own width before detailed routing
+(commit 3cf70f5; wide M5 trunk wires had left rect-only markers that no iteration
+removed), the third closure trial's block-level first pass took 132 minutes on fifteen
+threads and left 38,842 violations, none of them rect-only. The schedule's next rip-up
+iteration ran at half that speed, which puts the default schedule well over seven hours,
+and the run was stopped. Every tile costs about
+the same in every iteration, so the time follows the tiles visited: on a cropped window
+the first pass followed by repair steps only, which visit just the tiles around markers,
+went 1,873, 337, 4 and 1 violations (`runs/route_convergence.rst`). A second detailed
+route after an ECO costs as much as a first pass.
 
 ## Targets and results
 
@@ -100,13 +102,13 @@ hand-off views and their read-back on the third release run's database.
 Open (every failing sign-off item is listed in `signoff/pending`; the power ratio and
 the clock slew are the project's own checks):
 
-- Detailed routing: the release runs stop after the router's first pass (43,846
-  violations on the third). On cropped windows the next iteration removes most of them
-  (1,944 to 238), so the router converges, but the block's run to zero violations is
-  estimated at five hours on fifteen threads and cannot be split into stages that resume
-  from a saved database (`runs/route_convergence.rst`). The routing, DRC and LVS checks
-  fail until that run is made on the second closure trial's global route or its
-  successor.
+- Detailed routing: no design after the third release run is routed. The third
+  closure trial's first pass is complete (38,842 violations, 132 minutes), but the
+  router's default schedule, with two more rip-up iterations each slower than the first
+  pass, would take well over seven hours, and the router cannot resume from a saved
+  database. The cropped-window trials point at a schedule of the first pass and repair
+  steps only, and at taking demand off M6 (now 5,122 of the first pass's spacing and short
+  markers); neither has been run on the block (`runs/route_convergence.rst`).
 - Timing: on the third release run setup misses by 783 ps at SS and hold by 122 ps at FF,
   with clock slews up to 725 ps, in the channels between the macros. The closure trials
   keep those channels free of unrelated logic and meet setup and hold at global routing
@@ -121,6 +123,11 @@ the clock slew are the project's own checks):
   third release run). The relink controller's sweep keeps it and engine 0 clocking at
   idle, and under partial load the enqueue, dequeue and bank arbiters stay open for most
   cycles because they are gated by unit, not by stage (`runs/closure2.rst`).
+  A second gating round (the sweep stopped while the map holds no marker, stage gates
+  in the enqueue, dequeue and bank arbiters) passes the unit tests, bench, coverage and
+  models and cuts the clock pins reached under partial load from 68% to 41% of the
+  workload's in RTL simulation, with idle unchanged at 11.5%, but its tree-stage repair
+  was still at -55 ps when last read, so it is not adopted (`runs/gating2.rst`).
 - Throughput: the enqueue and dequeue intervals are 2.008 and 2.006 cycles in the
   workload's window, against at most 2.0. A fourth attempt merged the enqueue and
   dequeue updates of one bucket's queue word (2.0012 and 2.0030 over 20 seeds) but broke
