@@ -234,6 +234,7 @@ module pondweed_qm #(
   logic [3:0]            job_member;
   logic [ENGINES-1:0]    engine_busy;
   logic [ENGINES-1:0]    engine_failover;
+  logic [ENGINES-1:0]    engine_sweep_clean;
   logic [ENGINES-1:0]    engine_lock_request;
   logic [ENGINES-1:0]    engine_lock_grant;
   logic [ENGINES-1:0]    engine_read_request;
@@ -949,6 +950,7 @@ module pondweed_qm #(
     .job_member           (job_member),
     .engine_busy          (engine_busy),
     .engine_failover      (engine_failover),
+    .engine_sweep_clean   (engine_sweep_clean),
     .engine_lock_request  (engine_lock_request),
     .engine_lock_grant    (engine_lock_grant),
     .engine_lock_held     (engine_lock_held),
@@ -1037,6 +1039,7 @@ module pondweed_qm #(
       .job_member     (job_member),
       .busy           (engine_busy[e]),
       .failover_busy  (engine_failover[e]),
+      .sweep_clean    (engine_sweep_clean[e]),
       .lock_request   (engine_lock_request[e]),
       .lock_grant     (engine_lock_grant[e]),
       .lock_held      (engine_lock_held[e]),

@@ -15,6 +15,7 @@ module pq_relink (
   input  logic [3:0]    job_member,
   output logic          busy,
   output logic          failover_busy,
+  output logic          sweep_clean,
 
   // bucket lock
   output logic          lock_request,
@@ -207,7 +208,9 @@ module pq_relink (
           end
         end
         WAIT: begin
-          if (read_valid) begin
+          if (sweep_clean) begin
+            state <= IDLE;
+          end else if (read_valid) begin
             state <= EVAL;
           end
         end
@@ -268,6 +271,10 @@ module pq_relink (
 
   assign busy = state != IDLE;
   assign failover_busy = busy && kind == JOB_FAILOVER;
+
+  // A swept word without a marker has nothing to clear, so the engine is free as soon as it
+  // arrives, without a turn at the member choice.
+  assign sweep_clean = state == WAIT && read_valid && kind == JOB_SWEEP && !word_in.drain_valid;
   assign lock_request = state == LOCK || (state == FAILOVER && !locked);
   assign lock_held = locked;
   assign read_request = state == READ;

@@ -56,6 +56,7 @@ module pq_relink_ctrl #(
   output logic [3:0]              job_member,
   input  logic [ENGINES-1:0]      engine_busy,
   input  logic [ENGINES-1:0]      engine_failover,
+  input  logic [ENGINES-1:0]      engine_sweep_clean,
   input  logic [ENGINES-1:0]      engine_lock_request,
   output logic [ENGINES-1:0]      engine_lock_grant,
   input  logic [ENGINES-1:0]      engine_lock_held,
@@ -225,10 +226,15 @@ module pq_relink_ctrl #(
 
   // sweep
   logic [3:0]  sweep_timer;
+  logic        sweep_armed;
   logic        sweep_tick;
   logic [2:0]  sweep_owed;
   logic        sweep_due;
   logic [9:0]  sweep_ptr;
+  logic        marker_written;
+  logic        marker_read;
+  logic [10:0] clean_count;
+  logic        map_clean;
 
   // lock arbiter
   logic [EW-1:0] lock_ptr;
@@ -628,15 +634,21 @@ module pq_relink_ctrl #(
   // sweep
   // The timer runs on the free clock and stops while a walk runs. Ticks that find no free engine
   // are owed and dispatched later, so a pass of 1,024 entries takes 16,384 cycles outside walks.
+  // A tick is armed a cycle ahead, when this unit's clock is woken for it, and only while the map
+  // may hold a marker.
   always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       sweep_timer <= 4'd0;
-    end else if (walk_state == WALK_IDLE) begin
-      sweep_timer <= sweep_timer + 4'd1;
+      sweep_armed <= 1'b0;
+    end else begin
+      if (walk_state == WALK_IDLE) begin
+        sweep_timer <= sweep_timer + 4'd1;
+      end
+      sweep_armed <= sweep_timer == 4'd14 && walk_state == WALK_IDLE && !map_clean;
     end
   end
 
-  assign sweep_tick = sweep_timer == 4'd15 && walk_state == WALK_IDLE;
+  assign sweep_tick = sweep_armed && sweep_timer == 4'd15 && walk_state == WALK_IDLE;
   assign sweep_due = sweep_owed != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -651,6 +663,40 @@ module pq_relink_ctrl #(
       end
       if (disp_go && disp_sweep) begin
         sweep_ptr <= sweep_ptr + 10'd1;
+      end
+    end
+  end
+
+  // clean map
+  // The map holds no marker after a reset clear. Any map write that carries a marker, or an engine
+  // read that finds one, starts the count again. Each sweep read that finds none counts one, and
+  // once every entry has been read clean since the last marker the sweep stops. The count allows
+  // for one read of each job that was already in flight when it started again, and the sweeps it
+  // counts must all have ended.
+  always_comb begin
+    marker_written = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_valid[lane] && lane_word[lane*32 + 14]) begin
+        marker_written = 1'b1;
+      end
+    end
+  end
+
+  assign marker_read = r2_valid && !(|engine_sweep_clean);
+
+  always_ff @(posedge port_clk) begin
+    if (!rst_n) begin
+      clean_count <= '0;
+      map_clean <= 1'b1;
+    end else if (marker_written || marker_read) begin
+      clean_count <= '0;
+      map_clean <= 1'b0;
+    end else begin
+      if ((|engine_sweep_clean) && clean_count != 11'(1024 + ENGINES)) begin
+        clean_count <= clean_count + 11'd1;
+      end
+      if (clean_count == 11'(1024 + ENGINES) && !(|engine_busy) && !(|reserved) && !disp_valid) begin
+        map_clean <= 1'b1;
       end
     end
   end
@@ -1018,7 +1064,7 @@ module pq_relink_ctrl #(
 
   // clock enable of the controller, one cycle ahead
   assign wake = walk_state != WALK_IDLE || start_found || (|releasing) || (mbr_up_q != up_last) || (|(~mbr_up_q & ~out_of_service))
-             || cmd_valid || cmd_count != 5'd0 || acc_valid || acc_state != ACC_IDLE || sweep_due || sweep_timer == 4'd14
+             || cmd_valid || cmd_count != 5'd0 || acc_valid || acc_state != ACC_IDLE || sweep_due || (sweep_timer == 4'd14 && !map_clean)
              || (|engine_busy) || (|reserved) || w3_valid || (|walk_choice_valid) || (|release_member) || disp_valid || edit_valid || v0_valid || v1_valid || r1_valid || r2_valid
              || (|engine_eval_valid) || (|(inserted & out_of_service));
 
