@@ -45,15 +45,11 @@ module pondweed_qm #(
   logic [15:0] deq_port_rst_n;
 
   // clock gates
-  logic        enqueue_clk;
-  logic        dequeue_clk;
   logic        ring_clk;
   logic        relink_clk;
   logic        mbist_clk;
   logic [ENGINES-1:0] engine_clk;
   logic [15:0] member_clk;
-  logic        enqueue_on;
-  logic        dequeue_on;
   logic        ring_on;
   logic        relink_on;
   logic        mbist_on;
@@ -222,6 +218,7 @@ module pondweed_qm #(
   logic [15:0]  inserted;
   logic [15:0]  inserted_arm;
   logic         insert_wake;
+  logic [3:0]   ring_map_wake;
   logic         ring_wake;
   logic         enq_ring_wake;
   logic         deq_ring_wake;
@@ -270,13 +267,16 @@ module pondweed_qm #(
   logic [ENGINES-1:0]    engine_wake;
 
   // wakes
-  logic         enqueue_wake;
-  logic         dequeue_wake;
   logic         relink_wake;
   logic [3:0]   relink_map_wake;
   logic [3:0]   relink_queue_wake;
   logic         relink_ring_wake;
-  logic         traffic_wake;
+  logic [3:0]   enq_map_wake;
+  logic [3:0]   enq_queue_wake;
+  logic [3:0]   enq_link_wake;
+  logic [3:0]   deq_map_wake;
+  logic [3:0]   deq_queue_wake;
+  logic [3:0]   deq_link_wake;
 
   // crossing, registers and self-test
   logic [1023:0] failover_table;
@@ -361,10 +361,9 @@ module pondweed_qm #(
   );
 
   // Unit clock enables are flops on the free clock, computed a cycle ahead, and held on in reset.
-  // A bank arbiter wakes for its own work and for every unit that may ask it in the next cycle.
-  // The map arbiters also follow the ring manager's clock, whose write register feeds them.
-  assign traffic_wake = enqueue_wake || dequeue_wake;
-
+  // A bank arbiter wakes for its own work and for every stage that may ask that bank in the next
+  // cycle, the ring manager's write register among them. The enqueue and dequeue pipelines gate
+  // their own stages.
   // The ring manager is asked only from the enqueue's insert queue, which E4 fills, and from the
   // dequeue's D4 and edit queue, which D3 fills. Their bucket locks show exactly these stages.
   assign enq_ring_wake = |enq_lock_valid[6:2];
@@ -372,8 +371,6 @@ module pondweed_qm #(
 
   always_ff @(posedge core_clk) begin
     if (!dp_rst_n) begin
-      enqueue_on <= 1'b1;
-      dequeue_on <= 1'b1;
       ring_on <= 1'b1;
       relink_on <= 1'b1;
       engine_on <= '1;
@@ -382,31 +379,15 @@ module pondweed_qm #(
       queue_arb_on <= '1;
       link_arb_on <= '1;
     end else begin
-      enqueue_on <= enqueue_wake;
-      dequeue_on <= dequeue_wake;
       ring_on <= ring_wake || enq_ring_wake || deq_ring_wake || relink_ring_wake;
       relink_on <= relink_wake || insert_wake;
       engine_on <= engine_wake;
       member_on <= member_active | member_wake | member_word_valid;
-      map_arb_on <= map_arb_wake | relink_map_wake | {4{traffic_wake || ring_on}};
-      queue_arb_on <= queue_arb_wake | relink_queue_wake | {4{traffic_wake}};
-      link_arb_on <= link_arb_wake | {4{traffic_wake}};
+      map_arb_on <= map_arb_wake | relink_map_wake | enq_map_wake | deq_map_wake | ring_map_wake;
+      queue_arb_on <= queue_arb_wake | relink_queue_wake | enq_queue_wake | deq_queue_wake;
+      link_arb_on <= link_arb_wake | enq_link_wake | deq_link_wake;
     end
   end
-
-  pq_clock_gate u_enqueue_gate (
-    .clk         (core_clk),
-    .enable      (enqueue_on),
-    .test_enable (scan_en),
-    .gated_clk   (enqueue_clk)
-  );
-
-  pq_clock_gate u_dequeue_gate (
-    .clk         (core_clk),
-    .enable      (dequeue_on),
-    .test_enable (scan_en),
-    .gated_clk   (dequeue_clk)
-  );
 
   pq_clock_gate u_ring_gate (
     .clk         (core_clk),
@@ -712,9 +693,9 @@ module pondweed_qm #(
     .ENGINES   (ENGINES + 1),
     .DEQ_LOCKS (7)
   ) u_enqueue (
-    .clk                (enqueue_clk),
-    .port_clk           (core_clk),
+    .clk                (core_clk),
     .rst_n              (dp_rst_n),
+    .test_enable        (scan_en),
     .port_rst_n         (enq_port_rst_n),
     .accept_enable      (started),
     .enq_valid          (enq_valid),
@@ -755,15 +736,18 @@ module pondweed_qm #(
     .ring_take          (enq_ring_take),
     .ring_accept        (enq_ring_accept),
     .bytes              (bytes),
-    .wake               (enqueue_wake)
+    .queue_wake         (enq_queue_wake),
+    .map_wake           (enq_map_wake),
+    .link_wake          (enq_link_wake)
   );
 
   // dequeue pipeline
   pq_dequeue #(
     .ENGINES (ENGINES + 1)
   ) u_dequeue (
-    .clk                (dequeue_clk),
+    .clk                (core_clk),
     .rst_n              (dp_rst_n),
+    .test_enable        (scan_en),
     .in_service         (in_service),
     .member_room        (member_room),
     .ring_valid         (ring_valid),
@@ -816,7 +800,9 @@ module pondweed_qm #(
     .ring_take          (deq_ring_take),
     .ring_accept        (deq_ring_accept),
     .ring_wake          (insert_wake),
-    .wake               (dequeue_wake)
+    .queue_wake         (deq_queue_wake),
+    .map_wake           (deq_map_wake),
+    .link_wake          (deq_link_wake)
   );
 
   // member schedulers, each under its own pins and clock gate
@@ -902,6 +888,7 @@ module pondweed_qm #(
     .inserted       (inserted),
     .inserted_arm   (inserted_arm),
     .insert_wake    (insert_wake),
+    .map_wake       (ring_map_wake),
     .wake           (ring_wake)
   );
 

@@ -9,6 +9,7 @@ module pq_dequeue #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   // eligibility
   input  logic [15:0]             in_service,
@@ -80,10 +81,23 @@ module pq_dequeue #(
   input  logic                    ring_accept,
   input  logic                    ring_wake,
 
-  output logic                    wake
+  // bank arbiter clock enables, a cycle ahead
+  output logic [3:0]              queue_wake,
+  output logic [3:0]              map_wake,
+  output logic [3:0]              link_wake
 );
 
   import pq_pkg::*;
+
+  // stage clocks
+  logic        select_on;
+  logic        stage_on;
+  logic        edit_on;
+  logic        count_on;
+  logic        select_clk;
+  logic        stage_clk;
+  logic        edit_clk;
+  logic        count_clk;
 
   logic [15:0] inflight;
   logic [15:0] eligible;
@@ -206,7 +220,7 @@ module pq_dequeue #(
   assign d1_ready = !d1_valid || d2_go || d1_cancel;
   assign d0_go = pick_valid && !selected_last && d1_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (!rst_n) begin
       pointer <= 4'd0;
       selected_last <= 1'b0;
@@ -225,7 +239,7 @@ module pq_dequeue #(
 
   // D1 bucket check and reads. D1 gives way to an enqueue of the same bucket in E1, but not in the
   // cycle after a request that was granted.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (!rst_n) begin
       d1_valid <= 1'b0;
     end else if (d0_go) begin
@@ -235,7 +249,7 @@ module pq_dequeue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (d0_go) begin
       d1_member <= pick;
       d1_bucket <= pick_bucket;
@@ -279,7 +293,7 @@ module pq_dequeue #(
 
   // D2 is the cycle after the request, when the registered grants tell whether both reads were
   // made. The arbitration ends at these flops, which keeps the walker's path out of D0.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (!rst_n) begin
       d1_asked <= 1'b0;
       d1_granted <= 1'b0;
@@ -299,7 +313,7 @@ module pq_dequeue #(
   end
 
   // D3 drain check and speculative link read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       d3_valid <= 1'b0;
     end else begin
@@ -307,7 +321,7 @@ module pq_dequeue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (d2_go) begin
       d3_member <= d1_member;
       d3_bucket <= d1_bucket;
@@ -329,7 +343,7 @@ module pq_dequeue #(
   end
 
   // D4 failover choice for a moved bucket and the ring edit
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       d4_valid <= 1'b0;
     end else begin
@@ -337,7 +351,7 @@ module pq_dequeue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (d3_valid) begin
       d4_member <= d3_member;
       d4_bucket <= d3_bucket;
@@ -378,7 +392,7 @@ module pq_dequeue #(
   end
 
   // D5 queue write and dequeue word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       d5_valid <= 1'b0;
       d5_serve <= 1'b0;
@@ -388,7 +402,7 @@ module pq_dequeue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (d4_valid) begin
       d5_member <= d4_member;
       d5_bucket <= d4_bucket;
@@ -414,7 +428,7 @@ module pq_dequeue #(
   end
 
   // D6 toward the member, sequence number from the count before this word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       word_valid <= '0;
     end else begin
@@ -423,7 +437,7 @@ module pq_dequeue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (d5_serve) begin
       word_data <= {deq_count[d5_member][7:0], d5_bucket, d5_lane[13:11], d5_queue.head};
     end
@@ -434,7 +448,7 @@ module pq_dequeue #(
     serve_cancel[d5_member] = d5_valid && !d5_serve;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (!rst_n) begin
       cancel <= '0;
     end else begin
@@ -453,7 +467,7 @@ module pq_dequeue #(
   assign edit_pop = edit_valid[0] && ring_accept && !phase_done;
   assign edit_base = edit_count - 3'(edit_pop);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge edit_clk) begin
     if (!rst_n) begin
       edit_count <= 3'd0;
       for (int i = 0; i < 4; i++) begin
@@ -476,7 +490,7 @@ module pq_dequeue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge edit_clk) begin
     if (phase_done) begin
       edit_phase[0] <= 1'b1;
     end
@@ -506,7 +520,7 @@ module pq_dequeue #(
   // applies it in the next cycle or later (accept). The edit stays in the queue until then, so it
   // keeps its bucket lock. An edit leaving D4 is offered at once when none is waiting, which keeps
   // a member in flight for six cycles.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge edit_clk) begin
     if (!rst_n) begin
       edit_taken <= 1'b0;
     end else if (edit_pop) begin
@@ -545,7 +559,7 @@ module pq_dequeue #(
   end
 
   // A member stays in flight from its selection until its own ring has been updated.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (!rst_n) begin
       inflight <= '0;
     end else begin
@@ -570,7 +584,7 @@ module pq_dequeue #(
   end
 
   // member counters, completions two stages after the port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       for (int m = 0; m < 16; m++) begin
         deq_count[m] <= 13'd0;
@@ -627,6 +641,71 @@ module pq_dequeue #(
     end
   end
 
-  assign wake = (|eligible) || d1_valid || d3_valid || d4_valid || d5_valid || edit_count != 3'd0 || (|cpl_q) || (|cpl_counted) || (|release_member) || release_soon || ring_wake;
+  // Stage clocks
+  // Each register group has its own gate, opened a cycle ahead by the work that can reach it at
+  // the next edge. The selection group also takes the inserts of the ring manager, so that a
+  // bucket inserted into an empty ring is picked without a lost cycle, and the cancel and
+  // in-flight flags that later stages clear. The enables are flops on the free clock, held on in
+  // reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_on <= 1'b1;
+      stage_on <= 1'b1;
+      edit_on <= 1'b1;
+      count_on <= 1'b1;
+    end else begin
+      select_on <= (|eligible) || selected_last || d1_valid || d4_valid || d5_valid || edit_count != 3'd0 || ring_wake;
+      stage_on <= d1_offer || d2_go || d3_valid || d4_valid || d5_valid;
+      edit_on <= d3_valid || d4_valid || edit_count != 3'd0;
+      count_on <= (d4_valid && d4_serve) || (|cpl_q) || (|cpl_counted) || (|release_member) || release_soon;
+    end
+  end
+
+  pq_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_on),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  pq_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_on),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  pq_clock_gate u_edit_gate (
+    .clk         (clk),
+    .enable      (edit_on),
+    .test_enable (test_enable),
+    .gated_clk   (edit_clk)
+  );
+
+  pq_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_on),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  // Bank arbiter wakes
+  // The reads of D1 go to the bank of the bucket that D0 picks or that D1 holds, the queue write
+  // of D5 to the bank of the bucket served in D4. The link read of D3 follows the head that the
+  // read brings, so a grant in D2 wakes all four link banks.
+  always_comb begin
+    map_wake = '0;
+    if (pick_valid && !selected_last) begin
+      map_wake[pick_bucket[1:0]] = 1'b1;
+    end
+    if (d1_valid) begin
+      map_wake[d1_bucket[1:0]] = 1'b1;
+    end
+    queue_wake = map_wake;
+    if (d4_valid && d4_serve) begin
+      queue_wake[d4_bucket[1:0]] = 1'b1;
+    end
+    link_wake = {4{d2_go}};
+  end
 
 endmodule

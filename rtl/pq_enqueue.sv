@@ -9,8 +9,8 @@ module pq_enqueue #(
   parameter int DEQ_LOCKS = 8
 ) (
   input  logic                      clk,
-  input  logic                      port_clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
   input  logic                      port_rst_n,
   input  logic                      accept_enable,
 
@@ -66,15 +66,30 @@ module pq_enqueue #(
   input  logic                      ring_accept,
 
   output logic [511:0]              bytes,
-  output logic                      wake
+
+  // bank arbiter clock enables, a cycle ahead
+  output logic [3:0]                queue_wake,
+  output logic [3:0]                map_wake,
+  output logic [3:0]                link_wake
 );
 
   import pq_pkg::*;
+
+  // stage clocks
+  logic        skid_on;
+  logic        stage_on;
+  logic        insert_on;
+  logic        count_on;
+  logic        skid_clk;
+  logic        stage_clk;
+  logic        insert_clk;
+  logic        count_clk;
 
   // input register and ready
   logic        accept;
   logic        in_valid;
   logic [61:0] in_desc;
+  logic [9:0]  in_bucket;
   logic        ready_q;
   logic [15:0] in_service_at;
 
@@ -154,7 +169,7 @@ module pq_enqueue #(
   assign unused_reserved = enq_desc[15:14];
   assign accept = enq_valid && enq_ready;
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -164,7 +179,7 @@ module pq_enqueue #(
 
   // reserved bits 15:14 are not kept
   // The service state at acceptance decides which member the bytes count toward.
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     if (accept) begin
       in_desc <= {enq_desc[63:16], enq_desc[13:0]};
       in_service_at <= in_service;
@@ -172,7 +187,7 @@ module pq_enqueue #(
   end
 
   // One accept leaves ready low for a cycle, so ready never depends on enq_valid in its own cycle.
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
@@ -183,9 +198,10 @@ module pq_enqueue #(
   assign enq_ready = ready_q && port_rst_n;
 
   // skid buffer
+  assign in_bucket = fold_hash(in_desc[61:30]);
   assign skid_count_next = skid_count + 2'(in_valid) - 2'(issue);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge skid_clk) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
       skid_valid[0] <= 1'b0;
@@ -197,7 +213,7 @@ module pq_enqueue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge skid_clk) begin
     if (issue) begin
       skid_bucket[0] <= skid_bucket[1];
       skid_handle[0] <= skid_handle[1];
@@ -207,13 +223,13 @@ module pq_enqueue #(
     end
     if (in_valid) begin
       if (skid_count - 2'(issue) == 2'd0) begin
-        skid_bucket[0] <= fold_hash(in_desc[61:30]);
+        skid_bucket[0] <= in_bucket;
         skid_handle[0] <= in_desc[10:0];
         skid_class[0] <= in_desc[13:11];
         skid_length[0] <= in_desc[29:14];
         skid_service[0] <= in_service_at;
       end else begin
-        skid_bucket[1] <= fold_hash(in_desc[61:30]);
+        skid_bucket[1] <= in_bucket;
         skid_handle[1] <= in_desc[10:0];
         skid_class[1] <= in_desc[13:11];
         skid_length[1] <= in_desc[29:14];
@@ -263,7 +279,7 @@ module pq_enqueue #(
   // The grants are only registered here, so the bank arbitration (and the walker's path through
   // it) ends at these two flops. E2 is the cycle after the request: the descriptor leaves the skid
   // buffer if both reads were granted, and otherwise may ask again at once.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge skid_clk) begin
     if (!rst_n) begin
       asked <= 1'b0;
       granted <= 1'b0;
@@ -281,7 +297,7 @@ module pq_enqueue #(
 
 
   // E3 capture and append
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       e3_valid <= 1'b0;
     end else begin
@@ -289,7 +305,7 @@ module pq_enqueue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (issue) begin
       e3_bucket <= skid_bucket[0];
       e3_handle <= skid_handle[0];
@@ -310,7 +326,7 @@ module pq_enqueue #(
   end
 
   // E4 writes and insert request
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       e4_valid <= 1'b0;
     end else begin
@@ -318,7 +334,7 @@ module pq_enqueue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (e3_valid) begin
       e4_bucket <= e3_bucket;
       e4_handle <= e3_handle;
@@ -395,7 +411,7 @@ module pq_enqueue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge insert_clk) begin
     if (!rst_n) begin
       fifo_count <= 3'd0;
       for (int i = 0; i < 4; i++) begin
@@ -409,7 +425,7 @@ module pq_enqueue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge insert_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (ring_accept && i < 3) begin
         fifo_bucket[i] <= fifo_bucket[(i + 1) % 4];
@@ -426,7 +442,7 @@ module pq_enqueue #(
 
   // The ring manager takes the head into its stage register before it applies the insert, and
   // the head keeps its bucket lock until then while the entry behind it is offered.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge insert_clk) begin
     if (!rst_n) begin
       fifo_taken <= 1'b0;
     end else if (ring_accept) begin
@@ -442,7 +458,7 @@ module pq_enqueue #(
   assign ring_target = fifo_taken ? fifo_target[1] : fifo_target[0];
 
   // E5 byte counters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       e5_valid <= 1'b0;
     end else begin
@@ -450,7 +466,7 @@ module pq_enqueue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (e4_valid) begin
       e5_length <= e4_length;
       e5_member <= e4_target;
@@ -459,7 +475,7 @@ module pq_enqueue #(
 
   assign byte_sum = byte_count[e5_member] + 32'(e5_length);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       for (int m = 0; m < 16; m++) begin
         byte_count[m] <= 32'd0;
@@ -489,7 +505,73 @@ module pq_enqueue #(
     end
   end
 
-  // clock stays on while anything is in flight, and wakes for a descriptor in the input register
-  assign wake = accept || in_valid || skid_count != 2'd0 || asked || e3_valid || e4_valid || e5_valid || fifo_count != 3'd0;
+  // Stage clocks
+  // Each register group has its own gate, opened a cycle ahead by the work that can reach it at
+  // the next edge: the skid buffer by an accept, E3 to E5 by a request from E1, the insert queue by
+  // a descriptor for an empty bucket and the byte counters by E4. The enables are flops on the free
+  // clock, held on in reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_on <= 1'b1;
+      stage_on <= 1'b1;
+      insert_on <= 1'b1;
+      count_on <= 1'b1;
+    end else begin
+      skid_on <= accept || in_valid || skid_count != 2'd0 || asked;
+      stage_on <= ask || issue || e3_valid || e4_valid;
+      insert_on <= (e3_valid && e3_empty) || (e4_valid && e4_empty) || fifo_count != 3'd0;
+      count_on <= e4_valid;
+    end
+  end
+
+  pq_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_on),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  pq_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_on),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  pq_clock_gate u_insert_gate (
+    .clk         (clk),
+    .enable      (insert_on),
+    .test_enable (test_enable),
+    .gated_clk   (insert_clk)
+  );
+
+  pq_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_on),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  // Bank arbiter wakes
+  // E1 reads the bank of the descriptor in the input register or in either skid entry. E4 writes
+  // the queue bank of the bucket in E3 and the link banks of the new handle and the old tail.
+  always_comb begin
+    map_wake = '0;
+    if (in_valid) begin
+      map_wake[in_bucket[1:0]] = 1'b1;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (skid_valid[i]) begin
+        map_wake[skid_bucket[i][1:0]] = 1'b1;
+      end
+    end
+    queue_wake = map_wake;
+    link_wake = '0;
+    if (e3_valid) begin
+      queue_wake[e3_bucket[1:0]] = 1'b1;
+      link_wake[e3_handle[1:0]] = 1'b1;
+      link_wake[e3_queue.tail[1:0]] = 1'b1;
+    end
+  end
 
 endmodule

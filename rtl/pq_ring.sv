@@ -61,6 +61,7 @@ module pq_ring (
   output logic [15:0]   inserted,
   output logic [15:0]   inserted_arm,
   output logic          insert_wake,
+  output logic [3:0]    map_wake,
   output logic          wake
 );
 
@@ -584,6 +585,20 @@ module pq_ring (
   end
 
   assign insert_wake = (a_go && a_op_q == OP_INSERT) || (b_go && b_insert);
+
+  // Map banks that the write register may ask at the next edge: those of every write that a slot
+  // wants, whether it goes or not, which keeps the late go decisions off the enables, and those of
+  // a write still held in the register.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      map_wake[k] = map_wr_req[k*2] || map_wr_req[k*2 + 1];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (want_valid[lane]) begin
+        map_wake[want_bucket[lane][1:0]] = 1'b1;
+      end
+    end
+  end
 
   // own work for the next edge: a staged edit, the write register, the urgent flags and the
   // insert pulses, each of which must fall again
