@@ -64,6 +64,15 @@ module pondweed_qm #(
   logic [3:0]  map_arb_wake;
   logic [3:0]  queue_arb_wake;
   logic [3:0]  link_arb_wake;
+  logic [3:0]  map_read_clk;
+  logic [3:0]  queue_read_clk;
+  logic [3:0]  link_read_clk;
+  logic [3:0]  map_read_on;
+  logic [3:0]  queue_read_on;
+  logic [3:0]  link_read_on;
+  logic [3:0]  map_read_wake;
+  logic [3:0]  queue_read_wake;
+  logic [3:0]  link_read_wake;
 
   // bank arbiters, bank b of each store
   logic [19:0]  map_rd_req;
@@ -271,12 +280,12 @@ module pondweed_qm #(
   logic [3:0]   relink_map_wake;
   logic [3:0]   relink_queue_wake;
   logic         relink_ring_wake;
-  logic [3:0]   enq_map_wake;
-  logic [3:0]   enq_queue_wake;
-  logic [3:0]   enq_link_wake;
-  logic [3:0]   deq_map_wake;
-  logic [3:0]   deq_queue_wake;
-  logic [3:0]   deq_link_wake;
+  logic [3:0]   enq_read_wake;
+  logic [3:0]   enq_queue_write_wake;
+  logic [3:0]   enq_link_write_wake;
+  logic [3:0]   deq_read_wake;
+  logic [3:0]   deq_queue_write_wake;
+  logic [3:0]   deq_link_read_wake;
 
   // crossing, registers and self-test
   logic [1023:0] failover_table;
@@ -361,9 +370,10 @@ module pondweed_qm #(
   );
 
   // Unit clock enables are flops on the free clock, computed a cycle ahead, and held on in reset.
-  // A bank arbiter wakes for its own work and for every stage that may ask that bank in the next
-  // cycle, the ring manager's write register among them. The enqueue and dequeue pipelines gate
-  // their own stages.
+  // Each bank arbiter has one gate for its write buffer and one for its read pipeline. Each wakes
+  // for its own work and for every stage that may write or read that bank in the next cycle, the
+  // ring manager's write register among them. The enqueue and dequeue pipelines gate their own
+  // stages.
   // The ring manager is asked only from the enqueue's insert queue, which E4 fills, and from the
   // dequeue's D4 and edit queue, which D3 fills. Their bucket locks show exactly these stages.
   assign enq_ring_wake = |enq_lock_valid[6:2];
@@ -378,14 +388,20 @@ module pondweed_qm #(
       map_arb_on <= '1;
       queue_arb_on <= '1;
       link_arb_on <= '1;
+      map_read_on <= '1;
+      queue_read_on <= '1;
+      link_read_on <= '1;
     end else begin
       ring_on <= ring_wake || enq_ring_wake || deq_ring_wake || relink_ring_wake;
       relink_on <= relink_wake || insert_wake;
       engine_on <= engine_wake;
       member_on <= member_active | member_wake | member_word_valid;
-      map_arb_on <= map_arb_wake | relink_map_wake | enq_map_wake | deq_map_wake | ring_map_wake;
-      queue_arb_on <= queue_arb_wake | relink_queue_wake | enq_queue_wake | deq_queue_wake;
-      link_arb_on <= link_arb_wake | enq_link_wake | deq_link_wake;
+      map_arb_on <= map_arb_wake | ring_map_wake;
+      queue_arb_on <= queue_arb_wake | enq_queue_write_wake | deq_queue_write_wake;
+      link_arb_on <= link_arb_wake | enq_link_write_wake;
+      map_read_on <= map_read_wake | relink_map_wake | enq_read_wake | deq_read_wake;
+      queue_read_on <= queue_read_wake | relink_queue_wake | enq_read_wake | deq_read_wake;
+      link_read_on <= link_read_wake | deq_link_read_wake;
     end
   end
 
@@ -458,6 +474,13 @@ module pondweed_qm #(
       .gated_clk   (map_arb_clk[b])
     );
 
+    pq_clock_gate u_map_read_gate (
+      .clk         (core_clk),
+      .enable      (map_read_on[b]),
+      .test_enable (scan_en),
+      .gated_clk   (map_read_clk[b])
+    );
+
     pq_clock_gate u_queue_arb_gate (
       .clk         (core_clk),
       .enable      (queue_arb_on[b]),
@@ -465,11 +488,25 @@ module pondweed_qm #(
       .gated_clk   (queue_arb_clk[b])
     );
 
+    pq_clock_gate u_queue_read_gate (
+      .clk         (core_clk),
+      .enable      (queue_read_on[b]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_read_clk[b])
+    );
+
     pq_clock_gate u_link_arb_gate (
       .clk         (core_clk),
       .enable      (link_arb_on[b]),
       .test_enable (scan_en),
       .gated_clk   (link_arb_clk[b])
+    );
+
+    pq_clock_gate u_link_read_gate (
+      .clk         (core_clk),
+      .enable      (link_read_on[b]),
+      .test_enable (scan_en),
+      .gated_clk   (link_read_clk[b])
     );
 
     // map: walker, enqueue, dequeue, engines, registers. The walker goes first so that a failover
@@ -493,6 +530,7 @@ module pondweed_qm #(
       .DUAL   (0)
     ) u_map_arb (
       .clk        (map_arb_clk[b]),
+      .read_clk   (map_read_clk[b]),
       .rst_n      (dp_rst_n),
       .rd_req     (map_rd_req[b*5 +: 5]),
       .rd_addr    (map_rd_addr[b*40 +: 40]),
@@ -516,7 +554,8 @@ module pondweed_qm #(
       .ram_waddr  (unused_map_ram_waddr),
       .ram_wmask  (unused_map_ram_wmask),
       .ram_rdata  (map_ram_rdata[b*32 +: 32]),
-      .wake       (map_arb_wake[b])
+      .wake       (map_arb_wake[b]),
+      .read_wake  (map_read_wake[b])
     );
 
     pq_map_ram u_map_ram (
@@ -554,6 +593,7 @@ module pondweed_qm #(
       .DUAL   (0)
     ) u_queue_arb (
       .clk        (queue_arb_clk[b]),
+      .read_clk   (queue_read_clk[b]),
       .rst_n      (dp_rst_n),
       .rd_req     (queue_rd_req[b*4 +: 4]),
       .rd_addr    (queue_rd_addr[b*32 +: 32]),
@@ -577,7 +617,8 @@ module pondweed_qm #(
       .ram_waddr  (unused_queue_ram_waddr),
       .ram_wmask  (unused_queue_ram_wmask),
       .ram_rdata  (queue_ram_rdata[b*34 +: 34]),
-      .wake       (queue_arb_wake[b])
+      .wake       (queue_arb_wake[b]),
+      .read_wake  (queue_read_wake[b])
     );
 
     pq_queue_ram u_queue_ram (
@@ -607,6 +648,7 @@ module pondweed_qm #(
       .DUAL   (1)
     ) u_link_arb (
       .clk        (link_arb_clk[b]),
+      .read_clk   (link_read_clk[b]),
       .rst_n      (dp_rst_n),
       .rd_req     (link_rd_req[b]),
       .rd_addr    (link_rd_addr[b*7 +: 7]),
@@ -630,7 +672,8 @@ module pondweed_qm #(
       .ram_waddr  (link_ram_waddr[b*7 +: 7]),
       .ram_wmask  (link_ram_wmask[b*64 +: 64]),
       .ram_rdata  (link_ram_rdata[b*64 +: 64]),
-      .wake       (link_arb_wake[b])
+      .wake       (link_arb_wake[b]),
+      .read_wake  (link_read_wake[b])
     );
 
     pq_link_ram u_link_ram (
@@ -736,9 +779,9 @@ module pondweed_qm #(
     .ring_take          (enq_ring_take),
     .ring_accept        (enq_ring_accept),
     .bytes              (bytes),
-    .queue_wake         (enq_queue_wake),
-    .map_wake           (enq_map_wake),
-    .link_wake          (enq_link_wake)
+    .read_wake          (enq_read_wake),
+    .queue_write_wake   (enq_queue_write_wake),
+    .link_write_wake    (enq_link_write_wake)
   );
 
   // dequeue pipeline
@@ -800,9 +843,9 @@ module pondweed_qm #(
     .ring_take          (deq_ring_take),
     .ring_accept        (deq_ring_accept),
     .ring_wake          (insert_wake),
-    .queue_wake         (deq_queue_wake),
-    .map_wake           (deq_map_wake),
-    .link_wake          (deq_link_wake)
+    .read_wake          (deq_read_wake),
+    .queue_write_wake   (deq_queue_write_wake),
+    .link_read_wake     (deq_link_read_wake)
   );
 
   // member schedulers, each under its own pins and clock gate

@@ -3,6 +3,8 @@
 // Writes wait in a small FIFO and drain in cycles the reads leave free, or on every cycle of the
 // separate write port of a 1R1W macro. The returned word is merged with every buffered write and
 // with the writes offered in the cycle before the data is captured, newest first, bit by bit.
+// The read pipeline runs on a clock of its own, so a bank that is only read leaves its write
+// buffer closed.
 module pq_bank_arb #(
   parameter int DATA_W = 34,
   parameter int ADDR_W = 8,
@@ -17,6 +19,7 @@ module pq_bank_arb #(
   parameter int DUAL = 0
 ) (
   input  logic                     clk,
+  input  logic                     read_clk,
   input  logic                     rst_n,
 
   input  logic [N_RD-1:0]          rd_req,
@@ -44,7 +47,8 @@ module pq_bank_arb #(
   output logic [DATA_W-1:0]        ram_wmask,
   input  logic [DATA_W-1:0]        ram_rdata,
 
-  output logic                     wake
+  output logic                     wake,
+  output logic                     read_wake
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -222,24 +226,33 @@ module pq_bank_arb #(
   end
 
   // read pipeline and bypass
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       grant_q <= '0;
       read_q <= 1'b0;
       rd_valid <= '0;
-      drained_valid <= 1'b0;
     end else begin
       grant_q <= rd_gnt;
       read_q <= read_go;
       rd_valid <= grant_q;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_go) begin
+      read_addr_q <= grant_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained_valid <= 1'b0;
+    end else begin
       drained_valid <= (DUAL != 0) && drain;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_go) begin
-      read_addr_q <= grant_addr;
-    end
     if (drain) begin
       drained_addr <= entry_addr[0];
       drained_data <= entry_data[0];
@@ -274,15 +287,17 @@ module pq_bank_arb #(
     merged = (ram_rdata & ~bypass_hit) | (bypass_word & bypass_hit);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (read_q) begin
       rd_data <= merged;
     end
   end
 
-  // Work left for the next edge: reset, the clear, buffered or arriving writes and the read
-  // pipeline. New requests are foreseen by the requesters' own wakes in the top level.
-  assign wake = !rst_n || clearing || count != '0 || (|wr_req) || read_go || read_q || drained_valid;
+  // Work left for the next edge: for the write buffer the reset, the clear and buffered or
+  // arriving writes, for the read pipeline a read in flight. New requests are foreseen by the
+  // requesters' own wakes in the top level.
+  assign wake = !rst_n || clearing || count != '0 || (|wr_req) || drained_valid;
+  assign read_wake = !rst_n || read_go || read_q;
 
   // writers must respect wr_room
   always_ff @(posedge clk) begin

@@ -82,9 +82,9 @@ module pq_dequeue #(
   input  logic                    ring_wake,
 
   // bank arbiter clock enables, a cycle ahead
-  output logic [3:0]              queue_wake,
-  output logic [3:0]              map_wake,
-  output logic [3:0]              link_wake
+  output logic [3:0]              read_wake,
+  output logic [3:0]              queue_write_wake,
+  output logic [3:0]              link_read_wake
 );
 
   import pq_pkg::*;
@@ -690,22 +690,22 @@ module pq_dequeue #(
   );
 
   // Bank arbiter wakes
-  // The reads of D1 go to the bank of the bucket that D0 picks or that D1 holds, the queue write
-  // of D5 to the bank of the bucket served in D4. The link read of D3 follows the head that the
-  // read brings, so a grant in D2 wakes all four link banks.
+  // The queue and map reads of D1 go to the bank of the bucket that D0 picks or that D1 holds, the
+  // queue write of D5 to the bank of the bucket served in D4. The link read of D3 follows the head
+  // that the read brings, so a grant in D2 wakes the read side of all four link banks.
   always_comb begin
-    map_wake = '0;
+    read_wake = '0;
     if (pick_valid && !selected_last) begin
-      map_wake[pick_bucket[1:0]] = 1'b1;
+      read_wake[pick_bucket[1:0]] = 1'b1;
     end
     if (d1_valid) begin
-      map_wake[d1_bucket[1:0]] = 1'b1;
+      read_wake[d1_bucket[1:0]] = 1'b1;
     end
-    queue_wake = map_wake;
+    queue_write_wake = '0;
     if (d4_valid && d4_serve) begin
-      queue_wake[d4_bucket[1:0]] = 1'b1;
+      queue_write_wake[d4_bucket[1:0]] = 1'b1;
     end
-    link_wake = {4{d2_go}};
+    link_read_wake = {4{d2_go}};
   end
 
 endmodule

@@ -68,9 +68,9 @@ module pq_enqueue #(
   output logic [511:0]              bytes,
 
   // bank arbiter clock enables, a cycle ahead
-  output logic [3:0]                queue_wake,
-  output logic [3:0]                map_wake,
-  output logic [3:0]                link_wake
+  output logic [3:0]                read_wake,
+  output logic [3:0]                queue_write_wake,
+  output logic [3:0]                link_write_wake
 );
 
   import pq_pkg::*;
@@ -553,24 +553,25 @@ module pq_enqueue #(
   );
 
   // Bank arbiter wakes
-  // E1 reads the bank of the descriptor in the input register or in either skid entry. E4 writes
-  // the queue bank of the bucket in E3 and the link banks of the new handle and the old tail.
+  // E1 reads the queue and map banks of the descriptor in the input register or in either skid
+  // entry. E4 writes the queue bank of the bucket in E3 and the link banks of the new handle and
+  // the old tail.
   always_comb begin
-    map_wake = '0;
+    read_wake = '0;
     if (in_valid) begin
-      map_wake[in_bucket[1:0]] = 1'b1;
+      read_wake[in_bucket[1:0]] = 1'b1;
     end
     for (int i = 0; i < 2; i++) begin
       if (skid_valid[i]) begin
-        map_wake[skid_bucket[i][1:0]] = 1'b1;
+        read_wake[skid_bucket[i][1:0]] = 1'b1;
       end
     end
-    queue_wake = map_wake;
-    link_wake = '0;
+    queue_write_wake = '0;
+    link_write_wake = '0;
     if (e3_valid) begin
-      queue_wake[e3_bucket[1:0]] = 1'b1;
-      link_wake[e3_handle[1:0]] = 1'b1;
-      link_wake[e3_queue.tail[1:0]] = 1'b1;
+      queue_write_wake[e3_bucket[1:0]] = 1'b1;
+      link_write_wake[e3_handle[1:0]] = 1'b1;
+      link_write_wake[e3_queue.tail[1:0]] = 1'b1;
     end
   end
 

@@ -41,8 +41,10 @@ module bank_arb_harness #(
   logic [DATA_W-1:0] ram_wmask;
   logic [DATA_W-1:0] ram_rdata;
   logic wake;
+  logic read_wake;
   logic clock_on = 1'b1;
   logic gated_clk;
+  logic read_clk;
 
   int passed = 0;
   int failed = 0;
@@ -50,11 +52,13 @@ module bank_arb_harness #(
 
   always #0.5 clk = !clk;
 
-  // The arbiter runs behind its clock gate as in the top level. Its own wake opens the gate a
+  // The arbiter runs behind one clock gate for both its halves. Its own wakes open the gate a
   // cycle ahead, and the requests of this cycle stand in for the requesters' wakes.
   always @(posedge clk) begin
-    clock_on <= wake || !rst_n;
+    clock_on <= wake || read_wake || !rst_n;
   end
+
+  assign read_clk = gated_clk;
 
   pq_clock_gate u_gate (
     .clk         (clk),
