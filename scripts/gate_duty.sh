@@ -49,12 +49,16 @@ models="tests/unit/fakeram7_256x34.v tests/unit/fakeram7_256x32.v macros/fakereg
 # Flip-flops behind each gate
 # The RTL is elaborated and flattened, with the gate cell and the macros as black boxes, and each
 # flip-flop bit is traced by its clock net to the gate cell or clock port that drives it.
+# Synthesis puts a register gate ahead of every eight or more flip-flops that share a clock and
+# an enable, so those are counted apart: behind such a gate a flip-flop sees only the edges that
+# its own enable lets through, which this script does not measure.
 cat > $out/elaborate.ys <<EOF
 read_verilog -sv -lib $models
 read_slang --top $top -j 1 --single-unit --compat vcs --timescale 1ns/1ps --ignore-timing --ignore-assertions -Irtl $rtl
 proc
 flatten
 memory
+opt_dff
 opt_clean
 write_json $out/rtl.json
 EOF
@@ -75,21 +79,31 @@ for name, cell in module["cells"].items():
         for bit in cell["connections"]["GCLK"]:
             driver[bit] = name.removesuffix(".u_icg")
 flops = collections.Counter({gate: 0 for gate in driver.values()})
+enabled = collections.Counter()
 stray = 0
 for name, cell in module["cells"].items():
     if cell["type"].startswith("$") and "dff" in cell["type"] and "CLK" in cell["connections"]:
         width = len(cell["connections"]["Q"])
         clock = cell["connections"]["CLK"][0]
-        if clock in driver:
-            flops[driver[clock]] += width
-        else:
+        if clock not in driver:
             stray += width
             print("stray", name, width)
+            continue
+        flops[driver[clock]] += width
+        if "EN" in cell["connections"]:
+            enable = (clock, str(cell["connections"]["EN"][0]), cell["parameters"].get("EN_POLARITY", "1"))
+            enabled[enable] += width
 if stray:
     print("ERROR", stray, "flip-flop bits on a clock that no gate or clock port drives")
     sys.exit(1)
+behind = collections.Counter()
+register_gates = collections.Counter()
+for (clock, _, _), width in enabled.items():
+    if width >= 8:
+        behind[driver[clock]] += width
+        register_gates[driver[clock]] += 1
 for gate, count in sorted(flops.items()):
-    print("flops", gate, count)
+    print("flops", gate, count, behind[gate], register_gates[gate])
 EOF
 
 # Build
@@ -118,9 +132,11 @@ import sys
 
 out, runs = sys.argv[1], sys.argv[2:]
 flops = {}
+pins = {}
 for line in open(f"{out}/flops.txt"):
-    _, gate, count = line.split()
+    _, gate, count, behind, register_gates = line.split()
     flops[gate] = int(count)
+    pins[gate] = int(count) - int(behind) + int(register_gates)
 
 def gate_name(path):
     path = path.split(".dut.", 1)[1]
@@ -147,20 +163,22 @@ for run in runs:
         print(f"GATE_DUTY FAIL: {run}: no core cycles in the window")
         sys.exit(1)
 
-print(f"{'gate':44s} {'flops':>6s}" + "".join(f" {run:>9s}" for run in runs))
+# Pins are the clock pins that every open edge reaches: the flip-flops without a register gate
+# and the register gates themselves.
+print(f"{'gate':44s} {'flops':>6s} {'pins':>6s}" + "".join(f" {run:>9s}" for run in runs))
 for gate in sorted(flops, key=lambda g: (g in ("core_clk", "fabric_clk"), g)):
     cells = "".join(f" {100.0 * duty[run][gate][0] / max(duty[run][gate][1], 1):8.1f}%" for run in runs)
-    print(f"{gate:44s} {flops[gate]:6d}{cells}")
+    print(f"{gate:44s} {flops[gate]:6d} {pins[gate]:6d}{cells}")
 
 rates = {}
 for run in runs:
-    gated = sum(flops[g] * duty[run][g][0] for g in flops if g not in ("core_clk", "fabric_clk"))
-    free = sum(flops[g] * duty[run][g][0] for g in ("core_clk", "fabric_clk"))
-    rates[run] = ((gated + free) / core_cycles[run], gated / core_cycles[run])
-    print(f"{run}: {core_cycles[run]} core cycles, {gated + free} clocked flop-cycles ({gated} behind gates), "
-          f"{rates[run][0]:.0f} a core cycle ({rates[run][1]:.0f} behind gates)")
+    clocked = sum(flops[g] * duty[run][g][0] for g in flops)
+    reached = sum(pins[g] * duty[run][g][0] for g in flops)
+    rates[run] = (clocked / core_cycles[run], reached / core_cycles[run])
+    print(f"{run}: {core_cycles[run]} core cycles, {clocked} clocked flop-cycles, {reached} pin-cycles, "
+          f"{rates[run][0]:.0f} flops and {rates[run][1]:.0f} pins a core cycle")
 reference = runs[0]
 for run in runs[1:]:
-    print(f"GATE_DUTY {run}/{reference}: {100.0 * rates[run][0] / rates[reference][0]:.1f}% of clocked flop-cycles a core cycle, "
-          f"{100.0 * rates[run][1] / rates[reference][1]:.1f}% behind gates")
+    print(f"GATE_DUTY {run}/{reference}: {100.0 * rates[run][0] / rates[reference][0]:.1f}% of the clocked flop-cycles "
+          f"and {100.0 * rates[run][1] / rates[reference][1]:.1f}% of the pin-cycles a core cycle")
 EOF
