@@ -275,6 +275,7 @@ module pq_relink (
   // A swept word without a marker has nothing to clear, so the engine is free as soon as it
   // arrives, without a turn at the member choice.
   assign sweep_clean = state == WAIT && read_valid && kind == JOB_SWEEP && !word_in.drain_valid;
+
   assign lock_request = state == LOCK || (state == FAILOVER && !locked);
   assign lock_held = locked;
   assign read_request = state == READ;

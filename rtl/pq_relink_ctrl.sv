@@ -1,7 +1,8 @@
 // Relink controller. It keeps each member's service state, walks the ring of a member that has
 // gone down one member at a time and hands every bucket it finds to a relink engine, queues
-// planned moves, and starts a marker sweep of one map entry every 16 cycles. It shares out the
-// engines' bucket locks, reads, member choice and ring edits, and serves the core registers.
+// planned moves, and starts a marker sweep of one map entry every 16 cycles while the map may
+// hold a marker. It shares out the engines' bucket locks, reads, member choice and ring edits,
+// and serves the core registers.
 module pq_relink_ctrl #(
   parameter int ENGINES = 8
 ) (
@@ -674,9 +675,11 @@ module pq_relink_ctrl #(
   // for one read of each job that was already in flight when it started again, and the sweeps it
   // counts must all have ended.
   always_comb begin
+    map_word_t lane_map;
     marker_written = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (lane_valid[lane] && lane_word[lane*32 + 14]) begin
+      lane_map = map_word_t'(lane_word[lane*32 +: 32]);
+      if (lane_valid[lane] && lane_map.drain_valid) begin
         marker_written = 1'b1;
       end
     end
