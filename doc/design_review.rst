@@ -26,7 +26,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - One ring edit a cycle is short of full load with a failover (1.25 edits a cycle needed), so a move takes 32 cycles.
      - serious
      - Two edits a cycle: slot A takes a traffic edit and its ring context into a stage register and applies it in the next cycle, and slot B, the relink edit, is decided beside it with the hold rules of the specification (Ring manager).
-     - ``workload`` (``relink_move_cycles`` 11.25 with six engines, bound 16); pipeline model for the hold rules of the ring manager as first built (the stage registers are not modelled)
+     - ``workload`` (``relink_move_cycles`` 11.34 with six engines, bound 16); pipeline model for the hold rules of the ring manager as first built (the stage registers are not modelled)
    * - R3
      - An engine writes back a stale whole map word after the ring manager has linked a new bucket behind it, and that bucket leaves the ring.
      - serious

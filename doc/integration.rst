@@ -423,7 +423,7 @@ third release run, are:
   arcs will change when the timing is closed.
 - The idle and partial-load power ratios are 34.5% and 57.8% against 15% and 40%
   (17.0% and 51.0% at the tree stage with the new clock gates).
-- The enqueue and dequeue intervals are 2.008 and 2.006 cycles against at most 2.0.
+- The enqueue and dequeue intervals are 2.007 and 2.005 cycles against at most 2.0.
 - The block has about 105,000 cells against the planned 50,000.
 
 Fixing any of these will change the netlist, the timing models, the SPEF and the

@@ -376,11 +376,11 @@ The sign-off bench run on the RTL as built gave these figures.
    * - ``enqueue_interval_cycles``
      - workload
      - 2.0 at most
-     - 2.008, not met
+     - 2.007, not met
    * - ``dequeue_interval_cycles``
      - workload
      - 2.0 at most
-     - 2.006, not met
+     - 2.005, not met
    * - ``single_flow_enqueue_interval_cycles``
      - flow
      - 2.0 at most
@@ -388,7 +388,7 @@ The sign-off bench run on the RTL as built gave these figures.
    * - ``one_bank_enqueue_interval_cycles``, ``one_bank_dequeue_interval_cycles``
      - flow
      - 4 (the bench allows 4.1 for its window edges)
-     - 3.995, 4.005
+     - 4.008, 3.997
    * - ``enqueue_to_eligible_cycles``
      - latency
      - 8 at most
@@ -396,9 +396,9 @@ The sign-off bench run on the RTL as built gave these figures.
    * - ``relink_move_cycles``
      - workload
      - 16 at most
-     - 11.25
+     - 11.34
 
-The workload run's enqueue and dequeue intervals lie 0.4% and 0.3% above one
+The workload run's enqueue and dequeue intervals lie 0.35% and 0.25% above one
 every two cycles. The cycles lost there have not yet been traced.
 
 Drain rule
@@ -474,6 +474,19 @@ tick that finds no free engine is owed, up to seven, and owed sweeps are
 dispatched ahead of planned moves. Outside walks a pass therefore takes 16,384
 cycles, the interface's bound, and the margin above covers the walks of a pass.
 
+The sweep has nothing to do while no map word holds a marker, which is the normal
+state without planned moves, so it then stops, to keep the relink controller and the
+engines closed at idle. A count on the free clock tells this state. It starts again
+at zero on any map write whose word carries a marker (every map write is on the ring
+manager's lanes) and on every engine read other than a sweep read that finds none,
+which it counts. The map is known to be clean once the count reaches 1,024 plus the
+number of engines and no sweep is in flight. The extra count covers one read of each
+job already in flight when the count restarted, so the reads counted include one of
+every entry made after the last marker. A reset clear leaves no marker, so the map
+starts clean. The first marker written restarts the sweep at once, and a pass from
+there visits every entry within 16,384 cycles, so a marker is still cleared within
+the interface's bound of its release.
+
 Relink
 ------
 
@@ -540,10 +553,11 @@ dequeue count, so descriptors lost with the port are not waited for (review
 case 2).
 
 In the bench's workload run a member with 64 loaded buckets fails under full
-traffic, and its release is seen through ``MEMBERS`` 120 cycles after the fall,
-with six engines as with eight. The walk, not the engine count, sets that time.
+traffic, and its release is seen through ``MEMBERS`` 121 cycles after the fall.
+The walk, not the engine count, sets that time: before the stage gates, six engines
+and eight both gave 120 cycles.
 ``relink_move_cycles`` (engines times the failover time over the buckets moved)
-is therefore 11.25 against the bound of 16. The figure is read by polling
+is therefore 11.34 against the bound of 16. The figure is read by polling
 ``MEMBERS``, so it is known to within one register read.
 
 Planned move
@@ -653,16 +667,19 @@ that clocks the next latch last, so that the latch and its launching flop share
 a net. The latches and the groups keep their places in the chain.
 
 Clock gates use the ICG cell behind ``pq_clock_gate`` with its test enable on
-``scan_en``. There are unit gates on the enqueue, dequeue, ring manager, relink
-controller, each engine, each of the twelve bank arbiters, MBIST and the core half
-of ``pq_cdc``, and one gate per member scheduler. Each macro clock is gated by its
-own access in its wrapper, and the two table copies in ``pq_cdc`` have gates of
-their own. The free core clock still drives the reset synchronisers, the
-synchronisers and ready flag of ``pq_cdc``, the port, completion and status
-registers of the member schedulers, the enqueue's input register, the sweep
-timer, the core readiness flags, the usable-slot table behind the register gate
-that synthesis gives it, and the enable flops of the unit gates. On the fabric
-clock everything runs on the free clock apart from the snapshot in ``pq_cdc``.
+``scan_en``. There are unit gates on the ring manager, relink controller, each
+engine, MBIST and the core half of ``pq_cdc``, and one gate per member scheduler.
+Each of the twelve bank arbiters has two, one for its write buffer
+(``u_<store>_arb_gate``) and one for its read pipeline (``u_<store>_read_gate``).
+The enqueue and dequeue pipelines have four stage gates each instead of a unit gate
+(below). Each macro clock is gated by its own access in its wrapper, and the two
+table copies in ``pq_cdc`` have gates of their own. The free core clock still drives
+the reset synchronisers, the synchronisers and ready flag of ``pq_cdc``, the port,
+completion and status registers of the member schedulers, the enqueue's input
+register, the sweep timer and its clean-map count, the core readiness flags, the
+usable-slot table behind the register gate that synthesis gives it, and the enable
+flops of the unit and stage gates. On the fabric clock everything runs on the free
+clock apart from the snapshot in ``pq_cdc``.
 
 Unit gates sit near the root and see an early clock, so their enables come from
 flops on the free clock, with at most two gates after the flop. Each enable flop is
@@ -677,21 +694,72 @@ takes the wakes of the units that may ask it:
 
    * - Gate
      - Opens a cycle after
-   * - bank arbiter
-     - its own reset, clear, buffered or arriving write or read in flight; the enqueue or dequeue wake; for a map bank also the ring manager's clock, and the relink controller's walker, an engine about to read that bank or a register access to it (for a queue bank only engines on a planned move)
+   * - bank arbiter, write buffer
+     - its own reset, clear, buffered or arriving write; E4 and D5 writing that bank at the next edge; for a map bank a write that the ring manager's slots want in that bank or that its write register still holds
+   * - bank arbiter, read pipeline
+     - its own reset or read in flight; E1 and D1 for the bucket they hold or are about to take, D3's link read in every link bank; for a map bank also the relink controller's walker, an engine about to read that bank or a register access to it (for a queue bank only engines on a planned move and register accesses)
    * - ring manager
      - its own staged edit, write register, urgent flags and insert pulses, the enqueue's E4 and insert queue, the dequeue's D3, D4 and edit queue, and from the relink controller only the walker, a pending edit, a failover engine and an engine that holds or asks for its lock
    * - core half of ``pq_cdc``
      - reset, a hold of either half, an access being served or a new access toggle, and without the flop also a fabric hold or a toggle of either request
 
+The enqueue and dequeue clock each register group only when its own stage holds
+work, because a descriptor spends one or two cycles in a stage but six or more in
+the unit. Each group's enable flop sits in its unit on the free clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Opens a cycle after
+   * - ``u_enqueue.u_skid_gate``
+     - skid buffer, E1 request and grant flags, bank turn
+     - an accept, the input register, a skid entry or a request in flight
+   * - ``u_enqueue.u_stage_gate``
+     - E3, E4 and E5
+     - an E1 request or issue, E3 or E4
+   * - ``u_enqueue.u_insert_gate``
+     - insert queue
+     - E3 or E4 with an empty bucket, an entry in the queue
+   * - ``u_enqueue.u_count_gate``
+     - byte counters
+     - E4
+   * - ``u_dequeue.u_select_gate``
+     - D0 to D2, select, cancel and in-flight flags
+     - an eligible member, a pick, D1, D4, D5, an edit waiting, an insert by the ring manager
+   * - ``u_dequeue.u_stage_gate``
+     - D3, D4, D5 and the word register
+     - a D1 offer or D2 grant, D3, D4 or D5
+   * - ``u_dequeue.u_edit_gate``
+     - edit queue
+     - D3, D4 or an edit waiting
+   * - ``u_dequeue.u_count_gate``
+     - dequeue and completion counts
+     - a word served in D4, a completion at the port or counted, a release
+
+The selection group takes the ring manager's inserts, so that a bucket inserted
+into an empty ring is picked without a lost cycle (the latency bound), and it also
+takes D4, D5 and the edit queue, because those stages clear its cancel and
+in-flight flags. The bank wakes of the dequeue take D0's pick without the D1
+check, and the ring manager's bank wakes take the writes its slots want before the
+go decisions, which keeps both late terms off the enable flops at the cost of an
+edge now and then. A bank arbiter's read pipeline is clocked apart from its write
+buffer, because D3's link read learns its bank only from the queue word it reads,
+so it wakes the read side of all four link banks, and the write buffer, which
+holds most of the arbiter's flops, then stays closed.
+
 A sweep of a map word without a live marker takes no lock, so it opens the relink
-controller, one engine and one map bank, but not the ring manager. The MBIST gate
-opens on a registered copy of its run, start and reset terms, ORed with the start
-pulse itself, which gives the self-test one idle edge after each. The self-test
-holds the bank arbiters in reset, so their gates stay open while it runs. The
-gates of the table copy and the snapshot take their enables from the handshake
-flops alone. The core half of ``pq_cdc`` takes the first edge of a core reset one
-cycle after the other units, which the reset's length covers many times over.
+controller, one engine and one map bank, but not the ring manager. The engine is
+free again as soon as the word arrives without a marker. While the map holds no
+marker at all, the sweep does not run, which keeps the relink controller and the
+engines closed at idle (see Sweep). The MBIST gate opens on a registered copy of its
+run, start and reset terms, ORed with the start pulse itself, which gives the
+self-test one idle edge after each. The self-test holds the bank arbiters in reset,
+so their gates stay open while it runs. The gates of the table copy and the snapshot
+take their enables from the handshake flops alone. The core half of ``pq_cdc`` takes
+the first edge of a core reset one cycle after the other units, which the reset's
+length covers many times over.
 
 These gates were added after the third release run, whose routed design gave idle
 standard-cell power at 34.5% and partial load at 57.8% of full load, against
@@ -699,6 +767,14 @@ limits of 15% and 40%. The clock took 5.4 of 7.3 mW at idle and 7.4 of 12.2 mW a
 partial load, because the bank arbiters and the core half of ``pq_cdc`` ran on the
 free clock, every sweep opened the ring manager, and any enqueue or dequeue work
 opened it too.
+
+The stage gates, the split arbiter gates with their bank wakes and the stopped sweep
+were added for the same power-ratio check after the second closure trial, whose tree
+stage still gave idle at 17.0% and partial load at 51.0% of full load. At idle the
+relink controller was open in 75% of the cycles and engine 0 in 69% for the sweep
+alone, and under partial load the enqueue and dequeue were open in 55 to 60% of the
+cycles and every bank arbiter in about 80%. The record "Gate duty at RTL" in
+``runs/`` gives each gate's duty before and after.
 
 The background paper "A Consideration on Improvement of Fault Diagnostic
 Resolution by Control-Point Insertion Using Multiplexer Default Inputs"

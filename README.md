@@ -58,11 +58,11 @@ schedule from a saved database (`runs/route_convergence.rst`).
 | clock arrival | port registers within 55.6 ps of the mean | 112.8 ps worst at SS (`u_enqueue.in_desc[15]`), 16 of 1,731 port registers over | third release run, sign-off clocks |
 | slew and capacitance | Liberty's and the SDC's limits | 612 pins over the 320 ps slew limit at SS (worst 715 ps), one pin over its capacitance limit (53.5 of 46.1 fF) | third release run, sign-off electrical |
 | routing, DRC, LVS | clean | detailed routing's first pass only: 43,846 violations; LVS finds 2,386 shorts | third release run, `runs/release3.rst`, sign-off lvs |
-| `enqueue_interval_cycles` | at most 2.0 | 2.008 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
-| `dequeue_interval_cycles` | at most 2.0 | 2.006 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
-| `relink_move_cycles` | at most 16 | 11.25 | sign-off bench, workload |
+| `enqueue_interval_cycles` | at most 2.0 | 2.007 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
+| `dequeue_interval_cycles` | at most 2.0 | 2.005 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
+| `relink_move_cycles` | at most 16 | 11.34 | sign-off bench, workload |
 | `enqueue_to_eligible_cycles` | at most 8 | 7 | sign-off bench, latency |
-| one-bank rate (review R10) | documented | 3.995 / 4.005 cycles | sign-off bench, flow |
+| one-bank rate (review R10) | documented | 4.008 / 3.997 cycles | sign-off bench, flow |
 | SLVT share | at most 25% of instances | 2.01% (2,116 of 105,174 cells) | `scripts/vt_share.tcl` on the third release run's `6_final.odb` |
 | power at full load | recorded | 50.6 mW at TT on the workload run: standard cells 20.4 mW (clock 10.9), macros 30.2 mW from their Liberty | `signoff run --only power,ir` on the third release run at bbf46d6 |
 | idle standard-cell power | at most 15% of full load | 34.5% (missed): 7.3 mW, of which 5.4 mW is clock | `scripts/power_ratio.sh` on the third release run's routed netlist and SPEF, TT |
