@@ -438,3 +438,7 @@ closed the core clock at placement are described in the record "Core clock closu
 
 The record "Hand-off views of the third release run" covers the views that ``make handoff``
 built from that run's routed database and how each of them read back.
+
+The record "Gate duty at RTL" is not a flow run. It gives each clock gate's duty in RTL
+simulation before and after the stage gates and the stopped sweep, from
+``scripts/gate_duty.sh``.
