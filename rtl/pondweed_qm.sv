@@ -374,6 +374,7 @@ module pondweed_qm #(
   // for its own work and for every stage that may write or read that bank in the next cycle, the
   // ring manager's write register among them. The enqueue and dequeue pipelines gate their own
   // stages.
+
   // The ring manager is asked only from the enqueue's insert queue, which E4 fills, and from the
   // dequeue's D4 and edit queue, which D3 fills. Their bucket locks show exactly these stages.
   assign enq_ring_wake = |enq_lock_valid[6:2];

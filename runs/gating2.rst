@@ -248,11 +248,17 @@ Tests after the change
    * - ``tests/unit/run.sh``
      - 393,564 passed, 0 failed (bank arbiter 384,958, self-test 104, AHB registers 195, crossing 8,307)
    * - ``signoff run --only lock,design,bench,coverage``
-     - design 14 of 14, bench 16 of 16, coverage 3 of 3; lock not applicable (no lock folder beside this checkout)
+     - design 14 of 14, bench 16 of 16 (all twelve runs pass), coverage 3 of 3 (lines 98.07%, branches 97.34%); lock not applicable (no lock folder beside this checkout)
    * - bench figures
      - enqueue and dequeue intervals 2.007 and 2.005 (2.008 and 2.006 before), one-bank intervals 4.008 and 3.997, enqueue to eligible 7, failover 121 cycles, ``relink_move_cycles`` 11.34
    * - ``make model``
      - relink protocol model timed out at the Makefile's 300 s limit on two threads; with one thread and the limit at 1,500 s both models found no error (16,061,824 states in 562 s, 1,219,154 states in 201 s)
+   * - ``signoff run --only mutants``
+     - 24 of 30 caught over all modules (bar 26), 17 of 20 in control logic; the six survivors are those already listed as pending, none in the logic of this round
+   * - ``scripts/fourstate.sh`` (RTL)
+     - passes: no unknown control output in 800 core and 445 fabric cycles after both resets
+   * - ``scripts/sram_enables.sh``
+     - passes: 0 cycles with a macro enable or clock and no access on workload, partial and idle
 
 Not measured
 ------------
