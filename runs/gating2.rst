@@ -4,11 +4,11 @@ Gate duty at RTL
 On the second closure trial the tree stage still gave idle standard-cell power at
 17.0% and partial load at 51.0% of full load, against the power-ratio check's 15% and
 40%, and the clock was most of it (record "Second closure trial", section "Power at
-the tree stage"). This round of RTL changes
-goes after the two causes found there. The relink sweep kept the relink controller and
-engine 0 clocked at idle, and the enqueue, dequeue and bank arbiters were gated per
-unit, so their whole register sets clocked while any one stage held work. The round was
-measured in RTL simulation, ahead of the flow, with ``scripts/gate_duty.sh``.
+the tree stage"). This round of RTL changes goes after the two causes found there. The
+relink sweep kept the relink controller and engine 0 clocked at idle, and the enqueue,
+dequeue and bank arbiters were gated per unit, so their whole register sets clocked
+while any one stage held work. The round was measured in RTL simulation, ahead of the
+flow, with ``scripts/gate_duty.sh``.
 
 Measurement
 -----------
@@ -57,8 +57,9 @@ Results
 -------
 
 Duty of each gate in percent of the core cycles (fabric clock: of its own cycles),
-before (RTL of 3cf70f5) and after (RTL of 6dd6264), both with the script of 0913256. Arbiters, engines and member
-schedulers are averaged over their instances, weighted by flip-flops.
+before (RTL of 3cf70f5) and after (RTL of 6dd6264, whose later edits change no
+function), both with the script of 0913256. Arbiters, engines and member schedulers are
+averaged over their instances, weighted by flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +249,7 @@ Tests after the change
    * - ``tests/unit/run.sh``
      - 393,564 passed, 0 failed (bank arbiter 384,958, self-test 104, AHB registers 195, crossing 8,307)
    * - ``signoff run --only lock,design,bench,coverage``
-     - design 14 of 14, bench 16 of 16 (all twelve runs pass), coverage 3 of 3 (lines 98.07%, branches 97.34%); lock not applicable (no lock folder beside this checkout)
+     - design 14 of 14, bench 16 of 16 (all twelve runs pass), coverage 3 of 3 (lines 98.07%, branches 97.34%); lock not applicable, as the command reported
    * - bench figures
      - enqueue and dequeue intervals 2.007 and 2.005 (2.008 and 2.006 before), one-bank intervals 4.008 and 3.997, enqueue to eligible 7, failover 121 cycles, ``relink_move_cycles`` 11.34
    * - ``make model``
