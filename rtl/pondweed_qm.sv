@@ -45,15 +45,11 @@ module pondweed_qm #(
   logic [15:0] deq_port_rst_n;
 
   // clock gates
-  logic        enqueue_clk;
-  logic        dequeue_clk;
   logic        ring_clk;
   logic        relink_clk;
   logic        mbist_clk;
   logic [ENGINES-1:0] engine_clk;
   logic [15:0] member_clk;
-  logic        enqueue_on;
-  logic        dequeue_on;
   logic        ring_on;
   logic        relink_on;
   logic        mbist_on;
@@ -68,6 +64,15 @@ module pondweed_qm #(
   logic [3:0]  map_arb_wake;
   logic [3:0]  queue_arb_wake;
   logic [3:0]  link_arb_wake;
+  logic [3:0]  map_read_clk;
+  logic [3:0]  queue_read_clk;
+  logic [3:0]  link_read_clk;
+  logic [3:0]  map_read_on;
+  logic [3:0]  queue_read_on;
+  logic [3:0]  link_read_on;
+  logic [3:0]  map_read_wake;
+  logic [3:0]  queue_read_wake;
+  logic [3:0]  link_read_wake;
 
   // bank arbiters, bank b of each store
   logic [19:0]  map_rd_req;
@@ -222,6 +227,7 @@ module pondweed_qm #(
   logic [15:0]  inserted;
   logic [15:0]  inserted_arm;
   logic         insert_wake;
+  logic [3:0]   ring_map_wake;
   logic         ring_wake;
   logic         enq_ring_wake;
   logic         deq_ring_wake;
@@ -234,6 +240,7 @@ module pondweed_qm #(
   logic [3:0]            job_member;
   logic [ENGINES-1:0]    engine_busy;
   logic [ENGINES-1:0]    engine_failover;
+  logic [ENGINES-1:0]    engine_sweep_clean;
   logic [ENGINES-1:0]    engine_lock_request;
   logic [ENGINES-1:0]    engine_lock_grant;
   logic [ENGINES-1:0]    engine_read_request;
@@ -269,13 +276,16 @@ module pondweed_qm #(
   logic [ENGINES-1:0]    engine_wake;
 
   // wakes
-  logic         enqueue_wake;
-  logic         dequeue_wake;
   logic         relink_wake;
   logic [3:0]   relink_map_wake;
   logic [3:0]   relink_queue_wake;
   logic         relink_ring_wake;
-  logic         traffic_wake;
+  logic [3:0]   enq_read_wake;
+  logic [3:0]   enq_queue_write_wake;
+  logic [3:0]   enq_link_write_wake;
+  logic [3:0]   deq_read_wake;
+  logic [3:0]   deq_queue_write_wake;
+  logic [3:0]   deq_link_read_wake;
 
   // crossing, registers and self-test
   logic [1023:0] failover_table;
@@ -360,9 +370,10 @@ module pondweed_qm #(
   );
 
   // Unit clock enables are flops on the free clock, computed a cycle ahead, and held on in reset.
-  // A bank arbiter wakes for its own work and for every unit that may ask it in the next cycle.
-  // The map arbiters also follow the ring manager's clock, whose write register feeds them.
-  assign traffic_wake = enqueue_wake || dequeue_wake;
+  // Each bank arbiter has one gate for its write buffer and one for its read pipeline. Each wakes
+  // for its own work and for every stage that may write or read that bank in the next cycle, the
+  // ring manager's write register among them. The enqueue and dequeue pipelines gate their own
+  // stages.
 
   // The ring manager is asked only from the enqueue's insert queue, which E4 fills, and from the
   // dequeue's D4 and edit queue, which D3 fills. Their bucket locks show exactly these stages.
@@ -371,8 +382,6 @@ module pondweed_qm #(
 
   always_ff @(posedge core_clk) begin
     if (!dp_rst_n) begin
-      enqueue_on <= 1'b1;
-      dequeue_on <= 1'b1;
       ring_on <= 1'b1;
       relink_on <= 1'b1;
       engine_on <= '1;
@@ -380,32 +389,22 @@ module pondweed_qm #(
       map_arb_on <= '1;
       queue_arb_on <= '1;
       link_arb_on <= '1;
+      map_read_on <= '1;
+      queue_read_on <= '1;
+      link_read_on <= '1;
     end else begin
-      enqueue_on <= enqueue_wake;
-      dequeue_on <= dequeue_wake;
       ring_on <= ring_wake || enq_ring_wake || deq_ring_wake || relink_ring_wake;
       relink_on <= relink_wake || insert_wake;
       engine_on <= engine_wake;
       member_on <= member_active | member_wake | member_word_valid;
-      map_arb_on <= map_arb_wake | relink_map_wake | {4{traffic_wake || ring_on}};
-      queue_arb_on <= queue_arb_wake | relink_queue_wake | {4{traffic_wake}};
-      link_arb_on <= link_arb_wake | {4{traffic_wake}};
+      map_arb_on <= map_arb_wake | ring_map_wake;
+      queue_arb_on <= queue_arb_wake | enq_queue_write_wake | deq_queue_write_wake;
+      link_arb_on <= link_arb_wake | enq_link_write_wake;
+      map_read_on <= map_read_wake | relink_map_wake | enq_read_wake | deq_read_wake;
+      queue_read_on <= queue_read_wake | relink_queue_wake | enq_read_wake | deq_read_wake;
+      link_read_on <= link_read_wake | deq_link_read_wake;
     end
   end
-
-  pq_clock_gate u_enqueue_gate (
-    .clk         (core_clk),
-    .enable      (enqueue_on),
-    .test_enable (scan_en),
-    .gated_clk   (enqueue_clk)
-  );
-
-  pq_clock_gate u_dequeue_gate (
-    .clk         (core_clk),
-    .enable      (dequeue_on),
-    .test_enable (scan_en),
-    .gated_clk   (dequeue_clk)
-  );
 
   pq_clock_gate u_ring_gate (
     .clk         (core_clk),
@@ -476,6 +475,13 @@ module pondweed_qm #(
       .gated_clk   (map_arb_clk[b])
     );
 
+    pq_clock_gate u_map_read_gate (
+      .clk         (core_clk),
+      .enable      (map_read_on[b]),
+      .test_enable (scan_en),
+      .gated_clk   (map_read_clk[b])
+    );
+
     pq_clock_gate u_queue_arb_gate (
       .clk         (core_clk),
       .enable      (queue_arb_on[b]),
@@ -483,11 +489,25 @@ module pondweed_qm #(
       .gated_clk   (queue_arb_clk[b])
     );
 
+    pq_clock_gate u_queue_read_gate (
+      .clk         (core_clk),
+      .enable      (queue_read_on[b]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_read_clk[b])
+    );
+
     pq_clock_gate u_link_arb_gate (
       .clk         (core_clk),
       .enable      (link_arb_on[b]),
       .test_enable (scan_en),
       .gated_clk   (link_arb_clk[b])
+    );
+
+    pq_clock_gate u_link_read_gate (
+      .clk         (core_clk),
+      .enable      (link_read_on[b]),
+      .test_enable (scan_en),
+      .gated_clk   (link_read_clk[b])
     );
 
     // map: walker, enqueue, dequeue, engines, registers. The walker goes first so that a failover
@@ -511,6 +531,7 @@ module pondweed_qm #(
       .DUAL   (0)
     ) u_map_arb (
       .clk        (map_arb_clk[b]),
+      .read_clk   (map_read_clk[b]),
       .rst_n      (dp_rst_n),
       .rd_req     (map_rd_req[b*5 +: 5]),
       .rd_addr    (map_rd_addr[b*40 +: 40]),
@@ -534,7 +555,8 @@ module pondweed_qm #(
       .ram_waddr  (unused_map_ram_waddr),
       .ram_wmask  (unused_map_ram_wmask),
       .ram_rdata  (map_ram_rdata[b*32 +: 32]),
-      .wake       (map_arb_wake[b])
+      .wake       (map_arb_wake[b]),
+      .read_wake  (map_read_wake[b])
     );
 
     pq_map_ram u_map_ram (
@@ -572,6 +594,7 @@ module pondweed_qm #(
       .DUAL   (0)
     ) u_queue_arb (
       .clk        (queue_arb_clk[b]),
+      .read_clk   (queue_read_clk[b]),
       .rst_n      (dp_rst_n),
       .rd_req     (queue_rd_req[b*4 +: 4]),
       .rd_addr    (queue_rd_addr[b*32 +: 32]),
@@ -595,7 +618,8 @@ module pondweed_qm #(
       .ram_waddr  (unused_queue_ram_waddr),
       .ram_wmask  (unused_queue_ram_wmask),
       .ram_rdata  (queue_ram_rdata[b*34 +: 34]),
-      .wake       (queue_arb_wake[b])
+      .wake       (queue_arb_wake[b]),
+      .read_wake  (queue_read_wake[b])
     );
 
     pq_queue_ram u_queue_ram (
@@ -625,6 +649,7 @@ module pondweed_qm #(
       .DUAL   (1)
     ) u_link_arb (
       .clk        (link_arb_clk[b]),
+      .read_clk   (link_read_clk[b]),
       .rst_n      (dp_rst_n),
       .rd_req     (link_rd_req[b]),
       .rd_addr    (link_rd_addr[b*7 +: 7]),
@@ -648,7 +673,8 @@ module pondweed_qm #(
       .ram_waddr  (link_ram_waddr[b*7 +: 7]),
       .ram_wmask  (link_ram_wmask[b*64 +: 64]),
       .ram_rdata  (link_ram_rdata[b*64 +: 64]),
-      .wake       (link_arb_wake[b])
+      .wake       (link_arb_wake[b]),
+      .read_wake  (link_read_wake[b])
     );
 
     pq_link_ram u_link_ram (
@@ -711,9 +737,9 @@ module pondweed_qm #(
     .ENGINES   (ENGINES + 1),
     .DEQ_LOCKS (7)
   ) u_enqueue (
-    .clk                (enqueue_clk),
-    .port_clk           (core_clk),
+    .clk                (core_clk),
     .rst_n              (dp_rst_n),
+    .test_enable        (scan_en),
     .port_rst_n         (enq_port_rst_n),
     .accept_enable      (started),
     .enq_valid          (enq_valid),
@@ -754,15 +780,18 @@ module pondweed_qm #(
     .ring_take          (enq_ring_take),
     .ring_accept        (enq_ring_accept),
     .bytes              (bytes),
-    .wake               (enqueue_wake)
+    .read_wake          (enq_read_wake),
+    .queue_write_wake   (enq_queue_write_wake),
+    .link_write_wake    (enq_link_write_wake)
   );
 
   // dequeue pipeline
   pq_dequeue #(
     .ENGINES (ENGINES + 1)
   ) u_dequeue (
-    .clk                (dequeue_clk),
+    .clk                (core_clk),
     .rst_n              (dp_rst_n),
+    .test_enable        (scan_en),
     .in_service         (in_service),
     .member_room        (member_room),
     .ring_valid         (ring_valid),
@@ -815,7 +844,9 @@ module pondweed_qm #(
     .ring_take          (deq_ring_take),
     .ring_accept        (deq_ring_accept),
     .ring_wake          (insert_wake),
-    .wake               (dequeue_wake)
+    .read_wake          (deq_read_wake),
+    .queue_write_wake   (deq_queue_write_wake),
+    .link_read_wake     (deq_link_read_wake)
   );
 
   // member schedulers, each under its own pins and clock gate
@@ -901,6 +932,7 @@ module pondweed_qm #(
     .inserted       (inserted),
     .inserted_arm   (inserted_arm),
     .insert_wake    (insert_wake),
+    .map_wake       (ring_map_wake),
     .wake           (ring_wake)
   );
 
@@ -949,6 +981,7 @@ module pondweed_qm #(
     .job_member           (job_member),
     .engine_busy          (engine_busy),
     .engine_failover      (engine_failover),
+    .engine_sweep_clean   (engine_sweep_clean),
     .engine_lock_request  (engine_lock_request),
     .engine_lock_grant    (engine_lock_grant),
     .engine_lock_held     (engine_lock_held),
@@ -1037,6 +1070,7 @@ module pondweed_qm #(
       .job_member     (job_member),
       .busy           (engine_busy[e]),
       .failover_busy  (engine_failover[e]),
+      .sweep_clean    (engine_sweep_clean[e]),
       .lock_request   (engine_lock_request[e]),
       .lock_grant     (engine_lock_grant[e]),
       .lock_held      (engine_lock_held[e]),
