@@ -217,3 +217,40 @@ That suggests skipping the two later rip-up-all iterations and repairing straigh
 the first pass. Window A of the third closure trial's global route was routed both ways
 side by side (``drt::step_dr`` with the schedule's own arguments, the trunk rule at default
 widths):
+
+.. list-table:: Window A of the third closure trial (8,8 k instances), violations after each step
+   :header-rows: 1
+
+   * - Step
+     - Default schedule, four threads
+     - First pass, then repair steps only, five threads
+   * - first pass (rip-up all, guides followed)
+     - 1,873, 22 min, 1.5 CPU h
+     - 1,873, 18 min, 1.5 CPU h
+   * - second step
+     - 263 (rip-up all), 42 min, 2.7 CPU h
+     - 337 (repair), 40 min, 3.3 CPU h
+   * - third step
+     - 101 (rip-up all), 25 min, 1.5 CPU h
+     - 4 (repair), 14 min, 1.1 CPU h
+   * - fourth step
+     - 55 at 60% of the first repair iteration, when it was stopped
+     - 1 (repair), 1.4 min
+   * - fifth step
+     - not run
+     - 0 (repair), 13 min, 0.9 CPU h
+   * - in all
+     - 5.7 CPU h to 101 violations
+     - 6.8 CPU h to zero
+
+The repair-only schedule reached zero in five steps and 87 minutes; the default schedule
+was at 101 violations after the same CPU time and had its repair iterations still to run
+(on the first closure trial's window they took it from 186 to 12 and then stalled on the
+rect-only markers). The saving is the third rip-up iteration and the repair iterations it
+leaves behind, not a cheaper step: a repair step over 1,873 markers visits nearly every
+tile and cost more CPU than the rip-up iteration it replaced. Scaled by the first pass
+(27.7 CPU hours on the block against 1.5 on the window), the block would need roughly
+125 CPU hours either way, about eight hours on fifteen threads, so neither schedule fits
+in one run of the length this machine allows, and the block needs a first pass with far
+fewer markers. The first pass's markers on M6 (5,122 spacing and short markers, none on
+the third release run) are the first place to look.
