@@ -218,7 +218,7 @@ the first pass. Window A of the third closure trial's global route was routed bo
 side by side (``drt::step_dr`` with the schedule's own arguments, the trunk rule at default
 widths):
 
-.. list-table:: Window A of the third closure trial (8,8 k instances), violations after each step
+.. list-table:: Window A of the third closure trial (8,929 instances), violations after each step
    :header-rows: 1
 
    * - Step
