@@ -47,10 +47,12 @@ removed), the third closure trial's block-level first pass took 132 minutes on f
 threads and left 38,842 violations, none of them rect-only. The schedule's next rip-up
 iteration ran at half that speed, which puts the default schedule well over seven hours,
 and the run was stopped. Every tile costs about
-the same in every iteration, so the time follows the tiles visited: on a cropped window
-the first pass followed by repair steps only, which visit just the tiles around markers,
-went 1,873, 337, 4 and 1 violations (`runs/route_convergence.rst`). A second detailed
-route after an ECO costs as much as a first pass.
+the same in every iteration, so the time follows the tiles visited. On a cropped window
+the first pass followed by repair steps only reached zero (1,873, 337, 4, 1, 0) for the
+CPU that the default schedule spent to reach 101, but scaled to the block either way
+needs about eight hours on fifteen threads, so the block needs a first pass with far
+fewer markers (`runs/route_convergence.rst`). A second detailed route after an ECO costs
+as much as a first pass.
 
 ## Targets and results
 
@@ -106,9 +108,10 @@ the clock slew are the project's own checks):
   closure trial's first pass is complete (38,842 violations, 132 minutes), but the
   router's default schedule, with two more rip-up iterations each slower than the first
   pass, would take well over seven hours, and the router cannot resume from a saved
-  database. The cropped-window trials point at a schedule of the first pass and repair
-  steps only, and at taking demand off M6 (now 5,122 of the first pass's spacing and short
-  markers); neither has been run on the block (`runs/route_convergence.rst`).
+  database. A schedule of the first pass and repair steps only reached zero on a
+  cropped window but saves too little to fit, so the first pass itself must leave fewer
+  markers; its new M6 markers (5,122 spacing and shorts) are the first lead. Neither has
+  been run on the block (`runs/route_convergence.rst`).
 - Timing: on the third release run setup misses by 783 ps at SS and hold by 122 ps at FF,
   with clock slews up to 725 ps, in the channels between the macros. The closure trials
   keep those channels free of unrelated logic and meet setup and hold at global routing
