@@ -417,13 +417,13 @@ beside this file give the cause and fix for the runs that decided something.
      - 38,842 (first pass)
      - not read
    * - gating2
-     - branch rtl-power2
+     - second gating round
      - 370 x 92.5
-     - clock tree, post-tree repair unfinished at -55.0 ps
+     - clock tree with repair at both corners, power ratio read (partial 43.1%, idle 14.0%)
      - not read
-     - -55.0 (during the repair)
-     - not read
-     - not read
+     - +0.03
+     - 0.0
+     - +5.0 (FF, 4,121 hold buffers)
      - not run
      - not run
      - not read

@@ -261,12 +261,54 @@ Tests after the change
    * - ``scripts/sram_enables.sh``
      - passes: 0 cycles with a macro enable or clock and no access on workload, partial and idle
 
+Tree stage
+----------
+
+The round was then taken through synthesis, placement and the tree stage with the flow of
+commit 3cf70f5 on five threads, beside the routing trials, and ``scripts/power_ratio.sh``
+ran on the tree stage's database (wires estimated from placement, TT)::
+
+   workload standard cells 18.3475 mW (sequential 3.7077, combinational 5.5619, clock 9.0784)
+   partial  standard cells 7.9040 mW (sequential 1.5168, combinational 1.8545, clock 4.5328)
+   idle     standard cells 2.5648 mW (sequential 0.2788, combinational 0.0732, clock 2.2129)
+   POWER_RATIO FAIL: partial 43.1% (limit 40.0%), idle 14.0% (limit 15.0%) of full-load standard-cell power
+
+.. list-table:: Tree stage, the first gating round (second closure trial) against this one
+   :header-rows: 1
+
+   * - Figure
+     - First round (RTL of 668eca7)
+     - Second round
+   * - partial load, share of full load
+     - 51.0% (clock 5.66 mW)
+     - 43.1% (clock 4.53 mW)
+   * - idle, share of full load
+     - 17.0% (clock 2.38 mW)
+     - 14.0% (clock 2.21 mW)
+   * - full load
+     - 18.68 mW (clock 9.22)
+     - 18.35 mW (clock 9.08)
+   * - setup after the tree's repair
+     - +0.3 ps (third closure trial's tree)
+     - +0.03 ps
+   * - hold at the 5 ps margin, hold buffers
+     - +3.7 ps, 3,624
+     - +5.0 ps, 4,121
+
+Idle now meets the 15% limit at the tree stage, with 1 point of margin where the aim of
+13% would leave 2 for routing and the ECO. Partial load still misses 40% by
+3.1 points, less than the RTL pin count promised, because the tree's own buffers and the
+ring manager (left alone) clock in every run. The round was adopted on these figures:
+both ratios improved and the tree stage met setup and hold. Gating the ring manager by
+stage and the fabric side at idle are the next steps.
+
+The estimate earlier in this record came before this run and is kept as written.
+
 Not measured
 ------------
 
-The real figures need the tree stage of a new flow run and ``scripts/power_ratio.sh``
-on it. Neither was run here, because a detailed routing run held the machine, so the
-power-ratio check itself has not been rerun on this RTL. The estimate above counts
+The tree stage above replaces the estimate for the two ratios; neither has been read on
+a routed design. The estimate counts
 edges at clock pins only. It leaves out the clock tree's buffers and wires, the data
 activity of sequential and combinational cells, and the register gates that the flow's
 synthesis really adds, which ``opt_dff`` at elaboration only approximates (it finds

@@ -25,8 +25,10 @@ where the port logic and its hold buffers crowded. The targets table below gives
 run's figures; "third release run" is that run, and its sign-off figures come from
 `signoff run signoff/pondweed_qm.toml` on the tree of commit ebbc060.
 
-Since then the design has had one round of RTL changes for the power-ratio check (clock
-gates on the bank arbiters, the core half of `pq_cdc` and a narrower ring-manager wake),
+Since then the design has had two rounds of RTL changes for the power-ratio check (clock
+gates on the bank arbiters, the core half of `pq_cdc` and a narrower ring-manager wake,
+then a relink sweep that stops with no marker in the map and stage gates in the
+enqueue, dequeue and bank arbiters, `runs/gating2.rst`),
 and the flow a new floorplan, scan order and clock-tree set-up. Closure trials took
 them to global routing (a third, `runs/closure3.rst`, rebuilt the second's tree with the
 long clock wires buffered); none has been routed or signed off yet:
@@ -73,8 +75,8 @@ as much as a first pass.
 | one-bank rate (review R10) | documented | 4.008 / 3.997 cycles | sign-off bench, flow |
 | SLVT share | at most 25% of instances | 2.01% (2,116 of 105,174 cells) | `scripts/vt_share.tcl` on the third release run's `6_final.odb` |
 | power at full load | recorded | 50.6 mW at TT on the workload run: standard cells 20.4 mW (clock 10.9), macros 30.2 mW from their Liberty | `signoff run --only power,ir` on the third release run at bbf46d6 |
-| idle standard-cell power | at most 15% of full load | 34.5% (missed): 7.3 mW, of which 5.4 mW is clock | `scripts/power_ratio.sh` on the third release run's routed netlist and SPEF, TT |
-| partial-load standard-cell power | at most 40% of full load | 57.8% (missed): 12.2 mW, of which 7.4 mW is clock | same run |
+| idle standard-cell power | at most 15% of full load | routed: 34.5% (missed), 7.3 mW, of which 5.4 mW is clock; tree stage of the second gating round: 14.0%, 2.56 mW (clock 2.21) | `scripts/power_ratio.sh` on the third release run's routed netlist and SPEF, TT; on the gating2 run's tree stage (`runs/gating2.rst`) |
+| partial-load standard-cell power | at most 40% of full load | routed: 57.8% (missed), 12.2 mW, of which 7.4 mW is clock; tree stage of the second gating round: 43.1% (missed), 7.90 mW (clock 4.53) | same runs |
 | SRAM enables low without an access | no violation | 0 violations on workload, partial and idle (RTL of 4fcef90) | `scripts/sram_enables.sh` |
 | four-state reset | no unknown control output after reset | passes on the RTL and on the synthesised netlist | `scripts/fourstate.sh` |
 | static IR drop | at most 2.4% at full load | 1.58% on VDD, 1.48% on VSS, fed at the 42 bump points a rail | `signoff run --only power,ir` on the third release run at bbf46d6 |
@@ -126,12 +128,13 @@ the clock slew are the project's own checks):
   third release run). The relink controller's sweep keeps it and engine 0 clocking at
   idle, and under partial load the enqueue, dequeue and bank arbiters stay open for most
   cycles because they are gated by unit, not by stage (`runs/closure2.rst`).
-  A second gating round (the sweep stopped while the map holds no marker, stage gates
-  in the enqueue, dequeue and bank arbiters) passes the unit tests, bench, coverage and
-  models and cuts the clock pins reached under partial load from 68% to 41% of the
-  workload's in RTL simulation, with idle unchanged at 11.5%, but its tree-stage repair
-  was still at -55 ps when last read, so it is not adopted (`runs/gating2.rst`).
-- Throughput: the enqueue and dequeue intervals are 2.008 and 2.006 cycles in the
+  A second gating round stops the relink sweep while the map holds no marker and gates
+  the enqueue, dequeue and bank arbiters by stage. At its tree stage idle is 14.0%
+  (passes) and partial load 43.1% (still over 40%), with setup and hold met; the ring
+  manager and the free-running fabric side are what still clock (`runs/gating2.rst`).
+  The second round is in the RTL from the merge of this record on; no design with it
+  has been routed.
+- Throughput: the enqueue and dequeue intervals are 2.007 and 2.005 cycles in the
   workload's window, against at most 2.0. A fourth attempt merged the enqueue and
   dequeue updates of one bucket's queue word (2.0012 and 2.0030 over 20 seeds) but broke
   the single-flow rate and failed one moves seed, and its review found two serious
