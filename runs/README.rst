@@ -427,6 +427,17 @@ beside this file give the cause and fix for the runs that decided something.
      - not run
      - not run
      - not read
+   * - gating2
+     - second gating round
+     - 370 x 92.5
+     - global route with slew, setup and hold repair
+     - not read
+     - +0.05 (global-route parasitics, before the closing legalisation)
+     - 0.0
+     - +5.0 (FF, 139 hold buffers)
+     - 0 (M2 53.3%, M6 38.1%)
+     - not run
+     - not read
    * - route3
      - 4fcef90
      - 360 x 90

@@ -302,6 +302,11 @@ ring manager (left alone) clock in every run. The round was adopted on these fig
 both ratios improved and the tree stage met setup and hold. Gating the ring manager by
 stage and the fabric side at idle are the next steps.
 
+The same run went on to global routing (38 minutes, NUM_CORES 12): no overflow, M2 at
+53.3% and M6 at 38.1% of their tracks, and the stage's repair ended at +0.05 ps of setup
+and +5.0 ps of hold at the margin, with 139 hold buffers. That global route has not been
+detail-routed.
+
 The estimate earlier in this record came before this run and is kept as written.
 
 Not measured
