@@ -58,7 +58,7 @@ place_inputs = flow/scan_insert.tcl flow/global_place_post.tcl
 detail_inputs = flow/connect_supplies.tcl
 cts_inputs = flow/cts.tcl flow/post_cts.tcl flow/delay_trim.tcl flow/scan_reorder.tcl $(SDC)
 final_inputs = flow/final.tcl
-drt_inputs = flow/pre_route.tcl
+drt_inputs = flow/pre_route.tcl flow/route.tcl
 eco_inputs = flow/eco.tcl
 
 .PHONY: FORCE
@@ -95,7 +95,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/detail.inputs
 # Clock tree, routing, fill, final report and GDS
 cts_settings = CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING PQ_SDC HOLD_SLACK_MARGIN CTS_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 route_settings = SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT ENABLE_RESISTANCE_AWARE
-drt_settings = DETAILED_ROUTE_END_ITERATION PRE_DETAIL_ROUTE_TCL
+drt_settings = PRE_DETAIL_ROUTE_TCL
 final_settings = PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 
 cts: $(RESULTS)/4_cts.odb
@@ -108,11 +108,21 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.inputs $(STAMPS)/cts.
 ROUTE_CORES ?= 15
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.settings
+	rm -f $(RESULTS)/5_2_route_partial.odb
 	$(ORFS) do-5_1_grt
 
+# Detailed routing runs in steps (flow/route.tcl). A stage that would pass
+# ROUTE_BUDGET_MIN minutes stops after a step and writes 5_2_route_partial.odb, and the
+# next make route goes on from it. A new global route discards that database.
+ROUTE_BUDGET_MIN ?= 420
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.settings $(STAMPS)/drt.inputs
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.settings $(STAMPS)/drt.inputs
+	test ! -f $(LOGS)/5_2_route.log || mv $(LOGS)/5_2_route.log $(LOGS)/5_2_route.previous.log
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) ROUTE_BUDGET_MIN=$(ROUTE_BUDGET_MIN) run RUN_SCRIPT=flow/route.tcl RUN_LOG_NAME_STEM=5_2_route
+	grep -q '^route: step' $(LOGS)/5_2_route.log
+	test -f $@
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.inputs $(STAMPS)/final.settings
