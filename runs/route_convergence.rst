@@ -254,3 +254,95 @@ tile and cost more CPU than the rip-up iteration it replaced. Scaled by the firs
 in one run of the length this machine allows, and the block needs a first pass with far
 fewer markers. The first pass's markers on M6 (5,122 spacing and short markers, none on
 the third release run) are the first place to look.
+
+Where a router tile spends its time
+-----------------------------------
+
+The small window's first pass (third closure trial's global route, one thread, 519 s)
+was sampled with ``perf record --call-graph dwarf`` for 90 s of its first pass. The
+router's own share splits as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function (with what it calls)
+     - Share of samples
+   * - ``FlexDRWorker::init``
+     - 82%
+   * - of which ``initMazeCost_fixedObj``
+     - 66%
+   * - of which ``frLayer::getMinSpacingValue``
+     - 20%
+   * - ``FlexDRWorker::route_queue`` (the maze routing itself)
+     - 17%
+
+So a tile spends four fifths of its time building the costs of the fixed shapes around
+it before it routes anything, which is why a tile costs about the same whatever it
+routes. The power grid is not the cause: with the grid's vias from M2 to M5, its M1 to
+M2 vias, its M2 rails, or its M5 and M6 straps taken out of the window, the same pass
+took 465 to 527 s against 519 s. The fixed shapes are the cells' own pins.
+
+Two consequences follow. The cost of the first pass is set by the number of tiles and
+their overlap, and a repair step costs the tiles that still hold markers, each of them
+a whole tile's set-up. A schedule is therefore cheapest when the first pass leaves
+markers in few tiles.
+
+Larger tiles in the first pass
+------------------------------
+
+Window A of the third closure trial (8,929 instances, five threads each, side by side)
+with the first pass changed and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pass (``drt::step_dr`` arguments)
+     - Violations
+     - CPU
+     - Wall
+     - Peak memory
+   * - schedule's iteration 0, tiles of 7 gcells, 3 maze iterations (``7 0 3 8 0 8 0.95 1 true``)
+     - 1,873
+     - 1 h 28 min
+     - 18 min
+     - 4.5 GB
+   * - tiles of 7, 8 maze iterations, marker cost 32 (``7 0 8 8 32 8 0.95 1 true``)
+     - 1,220
+     - 2 h 4 min
+     - 26 min
+     - 4.5 GB
+   * - tiles of 14, 8 maze iterations, marker cost 32 (``14 0 8 8 32 8 0.95 1 true``)
+     - 660
+     - 1 h 38 min
+     - 26 min
+     - 4.0 GB
+
+Tiles of 14 gcells (8 um) left a third of the markers for a tenth more CPU. A tile
+overlaps its neighbours, and with four times the area the overlap is a smaller share,
+so less of the set-up is repeated and fewer markers sit on tile edges (402 of the 660
+are rechecks on the edges). The wall time is longer on this window only because it has
+few large tiles for five threads; on the block there are about 550. The runs were
+stopped after their first passes to free the machine for the block, so the repair steps
+after the larger first pass were not measured.
+
+The routing stage
+-----------------
+
+``flow/route.tcl`` replaces the flow's detailed routing stage in ``make route``. It runs
+the first pass on tiles of 14 gcells with the repair iterations' effort, then repair
+steps only (tiles of 7, offsets 0 to -6, costs rising twice), and stops at the first
+step that leaves no marker. If the next step would pass ``ROUTE_BUDGET_MIN`` minutes,
+it stops after the current one and writes ``5_2_route_partial.odb``, and the next
+``make route`` goes on from that database. A new global route deletes it. The router
+keeps no markers between sessions, so a resumed stage first routes the nets without
+wires in one incremental pass, which rebuilds the markers and costs about a first pass.
+
+The stage was tried on the small window with a two-minute budget: the first pass left
+155 violations in 283 s on two threads and the stage stopped, wrote the partial
+database and failed as intended. The next run resumed from it, the incremental pass
+left 28 in 473 s and one repair step cleared them in 231 s, after which the antenna
+and routing checks passed and ``5_2_route.odb`` was written.
+
+The block's detailed route with this stage was started on the global route of the
+second gating round (``runs/gating2.rst``) on twelve threads, with a budget of 330
+minutes.
