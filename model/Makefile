@@ -2,7 +2,7 @@
 
 BUILD ?= ../build/model
 THREADS ?= 4
-LIMIT ?= 300
+LIMIT ?= 1200
 MODELS = relink_protocol pipeline
 
 .PHONY: all clean
@@ -17,7 +17,9 @@ $(BUILD)/%.c: %.m
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) -O2 -mcx16 -o $@ $< -lpthread
 
-# A model that runs past LIMIT seconds fails like one that finds an error.
+# A model that runs past LIMIT seconds fails like one that finds an error. The relink
+# protocol model took 562 s on one thread (16 million states), and more than 300 s on two
+# threads of a shared machine.
 $(BUILD)/%.ok: $(BUILD)/%
 	rm -f $@
 	/usr/bin/time -f "$* %e s, %M KB" -o $(BUILD)/$*.time timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1 \
