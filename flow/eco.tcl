@@ -9,7 +9,7 @@
 # the session that routed the design a second detailed_route redoes pin access and works
 # through every tile again: on a cropped window of 939 instances, five swapped buffers took
 # 384 s to route again against 516 s for the whole window (runs/route_convergence.rst). On
-# the block the repair branch therefore costs about as much as the detailed route itself.
+# the block the repair branch therefore costs about as much as the first routing pass.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 set_propagated_clock [all_clocks]
@@ -75,12 +75,32 @@ foreach net [dict values $touched] {
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# Detailed routing of the touched nets, with the stage's own arguments
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
+# Detailed routing of the touched nets, in steps as in the routing stage
+# A plain detailed_route on a routed design runs its first three iterations in the
+# incremental mode, each of them as long as a whole first pass on this block. One
+# incremental pass routes the nets without wires and finds the markers, and repair
+# steps follow.
+set steps [list {14 0 8 8 32 8 0.95 3 true}]
+foreach costs {{8 32 16} {16 64 32} {32 128 64}} {
+  foreach offset {0 -1 -2 -3 -4 -5 -6} {
+    lappend steps [list 7 $offset 8 {*}$costs 0.95 0 false]
+  }
 }
-detailed_route {*}$route_args
+detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+foreach step $steps {
+  set step_start [clock seconds]
+  drt::step_dr {*}$step
+  set violations [detailed_route_num_drvs]
+  puts "ECO route: step {$step} left $violations violations in [expr {[clock seconds] - $step_start}] s"
+  if {$violations == 0} {
+    break
+  }
+}
+drt::step_end
+if {$violations != 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_eco_unrouted.odb
+  error "ECO: $violations routing violations remain after the last step"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
