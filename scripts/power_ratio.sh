@@ -83,6 +83,10 @@ for run in $runs; do
   again=$(awk '$1 == "FIGURE" && $2 == "power_from_ns" {print $3}' $out/$run.dump.log)
   [ "$again" = "$from" ] || fail "$run: the dumping run started its window at '$again', the first at $from"
   [ -s $out/$run.vcd ] || fail "$run: empty VCD"
+  # OpenSTA's VCD reader takes the identifier of a real value for a timestamp when it
+  # begins with '#', and stops (stoll). Real variables belong to the testbench, outside
+  # the design's scope, so their value changes are taken out.
+  sed -i '/^r/d' $out/$run.vcd || fail "$run: could not filter $out/$run.vcd"
   echo "$run: window $from to $to ns, bench verdict ${verdict#BENCH } on the netlist"
   vcds="$vcds $run $out/$run.vcd"
 done
