@@ -45,12 +45,10 @@ module pondweed_qm #(
   logic [15:0] deq_port_rst_n;
 
   // clock gates
-  logic        ring_clk;
   logic        relink_clk;
   logic        mbist_clk;
   logic [ENGINES-1:0] engine_clk;
   logic [15:0] member_clk;
-  logic        ring_on;
   logic        relink_on;
   logic        mbist_on;
   logic [ENGINES-1:0] engine_on;
@@ -228,7 +226,6 @@ module pondweed_qm #(
   logic [15:0]  inserted_arm;
   logic         insert_wake;
   logic [3:0]   ring_map_wake;
-  logic         ring_wake;
   logic         enq_ring_wake;
   logic         deq_ring_wake;
 
@@ -372,8 +369,8 @@ module pondweed_qm #(
   // Unit clock enables are flops on the free clock, computed a cycle ahead, and held on in reset.
   // Each bank arbiter has one gate for its write buffer and one for its read pipeline. Each wakes
   // for its own work and for every stage that may write or read that bank in the next cycle, the
-  // ring manager's write register among them. The enqueue and dequeue pipelines gate their own
-  // stages.
+  // ring manager's write register among them. The enqueue, dequeue and ring manager gate their
+  // own stages.
 
   // The ring manager is asked only from the enqueue's insert queue, which E4 fills, and from the
   // dequeue's D4 and edit queue, which D3 fills. Their bucket locks show exactly these stages.
@@ -382,7 +379,6 @@ module pondweed_qm #(
 
   always_ff @(posedge core_clk) begin
     if (!dp_rst_n) begin
-      ring_on <= 1'b1;
       relink_on <= 1'b1;
       engine_on <= '1;
       member_on <= '1;
@@ -393,7 +389,6 @@ module pondweed_qm #(
       queue_read_on <= '1;
       link_read_on <= '1;
     end else begin
-      ring_on <= ring_wake || enq_ring_wake || deq_ring_wake || relink_ring_wake;
       relink_on <= relink_wake || insert_wake;
       engine_on <= engine_wake;
       member_on <= member_active | member_wake | member_word_valid;
@@ -405,13 +400,6 @@ module pondweed_qm #(
       link_read_on <= link_read_wake | deq_link_read_wake;
     end
   end
-
-  pq_clock_gate u_ring_gate (
-    .clk         (core_clk),
-    .enable      (ring_on),
-    .test_enable (scan_en),
-    .gated_clk   (ring_clk)
-  );
 
   pq_clock_gate u_relink_gate (
     .clk         (core_clk),
@@ -890,8 +878,12 @@ module pondweed_qm #(
 
   // ring manager
   pq_ring u_ring (
-    .clk            (ring_clk),
+    .clk            (core_clk),
     .rst_n          (dp_rst_n),
+    .test_enable    (scan_en),
+    .enq_wake       (enq_ring_wake),
+    .deq_wake       (deq_ring_wake),
+    .relink_wake    (relink_ring_wake),
     .enq_valid      (enq_ring_valid),
     .enq_bucket     (enq_ring_bucket),
     .enq_word       (enq_ring_word),
@@ -932,8 +924,7 @@ module pondweed_qm #(
     .inserted       (inserted),
     .inserted_arm   (inserted_arm),
     .insert_wake    (insert_wake),
-    .map_wake       (ring_map_wake),
-    .wake           (ring_wake)
+    .map_wake       (ring_map_wake)
   );
 
   // relink controller and engines

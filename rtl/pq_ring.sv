@@ -3,10 +3,18 @@
 // never needs a read. A traffic edit (slot A) is first copied into a stage register together with
 // its member's context, and is decided and applied from there in the next cycle, while the relink
 // controller's edit (slot B) is decided beside it; updates made meanwhile are forwarded into the
-// stage register. Every write is broadcast so that holders of a word keep it current.
+// stage register. Every write is broadcast so that holders of a word keep it current. The stage,
+// slot B's context, the ring contexts, the write register and the delayed lanes each have a clock
+// gate of their own, opened a cycle ahead only when that group can change.
 module pq_ring (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
+
+  // work that may reach the ring manager at the next edge
+  input  logic          enq_wake,
+  input  logic          deq_wake,
+  input  logic          relink_wake,
 
   // inserts from the enqueue pipeline
   input  logic          enq_valid,
@@ -61,8 +69,7 @@ module pq_ring (
   output logic [15:0]   inserted,
   output logic [15:0]   inserted_arm,
   output logic          insert_wake,
-  output logic [3:0]    map_wake,
-  output logic          wake
+  output logic [3:0]    map_wake
 );
 
   import pq_pkg::*;
@@ -139,6 +146,44 @@ module pq_ring (
   logic [63:0]     write_addr;
   logic [255:0]    write_data;
 
+  // next values of the stage register
+  logic          a_valid_next;
+  logic          a_from_deq_next;
+  logic [1:0]    a_op_next;
+  logic          a_unlink_next;
+  logic [3:0]    a_member_next;
+  logic [3:0]    a_target_next;
+  logic [9:0]    a_bucket_next;
+  map_word_t     a_word_next;
+  map_word_t     a_read_word_next;
+  ring_context_t a_context_next;
+
+  // next values of the other groups
+  ring_context_t [15:0] context_next;
+  ring_context_t b_context_next;
+  logic [7:0]    map_wr_req_next;
+  logic [3:0]    lane_q_valid_next;
+  logic [3:0]    urgent_q_next;
+  logic          b_waited_next;
+  logic [15:0]   inserted_next;
+  logic [15:0]   inserted_arm_next;
+
+  // group clocks
+  logic          a_stays;
+  logic          b_stays;
+  logic          a_writes;
+  logic          b_member_edited;
+  logic          stage_on;
+  logic          slot_b_on;
+  logic          context_on;
+  logic          write_on;
+  logic          lane_on;
+  logic          stage_clk;
+  logic          slot_b_clk;
+  logic          context_clk;
+  logic          write_clk;
+  logic          lane_clk;
+
   // The writes in the register reach the arbiters this cycle, so their room is taken already.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -198,42 +243,61 @@ module pq_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    a_valid_next = a_valid_q;
+    a_from_deq_next = a_from_deq_q;
+    a_op_next = a_op_q;
+    a_unlink_next = a_unlink_q;
+    a_member_next = a_member_q;
+    a_target_next = a_target_q;
+    a_bucket_next = a_bucket_q;
+    a_word_next = a_word_q;
+    a_read_word_next = a_read_word_q;
     if (!rst_n) begin
-      a_valid_q <= 1'b0;
-      a_unlink_q <= 1'b0;
+      a_valid_next = 1'b0;
+      a_unlink_next = 1'b0;
     end else if (a_phase) begin
-      a_op_q <= OP_INSERT;
-      a_unlink_q <= 1'b0;
-      a_member_q <= a_target_q;
+      a_op_next = OP_INSERT;
+      a_unlink_next = 1'b0;
+      a_member_next = a_target_q;
     end else if (a_free) begin
-      a_valid_q <= deq_valid || enq_valid;
-      a_from_deq_q <= deq_valid;
+      a_valid_next = deq_valid || enq_valid;
+      a_from_deq_next = deq_valid;
       if (deq_valid) begin
-        a_op_q <= deq_ring_op;
-        a_unlink_q <= deq_op == RING_UNLINK;
-        a_member_q <= deq_member;
-        a_target_q <= deq_target;
-        a_bucket_q <= deq_bucket;
-        a_word_q <= map_word_t'(deq_new_word);
-        a_read_word_q <= map_word_t'(deq_word);
+        a_op_next = deq_ring_op;
+        a_unlink_next = deq_op == RING_UNLINK;
+        a_member_next = deq_member;
+        a_target_next = deq_target;
+        a_bucket_next = deq_bucket;
+        a_word_next = map_word_t'(deq_new_word);
+        a_read_word_next = map_word_t'(deq_word);
       end else begin
-        a_op_q <= OP_INSERT;
-        a_unlink_q <= 1'b0;
-        a_member_q <= enq_target;
-        a_bucket_q <= enq_bucket;
-        a_word_q <= map_word_t'(enq_word);
-        a_read_word_q <= map_word_t'(enq_word);
+        a_op_next = OP_INSERT;
+        a_unlink_next = 1'b0;
+        a_member_next = enq_target;
+        a_bucket_next = enq_bucket;
+        a_word_next = map_word_t'(enq_word);
+        a_read_word_next = map_word_t'(enq_word);
       end
+    end
+    if (a_phase || a_free) begin
+      a_context_next = load_context;
+    end else begin
+      a_context_next = hold_context;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_phase || a_free) begin
-      a_context_q <= load_context;
-    end else begin
-      a_context_q <= hold_context;
-    end
+  always_ff @(posedge stage_clk) begin
+    a_valid_q <= a_valid_next;
+    a_from_deq_q <= a_from_deq_next;
+    a_op_q <= a_op_next;
+    a_unlink_q <= a_unlink_next;
+    a_member_q <= a_member_next;
+    a_target_q <= a_target_next;
+    a_bucket_q <= a_bucket_next;
+    a_word_q <= a_word_next;
+    a_read_word_q <= a_read_word_next;
+    a_context_q <= a_context_next;
   end
 
   // slot A decision
@@ -360,12 +424,10 @@ module pq_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (relink_load) begin
-      b_context_q <= b_load_context;
-    end else begin
-      b_context_q <= b_hold_context;
-    end
+  assign b_context_next = relink_load ? b_load_context : b_hold_context;
+
+  always_ff @(posedge slot_b_clk) begin
+    b_context_q <= b_context_next;
   end
 
   always_comb begin
@@ -452,7 +514,7 @@ module pq_ring (
 
   // context updates; a relink write to another ring's previous bucket refreshes its cached word
   // Each context is rebuilt whole, because Icarus does not take a field of an indexed element.
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int m = 0; m < 16; m++) begin
       ring_context_t updated;
       updated = context_q[m];
@@ -470,8 +532,12 @@ module pq_ring (
         updated.single = 1'b0;
         updated.next_valid = 1'b0;
       end
-      context_q[m] <= updated;
+      context_next[m] = updated;
     end
+  end
+
+  always_ff @(posedge context_clk) begin
+    context_q <= context_next;
   end
 
   always_comb begin
@@ -515,19 +581,19 @@ module pq_ring (
   // The write register keeps the edit logic off the arbiters' bypass path. A reader that is
   // granted in the cycle the write is made sees it through the bypass; one whose data returns in
   // the cycle after takes it from the delayed lanes.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      map_wr_req <= '0;
-      lane_q_valid <= '0;
-    end else begin
-      map_wr_req <= write_req;
-      lane_q_valid <= write_valid;
-    end
-  end
+  assign map_wr_req_next = rst_n ? write_req : '0;
+  assign lane_q_valid_next = rst_n ? write_valid : '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
+    map_wr_req <= map_wr_req_next;
+    lane_q_valid <= lane_q_valid_next;
     map_wr_addr <= write_addr;
     map_wr_data <= write_data;
+  end
+
+  // The delayed lanes follow the slots' words in every cycle, valid or not, so their gate opens
+  // after every edge at which a slot's registers or the controller's edit may have changed.
+  always_ff @(posedge lane_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_q_bucket[lane*10 +: 10] <= want_bucket[lane];
       lane_q_word[lane*32 +: 32] <= want_word[lane];
@@ -547,14 +613,12 @@ module pq_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      map_wr_urgent <= '0;
-      b_waited <= 1'b0;
-    end else begin
-      map_wr_urgent <= urgent_next;
-      b_waited <= relink_valid && !b_go;
-    end
+  assign urgent_q_next = rst_n ? urgent_next : '0;
+  assign b_waited_next = rst_n && relink_valid && !b_go;
+
+  always_ff @(posedge write_clk) begin
+    map_wr_urgent <= urgent_q_next;
+    b_waited <= b_waited_next;
   end
 
   always_comb begin
@@ -566,22 +630,24 @@ module pq_ring (
   end
 
   // inserts of the last cycle, for the walk bookkeeping of members out of service
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inserted <= '0;
-      inserted_arm <= '0;
-    end else begin
-      inserted <= '0;
-      inserted_arm <= '0;
+  always_comb begin
+    inserted_next = '0;
+    inserted_arm_next = '0;
+    if (rst_n) begin
       if (a_go && a_op_q == OP_INSERT) begin
-        inserted[a_member_q] <= 1'b1;
-        inserted_arm[a_member_q] <= 1'b1;
+        inserted_next[a_member_q] = 1'b1;
+        inserted_arm_next[a_member_q] = 1'b1;
       end
       if (b_go && b_insert) begin
-        inserted[b_member] <= 1'b1;
-        inserted_arm[b_member] <= relink_arm;
+        inserted_next[b_member] = 1'b1;
+        inserted_arm_next[b_member] = relink_arm;
       end
     end
+  end
+
+  always_ff @(posedge write_clk) begin
+    inserted <= inserted_next;
+    inserted_arm <= inserted_arm_next;
   end
 
   assign insert_wake = (a_go && a_op_q == OP_INSERT) || (b_go && b_insert);
@@ -600,8 +666,87 @@ module pq_ring (
     end
   end
 
-  // own work for the next edge: a staged edit, the write register, the urgent flags and the
-  // insert pulses, each of which must fall again
-  assign wake = a_valid_q || b_waited || (|map_wr_req) || (|lane_q_valid) || (|map_wr_urgent) || (|inserted);
+  // Group clocks
+  // Each enable is a flop on the free clock, set a cycle ahead for every edge at which its group
+  // can change, and held on in reset. The stage and slot B are known a cycle ahead from their own
+  // state, the edit that is being taken and the controller's load.
+  assign a_stays = (a_valid_q && !a_free) || deq_take || enq_take;
+  assign b_stays = (relink_valid && !b_go) || relink_load;
+  assign a_writes = a_valid_q && a_op_q != OP_ADVANCE;
+
+  // Slot B's context takes slot A's edit of the same member. The member is compared for each
+  // edit that slot A may hold in the next cycle, the second phase of an UNLINK included.
+  assign b_member_edited = (a_valid_q && (a_member_q == relink_target || (a_unlink_q && a_target_q == relink_target)))
+                           || (deq_take && deq_member == relink_target)
+                           || (enq_take && enq_target == relink_target);
+
+  // While the stage is empty it follows the insert queue's head and that member's context, so it
+  // also opens after an edge that may have changed either of them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_on <= 1'b1;
+      slot_b_on <= 1'b1;
+      context_on <= 1'b1;
+      write_on <= 1'b1;
+      lane_on <= 1'b1;
+    end else begin
+      stage_on <= a_stays || b_stays || a_valid_q || relink_valid || enq_wake || deq_wake;
+      slot_b_on <= b_stays || relink_wake || b_member_edited;
+      context_on <= a_stays || b_stays;
+      write_on <= a_writes || (deq_take && deq_ring_op != OP_ADVANCE) || enq_take || relink_valid || b_stays;
+      lane_on <= stage_on || slot_b_on || relink_valid || relink_load;
+    end
+  end
+
+  pq_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_on),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  pq_clock_gate u_slot_b_gate (
+    .clk         (clk),
+    .enable      (slot_b_on),
+    .test_enable (test_enable),
+    .gated_clk   (slot_b_clk)
+  );
+
+  pq_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_on),
+    .test_enable (test_enable),
+    .gated_clk   (context_clk)
+  );
+
+  pq_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_on),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  pq_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_on),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk)
+  );
+
+  // A closed gate may only skip edges at which its group keeps its value. Edges in reset are left
+  // out, because no enable flop sees a reset coming, so a group may take its first reset edge late.
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      assert (stage_on !== 1'b0 || {a_valid_next, a_from_deq_next, a_op_next, a_unlink_next, a_member_next, a_target_next, a_bucket_next,
+                                    a_word_next, a_read_word_next, a_context_next}
+                                   === {a_valid_q, a_from_deq_q, a_op_q, a_unlink_q, a_member_q, a_target_q, a_bucket_q,
+                                        a_word_q, a_read_word_q, a_context_q});
+      assert (slot_b_on !== 1'b0 || b_context_next === b_context_q);
+      assert (context_on !== 1'b0 || context_next === context_q);
+      assert (write_on !== 1'b0 || {map_wr_req_next, lane_q_valid_next, write_addr, write_data, urgent_q_next, b_waited_next, inserted_next, inserted_arm_next}
+                                   === {map_wr_req, lane_q_valid, map_wr_addr, map_wr_data, map_wr_urgent, b_waited, inserted, inserted_arm});
+      assert (lane_on !== 1'b0 || {want_bucket[3], want_bucket[2], want_bucket[1], want_bucket[0], want_word} === {lane_q_bucket, lane_q_word});
+    end
+  end
 
 endmodule
