@@ -1129,6 +1129,7 @@ module pondweed_qm #(
   pq_ahb_regs u_ahb_regs (
     .clk               (fabric_clk),
     .rst_n             (fabric_rst_n_sync),
+    .test_enable       (scan_en),
     .HSEL              (HSEL),
     .HADDR             (HADDR),
     .HTRANS            (HTRANS),

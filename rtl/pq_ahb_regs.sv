@@ -5,6 +5,7 @@
 module pq_ahb_regs (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
 
   input  logic          HSEL,
   input  logic [11:0]   HADDR,
@@ -59,6 +60,8 @@ module pq_ahb_regs (
   logic [4:0]   failover_row;
   logic         local_write;
   logic [31:0]  local_rdata;
+  logic         failover_on;
+  logic         failover_clk;
 
   // address phase decode
   assign take = rst_n && HSEL && HREADY && (HTRANS == 2'b10 || HTRANS == 2'b11);
@@ -155,8 +158,33 @@ module pq_ahb_regs (
     end
   end
 
-  // Reset value of entry A, slot s: member (A + 1 + s mod 15) mod 16.
+  // failover table clock
+  // A table row changes only in the data phase of a write to it, so the gate opens for the cycle
+  // after each address phase that asks for a table write, legal or not. The enable flop is held
+  // on in reset, so the table takes its reset from the second edge.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      failover_on <= 1'b1;
+    end else begin
+      failover_on <= take && HWRITE && is_failover;
+    end
+  end
+
+  pq_clock_gate u_failover_gate (
+    .clk         (clk),
+    .enable      (failover_on),
+    .test_enable (test_enable),
+    .gated_clk   (failover_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      assert (failover_on !== 1'b0 || table_write === 1'b0);
+    end
+  end
+
+  // Reset value of entry A, slot s: member (A + 1 + s mod 15) mod 16.
+  always_ff @(posedge failover_clk) begin
     for (int r = 0; r < 32; r++) begin
       if (!rst_n) begin
         for (int k = 0; k < 8; k++) begin

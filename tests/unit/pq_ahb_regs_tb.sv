@@ -5,6 +5,7 @@ module pq_ahb_regs_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_enable = 1'b0;
   logic HSEL = 1'b0;
   logic [11:0] HADDR = '0;
   logic [1:0] HTRANS = '0;

@@ -67,7 +67,7 @@ module pq_cdc_tb;
   pq_reset_sync u_core_rst (.clk (core_clk), .rst_n_in (core_rst_raw), .test_mode (1'b0), .rst_n_out (core_rst_n));
 
   pq_ahb_regs u_regs (
-    .clk (fabric_clk), .rst_n (fabric_rst_n),
+    .clk (fabric_clk), .rst_n (fabric_rst_n), .test_enable (1'b0),
     .HSEL, .HADDR, .HTRANS, .HWRITE, .HSIZE, .HWDATA, .HREADY, .HRDATA, .HREADYOUT, .HRESP,
     .req_start, .req_write, .req_addr, .req_index, .req_command, .req_done, .req_error, .req_rdata,
     .status_core_ready, .status_table_busy, .table_value, .table_write);

@@ -12,7 +12,7 @@ wrappers="$rtl/pq_clock_gate.sv $rtl/pq_queue_ram.sv $rtl/pq_map_ram.sv $rtl/pq_
 declare -A sources
 sources[pq_bank_arb_tb]="$rtl/pq_bank_arb.sv $wrappers $models"
 sources[pq_mbist_tb]="$rtl/pq_mbist.sv $wrappers $models"
-sources[pq_ahb_regs_tb]="$rtl/pq_ahb_regs.sv"
+sources[pq_ahb_regs_tb]="$rtl/pq_ahb_regs.sv $rtl/pq_clock_gate.sv $unit/ICGx1_ASAP7_75t_R.sv"
 sources[pq_cdc_tb]="$rtl/pq_cdc.sv $rtl/pq_ahb_regs.sv $rtl/pq_sync.sv $rtl/pq_reset_sync.sv $rtl/pq_clock_gate.sv $unit/ICGx1_ASAP7_75t_R.sv"
 
 total_passed=0
