@@ -667,19 +667,23 @@ that clocks the next latch last, so that the latch and its launching flop share
 a net. The latches and the groups keep their places in the chain.
 
 Clock gates use the ICG cell behind ``pq_clock_gate`` with its test enable on
-``scan_en``. There are unit gates on the ring manager, relink controller, each
-engine, MBIST and the core half of ``pq_cdc``, and one gate per member scheduler.
+``scan_en``. There are unit gates on the relink controller, each engine, MBIST
+and the core half of ``pq_cdc``, and one gate per member scheduler.
 Each of the twelve bank arbiters has two, one for its write buffer
 (``u_<store>_arb_gate``) and one for its read pipeline (``u_<store>_read_gate``).
-The enqueue and dequeue pipelines have four stage gates each instead of a unit gate
-(below). Each macro clock is gated by its own access in its wrapper, and the two
-table copies in ``pq_cdc`` have gates of their own. The free core clock still drives
+The enqueue and dequeue pipelines have four stage gates each and the ring manager
+five, instead of a unit gate (below). Each macro clock is gated by its own access
+in its wrapper, and the two table copies in ``pq_cdc`` have gates of their own. The free core clock still drives
 the reset synchronisers, the synchronisers and ready flag of ``pq_cdc``, the port,
 completion and status registers of the member schedulers, the enqueue's input
 register, the sweep timer and its clean-map count, the core readiness flags, the
 usable-slot table behind the register gate that synthesis gives it, and the enable
 flops of the unit and stage gates. On the fabric clock everything runs on the free
-clock apart from the snapshot in ``pq_cdc``.
+clock apart from the snapshot in ``pq_cdc`` and the failover table in
+``pq_ahb_regs``, whose gate (``u_failover_gate``) opens for the data phase of each
+write to the table, from a flop set in its address phase. Its enable flop is held on
+in reset, so the table takes a fabric reset from the reset's second edge, which the
+minimum reset length covers.
 
 Unit gates sit near the root and see an early clock, so their enables come from
 flops on the free clock, with at most two gates after the flop. Each enable flop is
@@ -698,14 +702,12 @@ takes the wakes of the units that may ask it:
      - its own reset, clear, buffered or arriving write; E4 and D5 writing that bank at the next edge; for a map bank a write that the ring manager's slots want in that bank or that its write register still holds
    * - bank arbiter, read pipeline
      - its own reset or read in flight; E1 and D1 for the bucket they hold or are about to take, D3's link read in every link bank; for a map bank also the relink controller's walker, an engine about to read that bank or a register access to it (for a queue bank only engines on a planned move and register accesses)
-   * - ring manager
-     - its own staged edit, write register, urgent flags and insert pulses, the enqueue's E4 and insert queue, the dequeue's D3, D4 and edit queue, and from the relink controller only the walker, a pending edit, a failover engine and an engine that holds or asks for its lock
    * - core half of ``pq_cdc``
      - reset, a hold of either half, an access being served or a new access toggle, and without the flop also a fabric hold or a toggle of either request
 
-The enqueue and dequeue clock each register group only when its own stage holds
-work, because a descriptor spends one or two cycles in a stage but six or more in
-the unit. Each group's enable flop sits in its unit on the free clock:
+The enqueue, dequeue and ring manager clock each register group only when its own
+stage holds work, because a descriptor spends one or two cycles in a stage but six
+or more in the unit. Each group's enable flop sits in its unit on the free clock:
 
 .. list-table::
    :header-rows: 1
@@ -737,6 +739,21 @@ the unit. Each group's enable flop sits in its unit on the free clock:
    * - ``u_dequeue.u_count_gate``
      - dequeue and completion counts
      - a word served in D4, a completion at the port or counted, a release
+   * - ``u_ring.u_stage_gate``
+     - slot A's stage register and its copy of the member's context
+     - an edit staged or about to be taken, a relink edit held or being loaded, the enqueue's E4 and insert queue, the dequeue's D3, D4 and edit queue
+   * - ``u_ring.u_slot_b_gate``
+     - slot B's context register
+     - a relink edit held or being loaded, the relink controller's ring wake, a slot A edit of the member that the relink edit names
+   * - ``u_ring.u_context_gate``
+     - the sixteen ring contexts
+     - an edit that either slot will hold in the next cycle
+   * - ``u_ring.u_write_gate``
+     - write register, urgent flags, slot B's wait flag and the insert flags
+     - a slot A edit other than ADVANCE, held or about to be taken, a relink edit held or being loaded
+   * - ``u_ring.u_lane_gate``
+     - buckets and words of the delayed lanes
+     - an open stage or slot B gate, a relink edit held or being loaded
 
 The selection group takes the ring manager's inserts, so that a bucket inserted
 into an empty ring is picked without a lost cycle (the latency bound), and it also
@@ -748,6 +765,19 @@ edge now and then. A bank arbiter's read pipeline is clocked apart from its writ
 buffer, because D3's link read learns its bank only from the queue word it reads,
 so it wakes the read side of all four link banks, and the write buffer, which
 holds most of the arbiter's flops, then stays closed.
+
+Most of the ring manager's flops are in the write register and the delayed lanes,
+and the commonest edit under light load, ADVANCE, writes nothing. The write
+register therefore opens only around an edit that writes, and the ring contexts only
+for the edge at which an edit is applied. The delayed lanes copy the slots' words in
+every cycle, valid or not, and the empty stage keeps copying the insert queue's head
+and that member's context. So that every register keeps the value sequence it had
+under one unit gate, these two groups also open after any edge that may have changed
+what they copy. The go decisions reach the enable flops but never a gate. For each of
+the five groups an assertion checks that its registers keep their value at every
+edge that its gate skips outside reset, and the bench runs with them. A group whose
+gate is closed when a reset arrives takes that reset one edge late, as every gated
+unit does.
 
 A sweep of a map word without a live marker takes no lock, so it opens the relink
 controller, one engine and one map bank, but not the ring manager. The engine is
@@ -775,6 +805,12 @@ relink controller was open in 75% of the cycles and engine 0 in 69% for the swee
 alone, and under partial load the enqueue and dequeue were open in 55 to 60% of the
 cycles and every bank arbiter in about 80%. The record "Gate duty at RTL" in
 ``runs/`` gives each gate's duty before and after.
+
+The ring manager's group gates and the failover table's gate followed, because the
+tree stage of that round still gave partial load at 43.1% of full load. Under
+partial load the ring manager's unit gate was open in 51% of the cycles, and the
+failover table's 1,024 flops ran on the free fabric clock in every run. The record
+"Gate duty at RTL, third round" in ``runs/`` gives the duty of each new gate.
 
 The background paper "A Consideration on Improvement of Fault Diagnostic
 Resolution by Control-Point Insertion Using Multiplexer Default Inputs"
