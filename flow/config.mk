@@ -76,6 +76,14 @@ export CTS_CLUSTER_DIAMETER = 25
 # Trunk buffers every 60 um. On the first closure trial the builder's spacing left three upper
 # nets of the core register tree 165 um long behind one buffer, at 136 to 180 ps of slew.
 export CTS_BUF_DISTANCE = 60
+
+# Buffers and loads of the tree
+# Left to itself the builder made every clock buffer BUFx24 (2,373 of them on the second
+# gating round's tree) and added about 1,200 dummy load cells to balance branches, all of
+# which switch with the clock. CTS_ARGS replaces the stage's own arguments, so the three
+# settings above are given again.
+# The settings stamp reads one line, so the arguments stay on one.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 -sink_clustering_size 20 -sink_clustering_max_diameter 25 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -dont_use_dummy_load
 export PQ_SDC = constraints/flow.sdc
 # The hold margin covers the 4 to 6 ps by which a block's hold reads worse in flat timing
 # at the top than alone. The third run's 15 ps gave 7,466 hold buffers, 2,575 of them
