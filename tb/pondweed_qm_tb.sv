@@ -1561,6 +1561,9 @@ module pondweed_qm_tb;
     // moves of a ring's newest bucket against the next insert into that ring
     inserts_meet_moves((a + 7) % 16, (a + 9) % 16);
 
+    // on every member's ring, the next insert long after the move of its previous bucket
+    inserts_after_moves();
+
     // every moved bucket readback at rest
     for (int k = 1; k < 10; k++) read_map(bucket_of(a, k, (k - 1) % 4), word);
     check_counters();
@@ -1599,6 +1602,49 @@ module pondweed_qm_tb;
       model.settle(fresh[round]);
       read_map(fresh[round], word);
       if (word[3:0] != 4'(target)) bench_error($sformatf("bucket %0d moved to member %0d maps to member %0d", fresh[round], target, word[3:0]));
+    end
+  endtask
+
+  // Each member in turn holds its port. Six descriptors in one bucket fill its FIFO and leave that
+  // bucket on the ring, then twice the ring's previous bucket is moved and, 64 cycles after the
+  // command is answered, a descriptor goes into a new bucket of the member. The move's map write is
+  // done by then and nothing else has edited a ring since, so the insert writes the moved bucket's
+  // word back with its new member. Every moved bucket must reach its target once the port drains.
+  task automatic inserts_after_moves();
+    int moved [$];
+    int moved_to [$];
+    bit taken;
+    logic [31:0] word;
+    for (int owner = 0; owner < 16; owner++) begin
+      int fresh [$];
+      int target;
+      target = (owner + 3) % 16;
+      for (int b = 0; b < BUCKETS && fresh.size() < 3; b++) begin
+        taken = 1'b0;
+        foreach (moved[i]) if (moved[i] == b) taken = 1'b1;
+        if (!taken && model.target[b] == owner && model.settled(b) && model.waiting[b].size() == 0 && !model.marker_live(b))
+          fresh.push_back(b);
+      end
+      set_ready(16'(1) << owner, READY_NEVER);
+      offer(fresh[0], 6);
+      offer_wait(200);
+      core_cycles(60);
+      for (int round = 0; round < 2; round++) begin
+        move_bucket(fresh[round], target, 1'b0);
+        moved.push_back(fresh[round]);
+        moved_to.push_back(target);
+        core_cycles(64);
+        offer(fresh[round + 1], 1);
+        offer_wait(200);
+        core_cycles(12);
+      end
+      set_ready(16'(1) << owner, READY_ALWAYS);
+    end
+    drain(6000);
+    foreach (moved[i]) begin
+      model.settle(moved[i]);
+      read_map(moved[i], word);
+      if (word[3:0] != 4'(moved_to[i])) bench_error($sformatf("bucket %0d moved to member %0d maps to member %0d", moved[i], moved_to[i], word[3:0]));
     end
   endtask
 
