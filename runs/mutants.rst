@@ -57,6 +57,14 @@ threads, which takes 12 to 14 minutes.
      - commit cba1817
      - 24 of 30 (80%, fails)
      - 17 of 20 (85%, passes)
+   * - ring manager by register group (third gating round)
+     - commit aee087c
+     - 24 of 30 (80%, fails)
+     - 18 of 20 (90%, passes)
+   * - inserts after moves on every ring
+     - commit 5f40890 (RTL of aee087c)
+     - 24 of 30 (80%, fails)
+     - 19 of 20 (95%, passes)
 
 The run at 418babb lost one: the queue bank 2 ``write_first`` mutant (below) was set
 aside and redrawn at 7c35441 and 4421ca7 but stayed a survivor at 418babb, where the
@@ -269,3 +277,139 @@ The other five cannot be seen at the ports:
 
 The check therefore stays at 24 of 30 and is listed as pending with that figure. The
 bench passes all twelve runs at cba1817, in 47 s together against the 40 s aim.
+
+Inserts after moves on every ring
+---------------------------------
+
+The ring manager's group gates (record "Gate duty at RTL, third round") brought one new
+control survivor into the draw, mutant 101: ``b_go && b_write && context_q[m].valid``
+inverted in the refresh of a ring's cached previous word (``pq_ring.sv`` line 521, in
+``u_ring.context_next``). Yosys unrolls the loop over the sixteen rings, and the drawn
+copy is that of member 7. With the mutant, a relink WRITE to ring 7's previous bucket
+leaves the cached word as it was, and the ring instead copies the relink controller's
+last word at any later edge that the contexts' gate lets through. The run before this
+pass (``--only mutants -j 2``, 42 minutes, commit aee087c) gave:
+
+.. code-block:: none
+
+   OPEN  mutants      1 of 2 items passed, 2495 s
+           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+           note: survivor 101 (control): rtl/pq_ring.sv:521: 'b_go && b_write && context_q[m].valid' inverted in
+                 'b_go && b_write && context_q[m].valid && context_q[m].prev == relink_bucket', in the logic of u_ring.context_next
+
+The interface says what this breaks. A planned move of a non-empty bucket writes the new
+member into its map word at once, and the bucket must go to that member when its old
+member's scheduler next reaches it. If the bucket is its ring's previous bucket, the
+next insert into that ring rewrites its word from the cached copy. With a stale copy the
+insert puts the old member back, and the move is lost. The moves run already had this
+pair (``inserts_meet_moves``), but on one member's ring only, member 5 at this seed,
+while the drawn copy is member 7's.
+
+The moves run now also calls ``inserts_after_moves``. Each member in turn holds its
+port and gets six descriptors in one bucket, which fill its four-word FIFO and leave
+that bucket alone on the ring. The bucket is moved to member + 3, and 64 cycles after
+the ``CMD`` write is answered one descriptor goes into a new bucket of the member, whose
+insert rewrites the moved bucket's word. That new bucket is then moved the same way and
+a third one inserted. Once all ports drain, each of the 32 moved buckets must read back
+its target in ``MAP_DATA``. The moves run grows from 19 to 25 us of simulated time.
+
+We saw the check fail on the mutant itself. The bench was built exactly as the mutant
+check builds it (its Verilator command on the check's mutated netlist, with this
+bench) and the moves run repeated with the check's plusargs. With no mutant
+(``+signoff_mutant=150``) it ends in ``BENCH PASS``. With ``+signoff_mutant=101`` it
+fails on member 7's two moved buckets:
+
+.. code-block:: none
+
+   ERROR 16473.722 ns cycle 14814 model: MAP_DATA of bucket 20 member 7, expected 10 (MAP_DATA 0012c147)
+   ERROR 16473.722 ns cycle 14814: bucket 20 moved to member 10 maps to member 7
+   ERROR 16503.722 ns cycle 14841 model: MAP_DATA of bucket 21 member 7, expected 10 (MAP_DATA 001ac167)
+   ERROR 16503.722 ns cycle 14841: bucket 21 moved to member 10 maps to member 7
+   BENCH FAIL 2 bench errors, 2 model errors
+
+Before the drawn copy was known, we tried a scratch copy of the RTL with the term
+inverted by hand for all sixteen rings, against a first version of this change that
+only added later rounds to ``inserts_meet_moves``. That run failed already in the
+unchanged rounds, from round 9 on (bucket 149 of member 5 read back member 5 instead of
+7), so the old pair does see the fault on its own ring. The drawn mutant touches member
+7's ring alone, which is why the final test visits every ring. The first version was
+not committed.
+
+The results after this pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (aee087c)
+     - After (5f40890)
+   * - mutants, all modules
+     - 24 of 30 (80%, fails)
+     - 24 of 30 (80%, fails), the same six survivors
+   * - mutants, control logic
+     - 18 of 20 (90%)
+     - 19 of 20 (95%), mutant 101 caught by the moves run
+   * - bench
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass, 44 s in all against the 40 s aim
+   * - coverage
+     - lines 98.11%, branches 97.37%
+     - lines 98.30%, branches 97.61%
+   * - bench figures
+     - enqueue and dequeue intervals 2.007 and 2.005
+     - unchanged (2.007 and 2.005), as are the other figures
+
+The seven other survivors stay. We went through each again with the check's own
+description of the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why it stays
+   * - 22, queue bank 2 ``write_first``, a constant bit of the full compare inverted (``pq_bank_arb.sv:93``)
+     - Equivalent in this design, as described above.
+   * - 17, ``u_cdc.u_fabric_sync.stage1[1]`` inverted (``pq_sync.sv:13``)
+     - This is the table acknowledge. ``table_ack_seen`` loads only from the
+       synchronised value, during every hold and on each change, and every reset of
+       either domain passes through a hold, so from the first reset on both copies carry
+       the same inversion and nothing downstream changes.
+   * - 12, ``mbist_on`` stuck at 1 (``pondweed_qm.sv:414``), and 16, ``member_on[8]`` stuck at 1 at the enable of member 8's gate
+     - The gated registers take at every extra edge the value they hold (the self-test's
+       sequencer is idle and its compare register sees a constant, and the member's
+       FIFO, counts and arrival register change only on the pulses that open the gate).
+       Only power changes. No port or register shows a clock or an enable, and the bench
+       may not reach inside the design.
+   * - 20, engine 3 ``walk_wait`` stuck at 1 in ``walk_choice_valid && walk_wait``, in the logic of ``asked`` (``pq_relink.sv:183``)
+     - The mutant clears ``asked`` when the walker's choice arrives after a lane write
+       already made the engine drop it, if the word is then stale or hit again. That
+       needs two map writes to the walked bucket within the three cycles from the job
+       to the walker's choice, before the engine holds the lock. A walked bucket is in no
+       ring context, so only a move or sweep job that holds its lock writes it, once,
+       and a second job can write only after the first job's edit has been applied and
+       the lock has passed, at least three cycles later by our reading of the lock and
+       edit path. This was not simulated.
+   * - 32, ``access_change`` inverted in the enable of the core half's gate (``pq_cdc.sv:280``)
+     - The core takes an access one core cycle later, inside the latency that the
+       interface leaves free (see "Port checks for the six survivors").
+   * - 110, member 11 FIFO ``push`` stuck at 1 (``pq_member_sched.sv:96``, control)
+     - The stale word lands only in an empty entry, so it shows on ``deq_data`` only
+       while ``deq_valid`` is low, where the interface fixes nothing.
+
+All modules therefore stay at 24 of 30 against the bar of 26, and the check stays
+pending with that figure.
+
+The mutant check after the change was run twice at two threads. The first run ended in
+an error after 2,257 s, because mutant 26's bench (a failover run) was ended from
+outside with signal 15. By then it had already caught mutant 101 in the moves run with
+the lines above. The second run (2,281 s) completed:
+
+.. code-block:: none
+
+   OPEN  mutants      1 of 2 items passed, 2281 s
+           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+           note: survivor 110 (control): rtl/pq_member_sched.sv:96: g_member[11].u_member.push stuck at 1 in
+                 'push && base == 3'(i)', in the logic of g_member[11].u_member.entry
+
+``tests/unit/run.sh`` passes as before (393,564 passed, 0 failed). Neither the gate-level
+bench nor the rest of sign-off was run for this change, which touches the bench alone.
