@@ -438,6 +438,39 @@ beside this file give the cause and fix for the runs that decided something.
      - 0 (M2 53.3%, M6 38.1%)
      - not run
      - not read
+   * - route_g2
+     - second gating round
+     - 370 x 92.5
+     - detailed route of the gating2 global route (``flow/route.tcl``), first pass on 14-gcell tiles, stopped at its time budget into a partial database
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (global)
+     - 20,915 (first pass, 3 h 30 min on 12 threads, 35.5 CPU h)
+     - not read
+   * - cts_small
+     - second gating round
+     - 370 x 92.5
+     - clock tree of BUFx4 to BUFx16f without dummy loads, repair at both corners, power ratio read (partial 41.9%, idle 12.1%)
+     - not read
+     - -1.06 (6 endpoints)
+     - -0.0023
+     - +5.0 (FF, 4,708 hold buffers)
+     - not run
+     - not run
+     - not read
+   * - gating3
+     - third gating round (ring manager by group, failover table gate)
+     - 370 x 92.5
+     - clock tree of smaller buffers with repair at both corners, power ratio read (partial 40.8%, idle 12.1%)
+     - not read
+     - +0.03
+     - 0.0
+     - +5.0 (FF, 1,218 hold buffers)
+     - not run
+     - not run
+     - not read
    * - route3
      - 4fcef90
      - 360 x 90

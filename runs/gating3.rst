@@ -270,12 +270,70 @@ contexts at edges that the gate skips. The mutant check simulates the RTL withou
 assertions, so this does not count there. A port-level test for it belongs in the
 bench, which is kept apart from the RTL, so none was written here.
 
+Tree stage
+----------
+
+The round was taken through synthesis, placement and the tree stage together with the
+tree of smaller buffers (``runs/clock_buffers.rst``), with the flow of commit f670cb7
+on three threads beside the block's detailed route, and ``scripts/power_ratio.sh`` ran
+on the tree stage's database (placement parasitics, TT)::
+
+   workload standard cells 15.5127 mW (sequential 3.6645, combinational 5.5140, clock 6.3344)
+   partial  standard cells 6.3280 mW (sequential 1.4131, combinational 1.8313, clock 3.0836)
+   idle     standard cells 1.8744 mW (sequential 0.2799, combinational 0.0688, clock 1.5259)
+   POWER_RATIO FAIL: partial 40.8% (limit 40.0%), idle 12.1% (limit 15.0%) of full-load standard-cell power
+
+.. list-table:: Tree stage, TT, placement parasitics
+   :header-rows: 1
+
+   * - Run
+     - Second round, its tree
+     - Second round, smaller buffers
+     - Third round, smaller buffers
+   * - workload
+     - 18.35 mW (clock 9.08)
+     - 15.69 mW (clock 6.32)
+     - 15.51 mW (clock 6.33)
+   * - partial load, share
+     - 7.90 mW, 43.1%
+     - 6.58 mW, 41.9%
+     - 6.33 mW, 40.8%
+   * - idle, share
+     - 2.56 mW, 14.0%
+     - 1.91 mW, 12.1%
+     - 1.87 mW, 12.1%
+   * - setup after the stage's repair (SS)
+     - +0.026 ps
+     - -1.06 ps
+     - +0.028 ps
+   * - hold after the repair, hold buffers
+     - +5.0 ps, 4,121
+     - +5.0 ps, 4,708
+     - +5.0 ps, 1,218
+   * - mean core register arrival
+     - 599.6 ps
+     - 582.4 ps
+     - 540.8 ps
+   * - clock-pin slew over 60 ps, func
+     - not read
+     - 0 at TT (worst 49.0 ps), 2 at SS
+     - 0 at TT (worst 51.5 ps), 16 at SS (worst 64.1 ps)
+
+The ring manager's gates take 0.25 mW off partial load, far less than the pin count
+promised (a drop from 38.8% to 32.8% of the workload's clock pins): idle is the floor of
+every run, 1.53 mW of clock that runs in every cycle (the tree above the gates, the free
+core clock and the fabric side), and it is now a quarter of partial load. Partial load
+misses its bound by 0.8 points, 0.12 mW. Every buffer of the tree above its leaves is a BUFx16f (2,100
+of the 2,373 on the second round's trial), because the builder used the root buffer for
+them, and the ones above the clock gates switch in every cycle, so a smaller root and
+trunk buffer is the next change to try. Hold needed far fewer buffers on this RTL
+(1,218 against 4,121); we did not trace which paths no longer need them.
+
 Not run
 -------
 
-Synthesis, the tree stage and ``scripts/power_ratio.sh`` were not run, so neither
-ratio has been measured on a netlist with this RTL. The timing of the six new enables
-into their gates, the new scan groups (each new gate starts one, with its lockup
-latches), the gate-level bench, the four-state run on a netlist and the scan shift
-were not run either. The estimate counts clock pins only, as described in the
+At the RTL stage: synthesis, the tree stage and ``scripts/power_ratio.sh`` (run since,
+above). The gate-level bench, the four-state run on a netlist and the scan shift have
+not been run on this RTL; the six new enables met setup at the tree stage with the
+rest of the design. The estimate counts clock pins only, as described in the
 previous record.
