@@ -343,6 +343,53 @@ database and failed as intended. The next run resumed from it, the incremental p
 left 28 in 473 s and one repair step cleared them in 231 s, after which the antenna
 and routing checks passed and ``5_2_route.odb`` was written.
 
-The block's detailed route with this stage was started on the global route of the
-second gating round (``runs/gating2.rst``) on twelve threads, with a budget of 330
-minutes.
+The block with this stage
+-------------------------
+
+The stage ran on the global route of the second gating round (``runs/gating2.rst``) on
+twelve threads with a budget of 330 minutes, at commit ca241ec. The machine was shared
+with a tree trial, the third gating round's flow and the bench runs (load average 15 to
+21 on 15 cores). The first pass::
+
+  [INFO DRT-0199]   Number of violations = 20915.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    217      0    289      0    578      0    292      0
+  EOL                  0    161      0     54      0    203      0    133      0     90      0     25
+  Metal Spacing       84     93      0    642      0    242      0    750      0   1769      0    257
+  Recheck             24   3506      0   2529      0   1537      0    528      0    177      0     22
+  Short                0    388     16    169     31    479     45    383     50   1132     13    115
+  eolKeepOut           0    786      0    267      0   1235      0    920      0    576      0    105
+  [INFO DRT-0267] cpu time = 35:29:52, elapsed time = 03:30:16, memory = 16878.81 (MB), peak = 22091.58 (MB)
+  route: step {14 0 8 8 32 8 0.95 1 true} left 20915 violations in 12617 s
+  route: stopping with 20915 violations after 214 min, the next step would pass the budget of 330 min
+
+.. list-table:: First pass of the block
+   :header-rows: 1
+
+   * - Figure
+     - Third closure trial, tiles of 7
+     - Second gating round, tiles of 14
+   * - violations
+     - 38,842
+     - 20,915
+   * - M2 end-of-line keep-outs and shorts
+     - 5,838 and 1,305
+     - 786 and 388
+   * - M6 spacing and shorts
+     - 3,059 and 2,063
+     - 1,769 and 1,132
+   * - CPU, wall, threads
+     - 27.7 h, 132 min, 15
+     - 35.5 h, 210 min, 12 on a shared machine
+   * - peak memory
+     - 36.2 GB
+     - 22.1 GB
+
+The larger tiles halved the markers, less than on window A (a third), for 28% more CPU,
+part of which is the shared machine. M6 keeps a tenth of the markers. The stage stopped
+as designed and wrote ``5_2_route_partial.odb``. It was not resumed: the resumed stage's
+first step routes no net and still costs a tile's set-up everywhere (473 s against 283
+s for the first pass on the small window), and by then the third gating round had
+replaced this design, so the partial route was set aside and the third round's global
+route follows. No repair step has yet run on the block, so the repair cost on the block
+is still an estimate from the windows.
