@@ -25,36 +25,35 @@ where the port logic and its hold buffers crowded. The targets table below gives
 run's figures; "third release run" is that run, and its sign-off figures come from
 `signoff run signoff/pondweed_qm.toml` on the tree of commit ebbc060.
 
-Since then the design has had two rounds of RTL changes for the power-ratio check (clock
-gates on the bank arbiters, the core half of `pq_cdc` and a narrower ring-manager wake,
-then a relink sweep that stops with no marker in the map and stage gates in the
-enqueue, dequeue and bank arbiters, `runs/gating2.rst`),
-and the flow a new floorplan, scan order and clock-tree set-up. Closure trials took
-them to global routing (a third, `runs/closure3.rst`, rebuilt the second's tree with the
-long clock wires buffered); none has been routed or signed off yet:
+Since then the design has had three rounds of RTL changes for the power-ratio check
+(clock gates on the bank arbiters, the core half of `pq_cdc` and a narrower ring-manager
+wake; a relink sweep that stops with no marker in the map and stage gates in the enqueue,
+dequeue and bank arbiters, `runs/gating2.rst`; the ring manager gated by register group
+and the failover table by its writes, `runs/gating3.rst`), a clock tree of smaller
+buffers without dummy loads (`runs/clock_buffers.rst`), and a new floorplan, scan order
+and clock-tree set-up. Trials took them to the tree stage and global routing; none has
+been routed to the end or signed off yet:
 
-| Figure | Third release run | First closure trial (`runs/closure1.rst`) | Second closure trial (`runs/closure2.rst`) |
-|---|---|---|---|
-| RTL | 4fcef90 | 4fcef90 | 668eca7 (new clock gates) |
-| hold buffers of the tree stage | 7,466 | 4,281 | 2,472 (16 onto scan inputs, 368 lockup latches) |
-| WNS at global route, after the repair | -699.3 ps | -3.2 ps | -1.0 ps, hold met (third trial's tree: -0.6 ps) |
-| global-route overflow, M2 in use | 0, 59.6% | 0, 53.7% | 0, 53.0% |
-| idle and partial-load power, share of full load | 34.5%, 57.8% (routed) | 33.3%, 56.8% (tree stage) | 17.0%, 51.0% (tree stage) |
-| gate-level bench | 24 of 24 (synthesised and routed netlists) | not run | 24 of 24 (synthesised netlist and the global-route database's netlist, with scan and lockup latches) |
+| Figure | Third release run | Second closure trial (`runs/closure2.rst`) | Second gating round (`runs/gating2.rst`) | Third gating round, smaller-buffer tree (`runs/gating3.rst`) |
+|---|---|---|---|---|
+| RTL | 4fcef90 | 668eca7 (new clock gates) | stage gates, stopped sweep | ring manager by group, table gate |
+| clock tree cells | not read | not read | 3,579 (BUFx24 and 1,206 dummy loads) | 2,393 (BUFx8 to BUFx16f, no loads) |
+| hold buffers of the tree stage | 7,466 | 2,472 | 4,121 | 1,218 |
+| setup after the tree stage's repair | +0.1 ps | not read | +0.03 ps | +0.03 ps |
+| idle and partial-load power, share of full load | 34.5%, 57.8% (routed) | 17.0%, 51.0% (tree stage) | 14.0%, 43.1% (tree stage) | 12.1%, 40.8% (tree stage) |
+| detailed routing | first pass, 43,846 violations | not run | first pass, 20,915 violations, stopped at its budget | not run; its global route was started after this commit |
 
-Detailed routing is the gate to everything else, and its run time is now the binding
-limit. With the clock trunk rule at each layer's own width before detailed routing
-(commit 3cf70f5; wide M5 trunk wires had left rect-only markers that no iteration
-removed), the third closure trial's block-level first pass took 132 minutes on fifteen
-threads and left 38,842 violations, none of them rect-only. The schedule's next rip-up
-iteration ran at half that speed, which puts the default schedule well over seven hours,
-and the run was stopped. Every tile costs about
-the same in every iteration, so the time follows the tiles visited. On a cropped window
-the first pass followed by repair steps only reached zero (1,873, 337, 4, 1, 0) for the
-CPU that the default schedule spent to reach 101, but scaled to the block either way
-needs about eight hours on fifteen threads, so the block needs a first pass with far
-fewer markers (`runs/route_convergence.rst`). A second detailed route after an ECO costs
-as much as a first pass.
+Detailed routing is the gate to everything else, and its run time is the binding limit.
+A profile of the router shows four fifths of a tile's time going into the costs of the
+cells' fixed shapes before anything is routed, so every pass over the die costs about
+the same whatever it routes. The routing stage (`flow/route.tcl`) therefore runs one
+first pass on tiles of 14 gcells, which left a third of the markers of the schedule's
+tiles of 7 on a window, and then repair steps only, and stops within a time budget into
+a partial database that the next `make route` resumes from. On the second gating round
+the block's first pass left 20,915 violations (38,842 with tiles of 7) in 3 h 30 min on
+twelve threads of a shared machine and stopped at its budget. Resuming costs a whole
+pass, and the third gating round has since replaced that design, so its global route is
+the next to be routed (`runs/route_convergence.rst`).
 
 ## Targets and results
 
@@ -75,15 +74,15 @@ as much as a first pass.
 | one-bank rate (review R10) | documented | 4.008 / 3.997 cycles | sign-off bench, flow |
 | SLVT share | at most 25% of instances | 2.01% (2,116 of 105,174 cells) | `scripts/vt_share.tcl` on the third release run's `6_final.odb` |
 | power at full load | recorded | 50.6 mW at TT on the workload run: standard cells 20.4 mW (clock 10.9), macros 30.2 mW from their Liberty | `signoff run --only power,ir` on the third release run at bbf46d6 |
-| idle standard-cell power | at most 15% of full load | routed: 34.5% (missed), 7.3 mW, of which 5.4 mW is clock; tree stage of the second gating round: 14.0%, 2.56 mW (clock 2.21) | `scripts/power_ratio.sh` on the third release run's routed netlist and SPEF, TT; on the gating2 run's tree stage (`runs/gating2.rst`) |
-| partial-load standard-cell power | at most 40% of full load | routed: 57.8% (missed), 12.2 mW, of which 7.4 mW is clock; tree stage of the second gating round: 43.1% (missed), 7.90 mW (clock 4.53) | same runs |
+| idle standard-cell power | at most 15% of full load | routed: 34.5% (missed), 7.3 mW, of which 5.4 mW is clock; tree stage of the third gating round with the smaller-buffer tree: 12.1%, 1.87 mW (clock 1.53) | `scripts/power_ratio.sh` on the third release run's routed netlist and SPEF, TT; on the gating3 run's tree stage (`runs/gating3.rst`) |
+| partial-load standard-cell power | at most 40% of full load | routed: 57.8% (missed), 12.2 mW, of which 7.4 mW is clock; tree stage of the third gating round: 40.8% (missed by 0.12 mW), 6.33 mW (clock 3.08) against 15.51 mW at full load | same runs |
 | SRAM enables low without an access | no violation | 0 violations on workload, partial and idle (RTL of 4fcef90) | `scripts/sram_enables.sh` |
 | four-state reset | no unknown control output after reset | passes on the RTL and on the synthesised netlist | `scripts/fourstate.sh` |
 | static IR drop | at most 2.4% at full load | 1.58% on VDD, 1.48% on VSS, fed at the 42 bump points a rail | `signoff run --only power,ir` on the third release run at bbf46d6 |
 | utilisation | 52% at the start | 52% at floorplan, 59% of the core in the routed design (19,540 um2 of cells, taps and macros) | third release run |
 | instances | about 50,000 | 90,824 placed (taps excluded), 105,174 routed, at RELINK_ENGINES = 6 (off plan, see `runs/sizing.rst`) | third release run |
 | cells in the synthesised netlist | at most 1.5 times the limit's 100,000 | 93,027 (passes) | third release run, sign-off size |
-| mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%, missed, pending) and 17 of 20 (85%) after the clock gates; 26 of 30 before them at 0a98403 | `signoff run --only coverage,mutants` at cba1817; `runs/mutants.rst` |
+| mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%, missed, pending) and 19 of 20 (95%) on the third gating round with the new bench test; 26 of 30 before the clock gates at 0a98403 | `signoff run --only mutants` at 5f40890; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | 98.3% of lines, 97.6% of branches, passes, in CI | sign-off coverage in the third release run's whole run |
 | scan | 16 chains, one clock domain each | 16 chains, 15,196 of 15,196 scan flops, each pattern out after its length in 1,098 shift cycles on the routed netlist | `scripts/scan_shift.sh` on the third release run's `6_final.odb` |
 | gate-level bench | the bench passes on the synthesised and the final netlist | passes on both, 24 of 24 items (each run from three random starts and from all ones) | third release run, sign-off gatesim |
@@ -106,14 +105,13 @@ hand-off views and their read-back on the third release run's database.
 Open (every failing sign-off item is listed in `signoff/pending`; the power ratio and
 the clock slew are the project's own checks):
 
-- Detailed routing: no design after the third release run is routed. The third
-  closure trial's first pass is complete (38,842 violations, 132 minutes), but the
-  router's default schedule, with two more rip-up iterations each slower than the first
-  pass, would take well over seven hours, and the router cannot resume from a saved
-  database. A schedule of the first pass and repair steps only reached zero on a
-  cropped window but saves too little to fit, so the first pass itself must leave fewer
-  markers; its new M6 markers (5,122 spacing and shorts) are the first lead. Neither has
-  been run on the block (`runs/route_convergence.rst`).
+- Detailed routing: no design after the third release run is routed to the end. The
+  routing stage runs a first pass on 14-gcell tiles and repair steps within a time
+  budget and resumes from a partial database; on the second gating round its first pass
+  left 20,915 violations in 3 h 30 min and stopped at the budget. Repair steps have not
+  yet run on the block, and a resumed stage costs another whole pass. On windows the
+  first pass and repair steps reached zero in about 4.5 times the first pass's CPU, which
+  on the block is more than one eight-hour session (`runs/route_convergence.rst`).
 - Timing: on the third release run setup misses by 783 ps at SS and hold by 122 ps at FF,
   with clock slews up to 725 ps, in the channels between the macros. The closure trials
   keep those channels free of unrelated logic and meet setup and hold at global routing
@@ -123,24 +121,21 @@ the clock slew are the project's own checks):
   With clock wires over 40 um buffered after the tree, the third closure trial's tree has
   none over at TT (worst 50.8 ps) and one at SS (60.1 ps), for 87 ps more insertion delay
   and 1,150 more hold buffers (`runs/closure3.rst`). Not yet read on a routed design.
-- Power: idle and partial-load standard-cell power are 17.0% and 51.0% of full load at
-  the second closure trial's tree stage, against 15% and 40% (34.5% and 57.8% on the
-  third release run). The relink controller's sweep keeps it and engine 0 clocking at
-  idle, and under partial load the enqueue, dequeue and bank arbiters stay open for most
-  cycles because they are gated by unit, not by stage (`runs/closure2.rst`).
-  A second gating round stops the relink sweep while the map holds no marker and gates
-  the enqueue, dequeue and bank arbiters by stage. At its tree stage idle is 14.0%
-  (passes) and partial load 43.1% (still over 40%), with setup and hold met; the ring
-  manager and the free-running fabric side are what still clock (`runs/gating2.rst`).
-  The second round is in the RTL from the merge of this record on; no design with it
-  has been routed.
+- Power: partial-load standard-cell power is 40.8% of full load at the tree stage of the
+  third gating round with the smaller-buffer tree, against 40% (idle 12.1%, passes).
+  Three attempts missed: the second round (43.1%), the smaller-buffer tree on it (41.9%)
+  and the third round with that tree (40.8%). A quarter of partial load is clock that
+  runs in every cycle, which includes the tree's BUFx16f buffers above the gates, so a
+  smaller trunk buffer is the next change to try. Not yet read on a routed design
+  (`runs/gating3.rst`, `runs/clock_buffers.rst`).
 - Throughput: the enqueue and dequeue intervals are 2.007 and 2.005 cycles in the
   workload's window, against at most 2.0. A fourth attempt merged the enqueue and
   dequeue updates of one bucket's queue word (2.0012 and 2.0030 over 20 seeds) but broke
   the single-flow rate and failed one moves seed, and its review found two serious
   faults in the rule as written, so it was not adopted (`runs/throughput.rst`).
-- Mutants: 24 of 30 since the clock gates, against 26. None of the six survivors can be
-  caught at the ports: one is equivalent, two only keep a clock running, one inverts a
+- Mutants: 24 of 30 since the clock gates, against 26 (control logic 19 of 20 with the
+  bench test that catches the third round's ring context refresh mutant). None of the six
+  all-module survivors can be caught at the ports: one is equivalent, two only keep a clock running, one inverts a
   polarity that every reset realigns, one needs a race no port sequence aims at, and one
   answers a register access one core cycle later, inside the latency that the crossing
   allows (`runs/mutants.rst`).
@@ -158,20 +153,21 @@ the clock slew are the project's own checks):
   are those of a design that is not signed off. The Liberty models carry the late
   clock-to-output only, so hold at the block's outputs must be timed with the netlist
   and SPEF (integration notes, Views).
-- Not run on the new RTL yet: a routed database, a whole sign-off run and the own checks
-  other than the power ratio and the clock slew. The gate-level bench passes on its
-  synthesised netlist and on the second closure trial's global-route netlist (sign-off's
-  gatesim through a trial configuration pointing at that database), and both protocol
-  models pass again (relink protocol 16,061,824 states in 256 s, pipeline 1,219,154 in
-  123 s).
+- Not run on the third gating round yet: a routed database, a whole sign-off run, the
+  gate-level bench on its netlist, the four-state run on a netlist, the scan shift and the
+  own checks other than the power ratio and the clock slew. Its unit tests, bench (12 of
+  12, intervals unchanged), coverage (98.3% and 97.6%), SRAM-enable check and both
+  protocol models (16,061,824 states in 560 s and 1,219,154 in 191 s on one thread) pass.
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit 4fcef90, the RTL of the release runs. One round of changes
-followed for the power-ratio check (commits 929cbed to 357a3c4, merged at 668eca7): clock
-gates on the bank arbiters and the core half of `pq_cdc`, a ring-manager wake that
-follows only its own work and the stages that feed it, and a usable-slot table that
-reloads only on a change. A later RTL change needs a reason from a report, a review
+The RTL was frozen at commit 4fcef90, the RTL of the release runs. Three rounds of
+changes followed for the power-ratio check, each with the power ratio's figures as its
+reason: clock gates on the bank arbiters and the core half of `pq_cdc`, a ring-manager
+wake that follows only its own work and a usable-slot table that reloads only on a
+change (merged at 668eca7); a relink sweep that stops with no marker in the map and stage
+gates in the enqueue, dequeue and bank arbiters (merged at 2a0c587); and the ring manager
+gated by register group with the failover table gated by its writes (merged at 893f8ef). A later RTL change needs a reason from a report, a review
 finding or a failing test, and says which.
 
 The first release run's floorplan holds 12,823 um2 of standard cells (after the scan swap),
@@ -204,8 +200,10 @@ run took, from its logs: synthesis 7 minutes, floorplan 4, placement 23 and the 
 tree with its repair 35 (eleven threads); global routing with its repair 92 (fourteen);
 the detailed router's first pass and fill 131 (fifteen); the final report and GDS 13.
 That is about five hours to GDS. The whole sign-off run on eight jobs took 59 minutes,
-and the own checks, beside it, 41 minutes. The router's full schedule, which the flow
-now runs, adds an estimated four hours to the routing stage.
+and the own checks, beside it, 41 minutes. The routing stage now runs to zero
+violations in steps within `ROUTE_BUDGET_MIN` (420 minutes by default), which on this
+block is estimated at eight hours or more, so `make signoff` from a clean checkout
+does not fit in one eight-hour session and has not been run as one command.
 
 Required tools, as installed on the project's machine: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts
@@ -214,7 +212,7 @@ Verilog, KLayout and, outside CI, rumur for the protocol models.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages to GDS, each rebuilt only when its inputs or its settings change |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages to GDS, each rebuilt only when its inputs or its settings change; `route` stops within `ROUTE_BUDGET_MIN` into a partial database and resumes from it |
 | `make signoff` | the ECO stage, the whole sign-off run on its result, `make own-checks` on the same results, then `make handoff` |
 | `make eco` | timing ECO on the routed database into the `_eco` variant, then its final stage (written, not run yet) |
 | `make handoff` | GDS, netlist, SPEF, SDC, abstract LEF, a Liberty model for each corner and the power reports, then `make handoff-check` |
