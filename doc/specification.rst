@@ -844,6 +844,12 @@ every clock wire longer than 40 um gets a buffer. On the third closure trial tha
 no pin over 60 ps at TT and one at 60.1 ps at SS, for 87 ps more insertion delay and
 about 1,150 more hold buffers.
 
+The tree's buffers are BUFx4, BUFx8 and BUFx12f with a BUFx16f root (all LVT), and the
+builder adds no dummy load cells. Left to choose, it made every clock buffer a BUFx24
+and added about 1,200 load cells to even out branches, and all of them switch with the
+clock. On the second gating round's placement the smaller tree took the clock's power
+at full load from 9.08 to 6.32 mW, for 587 more hold buffers (``runs/clock_buffers.rst``).
+
 The builder balances every gated branch with a chain of delay buffers, and it delays
 some branches (the root's own registers among them) beyond the mean of their domain.
 After the tree, ``flow/delay_trim.tcl`` takes buffers off each chain while the
