@@ -471,6 +471,17 @@ beside this file give the cause and fix for the runs that decided something.
      - not run
      - not run
      - not read
+   * - gating3
+     - third gating round
+     - 370 x 92.5
+     - global route with slew, setup and hold repair (47 min on four threads)
+     - not read
+     - +0.26 (global-route parasitics)
+     - 0.0
+     - +5.0 (FF)
+     - 0 (M2 52.7%, M6 36.9%)
+     - not run
+     - not read
    * - route3
      - 4fcef90
      - 360 x 90

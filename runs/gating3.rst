@@ -329,6 +329,9 @@ them, and the ones above the clock gates switch in every cycle, so a smaller roo
 trunk buffer is the next change to try. Hold needed far fewer buffers on this RTL
 (1,218 against 4,121); we did not trace which paths no longer need them.
 
+Its global route, with the flow's slew, setup and hold repair, had no overflow (M2 52.7%,
+M4 43.1%, M6 36.9% in use) and ended at +0.26 ps of setup with hold met (+5.0 ps) after its hold repair, in 47 minutes on four threads at commit 8cd55a3.
+
 Not run
 -------
 

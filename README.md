@@ -41,7 +41,7 @@ been routed to the end or signed off yet:
 | hold buffers of the tree stage | 7,466 | 2,472 | 4,121 | 1,218 |
 | setup after the tree stage's repair | +0.1 ps | not read | +0.03 ps | +0.03 ps |
 | idle and partial-load power, share of full load | 34.5%, 57.8% (routed) | 17.0%, 51.0% (tree stage) | 14.0%, 43.1% (tree stage) | 12.1%, 40.8% (tree stage) |
-| detailed routing | first pass, 43,846 violations | not run | first pass, 20,915 violations, stopped at its budget | not run; its global route was started after this commit |
+| detailed routing | first pass, 43,846 violations | not run | first pass, 20,915 violations, stopped at its budget | not run; global route with no overflow, setup +0.26 ps and hold met (M2 52.7%, M6 36.9%) |
 
 Detailed routing is the gate to everything else, and its run time is the binding limit.
 A profile of the router shows four fifths of a tile's time going into the costs of the
