@@ -82,8 +82,8 @@ global_route -end_incremental
 # steps follow.
 set steps [list {14 0 8 8 32 8 0.95 3 true}]
 foreach costs {{8 32 16} {16 64 32} {32 128 64}} {
-  foreach offset {0 -1 -2 -3 -4 -5 -6} {
-    lappend steps [list 7 $offset 8 {*}$costs 0.95 0 false]
+  foreach offset {0 -4 -8 -12 -2 -6 -10} {
+    lappend steps [list 14 $offset 8 {*}$costs 0.95 0 false]
   }
 }
 detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1

@@ -34,15 +34,17 @@ set_thread_count $::env(NUM_CORES)
 # around markers, 1 every net, 3 only nets without wires) and whether guides bind.
 # The first pass takes tiles of 14 gcells: on a cropped window of 8,929 instances it
 # left 660 violations for 1.6 CPU hours, against 1,873 for 1.5 with the schedule's
-# tiles of 7 and 1,220 for 2.1 with tiles of 7 and the same effort.
+# tiles of 7 and 1,220 for 2.1 with tiles of 7 and the same effort. The repair steps
+# take tiles of 14 as well: after that first pass, window A reached zero in three repair
+# steps, 4.0 CPU hours in all, against 6.8 for tiles of 7 throughout.
 if {$resume} {
   set steps [list {14 0 8 8 32 8 0.95 3 true}]
 } else {
   set steps [list {14 0 8 8 32 8 0.95 1 true}]
 }
 foreach costs {{8 32 16} {16 64 32} {32 128 64}} {
-  foreach offset {0 -1 -2 -3 -4 -5 -6} {
-    lappend steps [list 7 $offset 8 {*}$costs 0.95 0 false]
+  foreach offset {0 -4 -8 -12 -2 -6 -10} {
+    lappend steps [list 14 $offset 8 {*}$costs 0.95 0 false]
   }
 }
 

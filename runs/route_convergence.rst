@@ -393,3 +393,34 @@ s for the first pass on the small window), and by then the third gating round ha
 replaced this design, so the partial route was set aside and the third round's global
 route follows. No repair step has yet run on the block, so the repair cost on the block
 is still an estimate from the windows.
+
+Larger tiles in the repair steps
+--------------------------------
+
+Window A was routed again to zero with the 14-gcell first pass followed by repair steps
+on tiles of 14 (offsets 0, -4, -8 and -12 gcells), on five threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Tiles of 7 throughout (above)
+     - Tiles of 14 throughout
+   * - first pass
+     - 1,873, 1 h 28 min CPU
+     - 660, 1 h 17 min CPU
+   * - repair steps
+     - 337, 4, 1, 0
+     - 87, 1, 1, 0
+   * - CPU in all, wall
+     - 6.8 h, 87 min
+     - 4.0 h, 66 min
+   * - peak memory
+     - 15.8 GB
+     - 11.0 GB
+
+The routing stage and the ECO stage now use tiles of 14 in the repair steps too. The
+same first pass followed by repair steps on tiles of 7 was started beside it and stopped
+in its first repair step to free the machine, so the two repair tile sizes have not been
+compared after the same first pass. Scaled by the block's first pass (about 25 times the
+window's), the block needs about 100 CPU hours, about seven hours on fifteen threads.
