@@ -184,11 +184,11 @@ The test command is `bash .ci/run`. It runs the unit tests, `signoff run
 signoff/pondweed_qm.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement (`make ci-flow`) with its own checks and `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make check-floorplan FLOW_VARIANT=ci`).
-The function checks and the flow run side by side. It passed in 35 minutes (2,075 s) on
-15 cores on a clean clone of commit 89a6b0d with an empty HOME, while a tree-stage run
-on four threads and a routing trial on three shared the machine. The mutant check was
-open at 24 of 30 under its pending row, so the function run ended SIGNOFF PARTIAL. The
-later commits change documents, run records, the pending list and the routing settings,
+The function checks and the flow run side by side. It passed (4 passed, 0 failed) in
+34 minutes (2,024 s) on 15 cores on a clean clone of commit aa2b359 with an empty HOME,
+while a routing trial on five threads and a tree trial on three shared the machine. The
+mutant check is open at 24 of 30 under its pending row, so the function run ends
+SIGNOFF PARTIAL. The later commits change the routing and ECO scripts and a run record,
 which CI does not reach.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the ECO stage on the
