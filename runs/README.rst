@@ -75,6 +75,17 @@ beside this file give the cause and fix for the runs that decided something.
      - not run
      - not run
      - 11,066 (synthesis)
+   * - route1
+     - abc
+     - 360 x 90
+     - detailed route, first pass at 70%, ended out of memory
+     - 87,718 + tree
+     - -544.3 (after the tree, no repair)
+     - not read
+     - not read
+     - 0 (global)
+     - 18,966 (first pass, unfinished)
+     - not read
    * - base
      - 07:33 tree
      - 360 x 90
@@ -218,6 +229,17 @@ beside this file give the cause and fix for the runs that decided something.
      - not converged
      - not run
      - 12,707 (placed)
+   * - route3
+     - 4fcef90
+     - 360 x 90
+     - detailed route, first pass, cut off with the machine
+     - 90,327 placed
+     - -36.5 (placement)
+     - -4.4
+     - not read
+     - 0 (global, 34.45% in use)
+     - lost with the machine
+     - not read
    * - release2
      - 4fcef90
      - 370 x 92.5
@@ -481,28 +503,6 @@ beside this file give the cause and fix for the runs that decided something.
      - +5.0 (FF)
      - 0 (M2 52.7%, M6 36.9%)
      - not run
-     - not read
-   * - route3
-     - 4fcef90
-     - 360 x 90
-     - detailed route, first pass, cut off with the machine
-     - 90,327 placed
-     - -36.5 (placement)
-     - -4.4
-     - not read
-     - 0 (global, 34.45% in use)
-     - lost with the machine
-     - not read
-   * - route1
-     - abc
-     - 360 x 90
-     - detailed route, first pass at 70%, ended out of memory
-     - 87,718 + tree
-     - -544.3 (after the tree, no repair)
-     - not read
-     - not read
-     - 0 (global)
-     - 18,966 (first pass, unfinished)
      - not read
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by
