@@ -412,11 +412,13 @@ the marker is valid, its drain member is in service, and
 counts sit beside the dequeue unit and see a completion two to three cycles
 after ``cpl_valid``, which can only hold a bucket longer.
 
-A marker that is not held counts as absent (review case 1). A move sets a new
-marker unless the word's marker is held, and a failover keeps the word's marker
-unchanged (R4). For example, bucket 5 moves from member 3 to 7 with marker
-(3, 100). Member 7 fails while member 3 has completed only 90, so the survivor
-gets bucket 5 with the marker (3, 100) and skips it until member 3 reaches 100.
+A marker that is not held counts as absent for the drain check and for a move
+(review case 1). The sweep clears it, and until then the sweep's count treats
+the word as marked (Sweep). A move sets a new marker unless the word's marker is
+held, and a failover keeps the word's marker unchanged (R4). For example, bucket
+5 moves from member 3 to 7 with marker (3, 100). Member 7 fails while member 3
+has completed only 90, so the survivor gets bucket 5 with the marker (3, 100)
+and skips it until member 3 reaches 100.
 
 The window is correct only if a member never has more than 2,048 words delivered
 and not completed, because a marker is set that far ahead at most. The
@@ -467,25 +469,46 @@ The plan's count (at most 5,462 completions in a pass, below 6,144) leaves out t
 2,048 outstanding at release, and the protocol model finds the resulting alias.
 A sweep every 16 cycles costs 0.06 map reads a cycle.
 
-The period comes from a 4-bit timer on the free clock. It stops only while a
-walk runs. A walk that is pending but not running (leftovers with no survivor)
-can last while other members carry traffic, so it must not stop the sweep. A
-tick that finds no free engine is owed, up to seven, and owed sweeps are
-dispatched ahead of planned moves. Outside walks a pass therefore takes 16,384
-cycles, the interface's bound, and the margin above covers the walks of a pass.
+The period comes from a 4-bit timer on the free clock, which stops while a walk
+runs. A walk that is pending but not running (leftovers with no survivor) can last
+while other members carry traffic, so it must not stop the sweep. A tick that finds
+no free engine is owed, up to seven, and a tick beyond seven is dropped. The sweep
+pointer moves on only when a sweep job is dispatched, so a dropped tick skips no
+entry. Owed sweeps are dispatched ahead of planned moves. While the map may hold a
+marker, a pass outside walks therefore takes 16,384 cycles, the interface's bound,
+and the margin above covers the walks of a pass.
 
-The sweep has nothing to do while no map word holds a marker, which is the normal
-state without planned moves, so it then stops, to keep the relink controller and the
-engines closed at idle. A count on the free clock tells this state. It starts again
-at zero on any map write whose word carries a marker (every map write is on the ring
-manager's lanes) and on every engine read other than a sweep read that finds none,
-which it counts. The map is known to be clean once the count reaches 1,024 plus the
-number of engines and no sweep is in flight. The extra count covers one read of each
-job already in flight when the count restarted, so the reads counted include one of
-every entry made after the last marker. A reset clear leaves no marker, so the map
-starts clean. The first marker written restarts the sweep at once, and a pass from
-there visits every entry within 16,384 cycles, so a marker is still cleared within
-the interface's bound of its release.
+The sweep has nothing to do while no map word has drain valid set, which is the
+normal state without planned moves, so it then stops, to keep the relink controller
+and the engines closed at idle. A count on the free clock tells this state. Each
+sweep read whose word has drain valid clear adds one, up to 1,024 plus the number of
+engines, where the count stays. The count starts again at zero on two kinds of event,
+and a restart wins over an addition in the same cycle:
+
+- a map write decided in this cycle whose word has drain valid set, taken from the
+  ring manager's lanes (every map write is on them, because software reads the map
+  through ``MAP_DATA`` and changes it only through ``CMD``);
+- every engine read other than a sweep read that finds drain valid clear, that is,
+  a sweep read that finds a marker, held or not, and every move read.
+
+The map is known to be clean once the count stands at 1,024 plus the number of
+engines and no job is in an engine, reserved for one or waiting for dispatch. The
+extra count covers one read of each job already in flight when the count restarted,
+so the reads counted include one read of every entry made after the last restart,
+and a marker written after that read restarts the count itself. While the map is
+clean no tick is taken, owed sweeps are still dispatched (a few reads at most), and
+the relink controller's clock stays closed. A core reset leaves the map clean, and
+so does the self-test, which holds the relink controller in reset and ends with the
+reset clear of the memories. The first marker written restarts the count, which
+wakes the controller for the next tick, and a pass from there visits every entry
+within 16,384 cycles, so a marker is still cleared within the interface's bound of
+its release.
+
+Two cases keep the sweep running longer than the markers need, which costs power
+only. A move read restarts the count even when the move writes no marker, so the
+sweep runs for a little over a pass after every planned move. A held marker restarts
+the count at every visit, so the sweep runs until the marker has been released,
+cleared, and followed by a pass of clean reads.
 
 Relink
 ------
@@ -779,11 +802,11 @@ edge that its gate skips outside reset, and the bench runs with them. A group wh
 gate is closed when a reset arrives takes that reset one edge late, as every gated
 unit does.
 
-A sweep of a map word without a live marker takes no lock, so it opens the relink
-controller, one engine and one map bank, but not the ring manager. The engine is
-free again as soon as the word arrives without a marker. While the map holds no
-marker at all, the sweep does not run, which keeps the relink controller and the
-engines closed at idle (see Sweep). The MBIST gate opens on a registered copy of its
+A sweep of a map word that has no marker to clear (drain valid clear, or a marker
+that is still held) takes no lock, so it opens the relink controller, one engine and
+one map bank, but not the ring manager. The engine is free again as soon as the word
+arrives. While no map word has drain valid set, the sweep does not run, which keeps
+the relink controller and the engines closed at idle (see Sweep). The MBIST gate opens on a registered copy of its
 run, start and reset terms, ORed with the start pulse itself, which gives the
 self-test one idle edge after each. The self-test holds the bank arbiters in reset,
 so their gates stay open while it runs. The gates of the table copy and the snapshot
