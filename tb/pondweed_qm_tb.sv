@@ -3083,21 +3083,53 @@ module pondweed_qm_tb;
     end
   endtask
 
-  // A held bucket waits on a stalled port while its old member completes more than 8,192
+  // One descriptor to each bucket in turn
+  task automatic offer_round(int buckets [$], int count);
+    for (int i = 0; i < count; i++) offer(buckets[i % buckets.size()], 1);
+  endtask
+
+  task automatic wait_completed(int member, longint count, int limit);
+    longint start;
+    start = cycle;
+    while (model.completed[member] < count && cycle - start < limit) core_cycles(10);
+    if (model.completed[member] < count)
+      bench_error($sformatf("member %0d completed %0d of %0d words after %0d cycles", member, model.completed[member], count, limit));
+  endtask
+
+  // A moved bucket stays held for three sweep passes while its old member withholds completions,
+  // and must lose its marker within a pass of the release. It then waits on a stalled port while
+  // the old member's counts wrap past 8,192 into the range where a marker left in place would hold
+  // it again.
   task automatic test_longstall();
     int a;
     int b;
     int x;
+    int feed [$];
+    int drain_count;
+    logic [12:0] lead;
+    longint moved_at;
+    longint last_command;
+    longint released_at;
+    longint deadline;
     logic [31:0] word;
     start_run(100.0, 1'b0);
     a = rng.below(16);
     b = (a + 3) % 16;
     x = bucket_of(a, 4, 2);
+    for (int k = 0; k < 16; k++) if (k != 4) feed.push_back(bucket_of(a, k, k));
 
+    // A's count starts at 511, so the end at 8,320 completions both wraps the counts and lies in the
+    // window of the marker
+    offer_round(feed, 511);
+    wait_completed(a, 511, 6000);
+
+    // marker (A, 512) on an empty bucket, with one word of A outstanding
     set_cpl(16'(1) << a, 1'b0);
     offer(x, 1);
     wait_served(x, 1, 500);
+    drain_count = int'(model.dequeue_count(a));
     move_bucket(x, b, 1'b1);
+    moved_at = cycle;
     core_cycles(200);
     model.settle(x);
     read_map(x, word);
@@ -3107,26 +3139,72 @@ module pondweed_qm_tb;
     core_cycles(100);
     offer(x, 1);
     offer_wait(500);
-    core_cycles(100);
-    set_cpl(16'(1) << a, 1'b1);
-    cpl_min = 1;
-    cpl_max = 3;
 
-    gen_buckets.delete();
-    for (int k = 0; k < 16; k++) if (k != 4) gen_buckets.push_back(bucket_of(a, k, k));
-    gen_rate = 150;
-    gen_on = 1'b1;
-    // past 8,192 as well, so the 13-bit counts wrap while the marker waits, and meanwhile every
-    // other bucket takes a command to its own member, which changes nothing but must be carried out
+    // Hold. A takes 2,047 more, which is the 2,048 outstanding that the interface allows, and every
+    // other bucket takes a command to its own member, which changes nothing but must be carried out.
+    // A move read restarts the sweep's clean count, and a sweep that took the held marker for a
+    // clean word would stop 1,030 reads (16,480 cycles) after the last one, so the hold runs on
+    // well past that.
+    last_command = cycle;
     fork
-      while (model.completed[a] < 8192 + 300 && cycle < 90000) core_cycles(100);
+      offer_round(feed, 2047);
       for (int bucket = 0; bucket < BUCKETS; bucket++) begin
         int m;
         m = model.target[bucket];
-        if (m != a && m != b && bucket != x && model.settled(bucket) && model.waiting[bucket].size() == 0) move_bucket(bucket, m, 1'b1);
+        if (m != a && m != b && bucket != x && model.settled(bucket) && model.waiting[bucket].size() == 0) begin
+          move_bucket(bucket, m, 1'b1);
+          last_command = cycle;
+        end
       end
     join
-    gen_on = 1'b0;
+    while (cycle - moved_at < 50000 || cycle - last_command < 20000) core_cycles(100);
+    if (model.delivered[a] - model.completed[a] != 2048)
+      bench_error($sformatf("member %0d has %0d words outstanding before the release, expected 2048", a, model.delivered[a] - model.completed[a]));
+    read_map(x, word);
+    $display("longstall: bucket %0d held against member %0d for %0d cycles, last command %0d cycles before the release",
+             x, a, cycle - moved_at, cycle - last_command);
+
+    // Release, then the sweep's bound. The core takes the word after a read's address phase, so a
+    // read whose address phase comes after the deadline must find drain valid clear. The 64 cycles
+    // cover the completion's way into the counts (two to three cycles) and the sweep's lock and write.
+    set_cpl(16'(1) << a, 1'b1);
+    cpl_min = 1;
+    cpl_max = 3;
+    released_at = cycle;
+    deadline = released_at + 16384 + 64;
+    fork
+      offer_round(feed, 8192 + 128 - int'(model.delivered[a]));
+      begin
+        bit error;
+        longint at;
+        reg_write(REG_MAP_INDEX, 32'(x));
+        forever begin
+          ahb_call(1'b0, REG_MAP_DATA, '0, 3'b010, 2'b10, 1'b1, word, error, at);
+          if (error) begin
+            bench_error("MAP_DATA read got an ERROR response");
+            break;
+          end
+          model.check_map_data(x, word);
+          if (!word[14]) begin
+            $display("longstall: marker of bucket %0d clear at the read %0d cycles after the release", x, at - released_at);
+            model.marker_cleared(x);
+            break;
+          end
+          if (at > deadline) begin
+            bench_error($sformatf("bucket %0d keeps drain valid %0d cycles after its marker against member %0d was passed (MAP_DATA %08h)",
+                                  x, at - released_at, a, word));
+            break;
+          end
+          core_cycles(500);
+        end
+      end
+    join
+    offer_wait(40000);
+    wait_completed(a, 8192 + 128, 16000);
+
+    // a marker left in place would now hold the bucket again
+    lead = 13'(drain_count) - 13'(model.completed[a]);
+    if (lead < 1 || lead > 2048) bench_error($sformatf("member %0d stopped %0d ahead of the marker, outside the window", a, lead));
     core_cycles(300);
     if (model.served_total[x] != 1) bench_error("held bucket served while its port was stalled");
     set_ready(16'(1) << b, READY_ALWAYS);

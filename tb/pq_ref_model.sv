@@ -719,6 +719,12 @@ package pq_ref_model_pkg;
       end
     endfunction
 
+    // MAP_DATA showed a passed marker cleared by the sweep
+    function void marker_cleared(int b);
+      if (marker_live(b)) fail($sformatf("bucket %0d lost a live marker", b));
+      marker_set[b] = 1'b0;
+    endfunction
+
     // An empty bucket's move has certainly been applied
     function void settle(int b);
       if (waiting[b].size() != 0) return;
