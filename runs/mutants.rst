@@ -413,3 +413,62 @@ the lines above. The second run (2,281 s) completed:
 
 ``tests/unit/run.sh`` passes as before (393,564 passed, 0 failed). Neither the gate-level
 bench nor the rest of sign-off was run for this change, which touches the bench alone.
+
+Held markers and the stopped sweep
+----------------------------------
+
+The sweep stops while no map word has drain valid set, and a sweep read that finds a
+marker, held or not, must restart its clean count (specification, Sweep). A design that counted a held
+marker as clean would stop one pass after the last restart and leave the marker in the
+map after its release. Once the old member's counts ran 6,144 further, the bucket would
+be held again with nothing to wait for. The longstall run could not see this. Its marker
+was released a few hundred cycles after the move, so at seed 11 the sweep's first visit
+found it passed and cleared it. The run also ended the old member at 8,492 completions
+or more, over 8,491 past a marker at 1, where a marker left in place no longer holds the
+bucket (it holds only 1 to 2,048 behind).
+
+The run now gives member A 511 words first, so the marker of the empty bucket X is
+(A, 512). A then withholds completions for 50,089 cycles (three sweep passes) with
+the 2,048 words outstanding that the interface allows. The commands to every other
+bucket's own member run in the first 16,600 cycles of that hold, and the hold goes on
+for 33,500 cycles after the last one, well past the 16,480 cycles in which a sweep that
+counted the held marker as clean would stop. After the release, ``MAP_DATA`` of X is
+read every 500 cycles, and a read whose address phase comes more than 16,384 + 64
+cycles after the release must show drain valid clear. A then runs on to 8,320
+completions, so its counts wrap and X is 384 behind the marker, inside the window. X's
+new port is then released and must serve it within 3,000 cycles.
+
+We built the bench against two scratch copies of the RTL, one line changed in each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Previous longstall run
+     - This run
+   * - ``sweep_clean`` without ``!word_in.drain_valid`` (``pq_relink.sv:277``). The same
+       signal ends the engine's sweep job, so this copy never clears a marker at all.
+     - passes
+     - fails
+   * - the clean count restarts only on move reads, ``marker_read`` gets
+       ``&& engine_read_count_needed[r2_engine]`` (``pq_relink_ctrl.sv:688``). Passed
+       markers are still cleared, and the sweep stops with a held one in the map.
+     - passes
+     - fails
+
+Both copies fail the same way at seed 11:
+
+.. code-block:: none
+
+   ERROR 78215.658 ns cycle 70338: bucket 314 keeps drain valid 16712 cycles after its marker against member 14 was passed (MAP_DATA 10074041)
+   ERROR 101737.925 ns cycle 91491: bucket 314 served 1 of 2 descriptors after 3000 cycles
+   BENCH FAIL 3 bench errors, 1 model errors
+
+On the RTL the run passes at seeds 11, 13 and 14, and the marker was gone at the read
+4,183, 3,660 and 3,658 cycles after the release. Sign-off's bench check passes with all
+twelve runs (enqueue and dequeue intervals 2.007 and 2.005, as before). The run grows
+from 58,683 to 89,300 cycles (65 to 99 us simulated), and from 9.3 s to 10.7 s in
+sign-off's runs, whose total rose from 44 s to 49 s against the 40 s aim. Back-to-back
+runs of both versions on the loaded machine took 6 to 9 s before and 10 to 12 s after.
+Ending A at 6,401 instead, without the wrap, would save about 11,500 cycles. The mutant
+check, coverage and the gate-level bench were not run for this change.
