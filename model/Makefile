@@ -3,16 +3,26 @@
 BUILD ?= ../build/model
 THREADS ?= 4
 LIMIT ?= 1200
-MODELS = relink_protocol pipeline
+MODELS = relink_protocol relink_sweep pipeline
 
 .PHONY: all clean
-.PRECIOUS: $(BUILD)/%.c $(BUILD)/%
+.PRECIOUS: $(BUILD)/%.m $(BUILD)/%.c $(BUILD)/%
 
 all: $(MODELS:%=$(BUILD)/%.ok)
 
 $(BUILD)/%.c: %.m
 	mkdir -p $(BUILD)
 	rumur --threads $(THREADS) --deadlock-detection off --value-type int16_t --output $@ $<
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	rumur --threads $(THREADS) --deadlock-detection off --value-type int16_t --output $@ $<
+
+# The sweep that stops on a clean map is checked with two members, because with
+# three its states are beyond the limit.
+$(BUILD)/relink_sweep.m: relink_protocol.m
+	mkdir -p $(BUILD)
+	sed -e 's/^  SWEEP_STOP : 0;/  SWEEP_STOP : 1;/' -e 's/^  MEMBERS : 3;/  MEMBERS : 2;/' $< > $@
+	grep -q '^  SWEEP_STOP : 1;' $@ && grep -q '^  MEMBERS : 2;' $@ || { rm -f $@; exit 1; }
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) -O2 -mcx16 -o $@ $< -lpthread

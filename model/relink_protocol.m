@@ -21,6 +21,13 @@
 -- the ring manager decides at the time of the edit. The pipeline model covers
 -- their cycles. A relink job takes the bucket lock and evaluates in one step and
 -- has its edit accepted by the ring manager in a later one.
+--
+-- The sweep comes in two forms. With SWEEP_STOP at 0 it is one step under the
+-- bucket lock that never stops. With SWEEP_STOP at 1 it is an engine job that
+-- reads its word without the lock and clears a marker later, and it stops
+-- while the clean count says that no word holds a marker. The second form
+-- multiplies the states by more than three, so it is checked with two members
+-- (make target relink_sweep) and the first with three.
 
 const
   MEMBERS : 3;
@@ -31,6 +38,10 @@ const
   COUNT_MOD : 8;
   WINDOW : 2;
 
+  -- 1 where the sweep runs on the engines and stops on a clean map, 0 where
+  -- it is one step under the bucket lock and never stops
+  SWEEP_STOP : 0;
+
   -- planted faults for the catch runs, 0 in the design
   --   1 a member that is up but still out of service is served and chosen
   --   2 completion count not realigned when a member returns
@@ -40,6 +51,10 @@ const
   --   6 insert into a member out of service does not mark it for a walk
   --   7 no drain window and no sweep: held while the counts differ
   --   8 the sweep bound counts completions only, not dequeues
+  --   9 a map write that carries a marker does not restart the clean count
+  --  10 the map is clean at a count of BUCKETS, without the engines
+  --  11 the map is clean while a sweep is in flight
+  --  12 a sweep read that finds a marker does not restart the clean count
   FAULT : 0;
 
 type
@@ -52,6 +67,7 @@ type
   depth_t : 0..HANDLES;
   position_t : 0..HANDLES-1;
   budget_t : 0..2;
+  clean_t : 0..BUCKETS + ENGINES;
 
   -- where a bucket is: on a member's ring, on no ring, or taken by the walk
   place_t : 0..MEMBERS+1;
@@ -64,7 +80,8 @@ type
     drain_lead : count_t;
   end;
 
-  job_t : enum { JOB_IDLE, MOVE_WAIT, MOVE_EDIT, FAILOVER_WAIT, FAILOVER_EDIT };
+  job_t : enum { JOB_IDLE, MOVE_WAIT, MOVE_EDIT, FAILOVER_WAIT, FAILOVER_EDIT,
+                 SWEEP_READ, SWEEP_CLEAR };
 
   engine_rec_t : record
     job : job_t;
@@ -95,6 +112,8 @@ var
   walking : boolean;
   walk_member : member_t;
   sweep_pointer : bucket_t;
+  clean_count : clean_t;
+  map_clean : boolean;
 
   -- environment
   moves_left : budget_t;
@@ -150,7 +169,20 @@ begin
   return map[b].drain_distance >= 1 & map[b].drain_distance <= WINDOW;
 end;
 
+-- A sweep holds no lock while it reads or waits for one.
+function sweeping(e : engine_t) : boolean;
+begin
+  return engine[e].job = SWEEP_READ | engine[e].job = SWEEP_CLEAR;
+end;
+
 function locked(b : bucket_t) : boolean;
+begin
+  return exists e : engine_t do
+    engine[e].job != JOB_IDLE & !sweeping(e) & engine[e].bucket = b
+  end;
+end;
+
+function busy(b : bucket_t) : boolean;
 begin
   return exists e : engine_t do engine[e].job != JOB_IDLE & engine[e].bucket = b end;
 end;
@@ -175,6 +207,39 @@ begin
   undefine map[b].drain_member;
   undefine map[b].drain_distance;
   undefine map[b].drain_lead;
+end;
+
+-- clean map count
+
+function clean_threshold() : clean_t;
+begin
+  if FAULT = 10 then
+    return BUCKETS;
+  endif;
+  return BUCKETS + ENGINES;
+end;
+
+procedure restart_clean();
+begin
+  clean_count := 0;
+  map_clean := false;
+end;
+
+procedure count_clean();
+begin
+  if SWEEP_STOP = 1 & clean_count != clean_threshold() then
+    clean_count := clean_count + 1;
+  endif;
+end;
+
+-- A write whose word carries a marker restarts the count. The ring link
+-- writes into a neighbour's word would restart it too, but links are not
+-- modelled here.
+procedure map_written(b : bucket_t);
+begin
+  if map[b].drain_valid & FAULT != 9 then
+    restart_clean();
+  endif;
 end;
 
 -- marker (old member, its dequeue count now)
@@ -207,6 +272,7 @@ begin
   endif;
   place[b] := t;
   map[b].member := t;
+  map_written(b);
   if out_of_service[t] & FAULT != 6 then
     pending[t] := true;
     if !leftover then
@@ -228,6 +294,16 @@ begin
   undefine engine[e].bucket;
   undefine engine[e].target;
   undefine engine[e].empty;
+end;
+
+-- clean once the count is full and no sweep is in flight
+procedure sweep_done(e : engine_t);
+begin
+  engine_idle(e);
+  if clean_count = clean_threshold()
+     & (FAULT = 11 | !(exists x : engine_t do sweeping(x) end)) then
+    map_clean := true;
+  endif;
 end;
 
 -- After reset every member is out of service with a trivial walk pending.
@@ -256,6 +332,8 @@ begin
   walking := false;
   undefine walk_member;
   sweep_pointer := 0;
+  clean_count := 0;
+  map_clean := SWEEP_STOP = 1;
   moves_left := moves;
   falls_left := falls;
   quiet := false;
@@ -383,6 +461,7 @@ ruleset m : member_t do
         endif;
         if t = m then
           map[b].member := m;
+          map_written(b);
         else
           move_marker(b, m);
           place[b] := nowhere();
@@ -424,7 +503,7 @@ ruleset e : engine_t do
   ruleset b : bucket_t do
     ruleset t : member_t do
       rule "software posts a move"
-        !quiet & moves_left > 0 & engine[e].job = JOB_IDLE & !locked(b)
+        !quiet & moves_left > 0 & engine[e].job = JOB_IDLE & !busy(b)
         & !walking & !any_pending()
       ==>
       begin
@@ -437,7 +516,8 @@ ruleset e : engine_t do
   end;
 
   -- The lock is already the engine's from dispatch, because no other job or
-  -- traffic step runs on a locked bucket in this model.
+  -- traffic step runs on a locked bucket in this model. The move's map read
+  -- restarts the clean count whatever it finds.
   rule "move evaluates"
     engine[e].job = MOVE_WAIT
   ==>
@@ -445,6 +525,7 @@ ruleset e : engine_t do
   var t : target_t;
   begin
     b := engine[e].bucket;
+    restart_clean();
     t := resolve(engine[e].target, b);
     if t = MEMBERS | t = map[b].member then
       engine_idle(e);
@@ -478,6 +559,7 @@ ruleset e : engine_t do
       endif;
       move_pending[b] := place[b] != engine[e].target;
     endif;
+    map_written(b);
     engine_idle(e);
   end;
 
@@ -520,6 +602,54 @@ ruleset e : engine_t do
     insert(b, t, t = walk_member);
     move_pending[b] := false;
     engine_idle(e);
+  end;
+
+  -- sweep: the next map word on a free engine, paused while a walk is pending
+  -- or running and stopped while the map is clean
+
+  rule "sweep starts"
+    SWEEP_STOP = 1 & FAULT != 7 & !walking & !any_pending() & !map_clean
+    & engine[e].job = JOB_IDLE
+  ==>
+  begin
+    engine[e].job := SWEEP_READ;
+    engine[e].bucket := sweep_pointer;
+    sweep_pointer := (sweep_pointer + 1) % BUCKETS;
+  end;
+
+  -- without the lock
+  rule "sweep reads its word"
+    engine[e].job = SWEEP_READ
+  ==>
+  var b : bucket_t;
+  begin
+    b := engine[e].bucket;
+    if map[b].drain_valid then
+      if FAULT != 12 then
+        restart_clean();
+      endif;
+      engine[e].job := SWEEP_CLEAR;
+    else
+      count_clean();
+      sweep_done(e);
+    endif;
+  end;
+
+  -- A held marker ends the sweep without the lock. Otherwise the word is
+  -- cleared under the lock, and a word that lost its marker meanwhile was
+  -- written, so the engine reads it again and counts it.
+  rule "ring manager: sweep write"
+    engine[e].job = SWEEP_CLEAR & (held(engine[e].bucket) | !locked(engine[e].bucket))
+  ==>
+  var b : bucket_t;
+  begin
+    b := engine[e].bucket;
+    if !map[b].drain_valid then
+      count_clean();
+    elsif !held(b) then
+      clear_marker(b);
+    endif;
+    sweep_done(e);
   end;
 
 end;
@@ -573,11 +703,11 @@ begin
   undefine walk_member;
 end;
 
--- sweep: one map word at a time under the bucket lock, paused while a walk is
--- pending or running
+-- sweep in one step: one map word at a time under the bucket lock, paused
+-- while a walk is pending or running
 
 rule "sweep"
-  FAULT != 7 & !walking & !any_pending() & !locked(sweep_pointer)
+  SWEEP_STOP = 0 & FAULT != 7 & !walking & !any_pending() & !locked(sweep_pointer)
 ==>
 var b : bucket_t;
 begin
@@ -614,6 +744,9 @@ invariant "a held marker never exceeds its member's outstanding count"
   forall b : bucket_t do
     held(b) -> (map[b].drain_distance <= outstanding_len[map[b].drain_member])
   end;
+
+invariant "no map word holds a marker while the map is clean"
+  map_clean -> forall b : bucket_t do !map[b].drain_valid end;
 
 liveness "every bucket drains while a member is up"
   (forall b : bucket_t do queue_count[b] = 0 end)
