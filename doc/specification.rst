@@ -985,7 +985,11 @@ every macro clock is gated by its access.
 Model results
 -------------
 
-Both models are in ``model/`` and run with ``make model`` (rumur, four threads).
+Both models are in ``model/`` and run with ``make model`` (rumur). The relink protocol
+model is checked at full size with the sweep as one step under the lock, and in two
+smaller copies with the sweep on the engines and its stop on a clean map (Sweep), whose
+states at full size are beyond the run limit. The times are on one thread of a shared
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -998,12 +1002,22 @@ Both models are in ``model/`` and run with ``make model`` (rumur, four threads).
    * - relink protocol
      - 3 members, 2 buckets, 2 handles, 2 engines, counts mod 8
      - 16,061,824
-     - 199 s
+     - 593 s
+     - no error
+   * - relink protocol, sweep stop
+     - 2 members, 2 buckets, 2 handles, 2 engines, counts mod 8
+     - 6,465,544
+     - 235 s
+     - no error
+   * - relink protocol, sweep stop
+     - 2 members, 3 buckets, 2 handles, 2 engines, counts mod 8, one move
+     - 1,172,032
+     - 44 s
      - no error
    * - map pipeline
      - 2 members, 3 buckets, 2 banks, buffers of 2, 4 descriptors
      - 1,219,154
-     - 81 s
+     - 186 s
      - no error
 
 What the models decided or found:
@@ -1011,6 +1025,11 @@ What the models decided or found:
 - The sweep's bound must count dequeues past a released marker, and the 32-cycle
   sweep does not meet it (Sweep, above). With the plan's bound the protocol
   model finds a bucket held again after its old member returns, in 41 steps.
+- The clean map needs both the count's allowance for the engines and the wait
+  for sweeps in flight (Sweep, above). With a count of the entries alone, two
+  sweeps that read out of order let the protocol model find a marker in a map
+  taken as clean, in 19 steps. Without the wait it finds one in 26 steps, which
+  takes three buckets to show.
 - A member's completions must not lag its deliveries by more than 2,048, or the
   drain window is wrong (Drain rule).
 - A walk that finds no survivor re-inserts its buckets into the member's new

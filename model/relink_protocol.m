@@ -27,7 +27,10 @@
 -- reads its word without the lock and clears a marker later, and it stops
 -- while the clean count says that no word holds a marker. The second form
 -- multiplies the states by more than three, so it is checked with two members
--- (make target relink_sweep) and the first with three.
+-- (make target relink_sweep), and again with three buckets and one planned move
+-- (relink_sweep3), the fewest buckets at which, with two engines, the count can
+-- fill while a sweep of a marked word is in flight. The first form is checked
+-- at the size above.
 
 const
   MEMBERS : 3;
