@@ -1002,22 +1002,22 @@ machine.
    * - relink protocol
      - 3 members, 2 buckets, 2 handles, 2 engines, counts mod 8
      - 16,061,824
-     - 593 s
+     - 618 s
      - no error
    * - relink protocol, sweep stop
      - 2 members, 2 buckets, 2 handles, 2 engines, counts mod 8
      - 6,465,544
-     - 235 s
+     - 210 s
      - no error
    * - relink protocol, sweep stop
      - 2 members, 3 buckets, 2 handles, 2 engines, counts mod 8, one move
      - 1,172,032
-     - 44 s
+     - 45 s
      - no error
    * - map pipeline
      - 2 members, 3 buckets, 2 banks, buffers of 2, 4 descriptors
      - 1,219,154
-     - 186 s
+     - 189 s
      - no error
 
 What the models decided or found:

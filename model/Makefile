@@ -41,7 +41,7 @@ $(BUILD)/%: $(BUILD)/%.c
 	$(CC) -O2 -mcx16 -o $@ $< -lpthread
 
 # A model that runs past LIMIT seconds fails like one that finds an error. The relink
-# protocol model took 562 to 593 s on one thread of a shared machine (16 million states),
+# protocol model took 562 to 618 s on one thread of a shared machine (16 million states),
 # and more than 300 s on two threads.
 $(BUILD)/%.ok: $(BUILD)/%
 	rm -f $@

@@ -230,7 +230,7 @@ end;
 
 procedure count_clean();
 begin
-  if SWEEP_STOP = 1 & clean_count != clean_threshold() then
+  if clean_count != clean_threshold() then
     clean_count := clean_count + 1;
   endif;
 end;
