@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before design work, and a second set of cases was worked
 through it later. The model checking of the relink protocol and the map
-pipeline added rows M1 and M2, and the review of the merged queue word, which was
-not adopted, added rows T1 and T2. Each row gives the failing case, its
+pipeline added rows M1 and M2, the review of the merged queue word, which was
+not adopted, added rows T1 and T2, and the review of the stopped relink sweep, made
+from the requirements and the specification alone, added rows S1 to S6. That review's
+minor cases (power, or wording that read two ways) are answered in the text of the
+specification's Sweep section. Each row gives the failing case, its
 severity, the fix as built, and the testbench run, model, unit test or check
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -41,7 +44,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - A marker sits unchecked while its member completes 6,144 more, and the wrapped 13-bit compare holds the bucket for good.
      - serious
      - Held only 1 to 2,048 ahead; a sweep clears markers that are not held, one entry every 16 cycles (M1).
-     - ``longstall`` (a passed marker waits on a stalled port while its old member's counts wrap past 8,192); protocol model (fault 7)
+     - ``longstall`` (a marker held for 50,000 cycles must be cleared within 16,384 + 64 cycles of its release, and its bucket is served once the old member's counts have wrapped past 8,192 into the marker's window); protocol model (fault 7)
    * - R6
      - The bucket lock between two enqueues of one flow takes the port to one every 3 or 4 cycles.
      - serious
@@ -122,6 +125,36 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - The interface requires every member to keep at most 2,048 words delivered and not completed (Completions); the block does not check it.
      - not yet covered
+   * - S1
+     - The sweep's count takes a word whose marker is still held for a clean word, or restarts only on a held marker, so the sweep stops with a marker in the map. Once released, that marker is never cleared, and 6,144 counts later the bucket is held again with nothing to wait for.
+     - serious
+     - Only a sweep read whose word has drain valid clear adds to the count. A decided map write with drain valid set, and every other engine read, a sweep read that finds any marker among them, restart it (Sweep).
+     - ``longstall`` (the marker is held for three passes, and a mutant that counts every sweep read as clean fails its clearing bound); relink protocol model, sweep-stop copies (faults 9 and 12)
+   * - S2
+     - A restart lost to an addition in the same cycle, or taken from a write that still waits for room, lets a read that missed the marker be counted.
+     - serious
+     - A restart wins over an addition, and it is taken from the ring manager's lanes in the cycle in which the write is decided. Every read granted after that cycle sees the write (Hazards).
+     - not covered by a test; the protocol model takes a write and its restart as one step
+   * - S3
+     - The 1,024 plus one per engine counted reads miss an entry, because a dropped tick moves the pointer, a read counts twice, or a job waits for dispatch beyond the engines.
+     - serious
+     - The pointer moves only when a sweep is dispatched, a tick beyond seven owed is dropped, each job counts once on its read data, and the map is clean only with no job in an engine, reserved or waiting for dispatch. The allowance follows ``RELINK_ENGINES``.
+     - relink protocol model, sweep-stop copies (fault 10, a count of the entries alone; fault 11, a clean map with a sweep in flight, at three buckets); owed and dropped ticks are not modelled
+   * - S4
+     - Owed sweeps that are kept but not dispatched while the map is clean hold up every later planned move, since moves go after owed sweeps.
+     - serious
+     - Owed sweeps are dispatched whether or not the map is clean, and no new tick is taken while it is clean.
+     - not yet covered; the models leave out owed sweeps
+   * - S5
+     - A marker written while the relink controller's clock is closed, for example by the ring manager's second phase of an unlink, never wakes the sweep.
+     - serious
+     - The restart is on the free clock, and the controller's wake includes the tick a cycle ahead while the map is not clean, and any owed sweep.
+     - ``longstall`` (between commands the controller has nothing else to do, so each tick that finds the marker must wake it)
+   * - S6
+     - A marker reaches the map outside the ring manager's lanes, from software or from the self-test, and the count never hears of it.
+     - serious
+     - ``MAP_DATA`` is read-only and software changes the map only through ``CMD``. The self-test holds the relink controller in reset and ends with the reset clear of the memories.
+     - interface register map (``MAP_DATA`` read-only); the clean state after the self-test is not checked by a test
    * - T1
      - Merged queue word (fourth throughput attempt): the E3, E4 and D5 rows forward from any dequeue of the bucket, so a dequeue held at D3, whose link read returns the old head, lets the enqueue's E4 overwrite the head (bucket at head 3, tail 4, count 2 becomes 4, 7, 2, and handle 3 is lost).
      - serious
