@@ -504,6 +504,17 @@ beside this file give the cause and fix for the runs that decided something.
      - 0 (M2 52.7%, M6 36.9%)
      - not run
      - not read
+   * - route_g3
+     - third gating round
+     - 370 x 92.5
+     - detailed route to zero violations in five steps (4 h 49 min, 57.5 CPU h, 15 threads), fill; the ECO stage's check with extracted parasitics sent it to repair
+     - not read
+     - +116.6 (extracted, both corners)
+     - 0.0
+     - -76.6 (FF, extracted, before the ECO)
+     - 0 (global)
+     - 0 (router), sign-off's deck not run
+     - 18,747 with the macros (57% of the core)
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by
 ``signoff run --record`` (the third release run), which later whole runs are compared

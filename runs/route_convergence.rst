@@ -424,3 +424,74 @@ same first pass followed by repair steps on tiles of 7 was started beside it and
 in its first repair step to free the machine, so the two repair tile sizes have not been
 compared after the same first pass. Scaled by the block's first pass (about 25 times the
 window's), the block needs about 100 CPU hours, about seven hours on fifteen threads.
+
+The third gating round, routed to zero
+--------------------------------------
+
+The stage ran on the third gating round's global route (no overflow, ``runs/gating3.rst``)
+with the flow and RTL of commit aa2b359 and the routing stage of 7433497, on fifteen
+threads with the machine to itself and a budget of 425 minutes. It reached zero
+violations in 4 h 49 min and 57.5 CPU hours, peak 26.3 GB::
+
+  route: step {14 0 8 8 32 8 0.95 1 true} left 16539 violations in 6489 s
+  route: step {14 0 8 8 32 16 0.95 0 false} left 5980 violations in 6988 s
+  route: step {14 -4 8 8 32 16 0.95 0 false} left 107 violations in 2826 s
+  route: step {14 -8 8 8 32 16 0.95 0 false} left 4 violations in 692 s
+  route: step {14 -12 8 8 32 16 0.95 0 false} left 0 violations in 53 s
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO ANT-0001] Found 0 pin violations.
+  Design area 18747 um^2 57% utilization.
+
+.. list-table:: Steps of the block's detailed route
+   :header-rows: 1
+
+   * - Step
+     - Tile offset (gcells)
+     - Violations left
+     - M6 spacing and shorts
+     - Wall
+     - CPU
+   * - first pass
+     - 0
+     - 16,539
+     - 947 and 848
+     - 108 min
+     - 21.6 h
+   * - repair
+     - 0
+     - 5,980
+     - 779 and 691
+     - 116 min
+     - 24.3 h
+   * - repair
+     - -4
+     - 107
+     - 8 and 1
+     - 47 min
+     - 10.3 h
+   * - repair
+     - -8
+     - 4
+     - not read
+     - 12 min
+     - 1.2 h
+   * - repair
+     - -12
+     - 0
+     -
+     - 1 min
+     - 0.01 h
+
+The first pass left a fifth fewer markers than the second gating round's (20,915) in
+half the wall time, on three more threads and an unshared machine. The first repair step
+was the longest and the least effective: it used the first pass's tile grid again and
+took M6 down by only a fifth, while the next step, with the grid shifted by four gcells,
+took 5,980 to 107. On the second gating round's first pass, 2,642 of 3,744 M6 markers had
+a clock net as one source, 1,460 of them leaf nets, and those nets are routed on M4 to M7
+only (``flow/fastroute.tcl``). We read this as clock wires and their neighbours stuck on
+the boundaries of the first pass's tiles, which a repair step on the same grid cannot
+reach, and a later stage should start its repairs on a shifted grid. That order has not
+been run, so the stage keeps its schedule for now: changing it would make the routed
+database stale against the committed flow.
+
+The routed design went on to fill and the ECO stage in the same session.

@@ -31,8 +31,9 @@ wake; a relink sweep that stops with no marker in the map and stage gates in the
 dequeue and bank arbiters, `runs/gating2.rst`; the ring manager gated by register group
 and the failover table by its writes, `runs/gating3.rst`), a clock tree of smaller
 buffers without dummy loads (`runs/clock_buffers.rst`), and a new floorplan, scan order
-and clock-tree set-up. Trials took them to the tree stage and global routing; none has
-been routed to the end or signed off yet:
+and clock-tree set-up. The third gating round is now routed to zero violations by the
+detailed router, and its ECO stage was started; it has not been through a whole
+sign-off run yet:
 
 | Figure | Third release run | Second closure trial (`runs/closure2.rst`) | Second gating round (`runs/gating2.rst`) | Third gating round, smaller-buffer tree (`runs/gating3.rst`) |
 |---|---|---|---|---|
@@ -41,19 +42,20 @@ been routed to the end or signed off yet:
 | hold buffers of the tree stage | 7,466 | 2,472 | 4,121 | 1,218 |
 | setup after the tree stage's repair | +0.1 ps | not read | +0.03 ps | +0.03 ps |
 | idle and partial-load power, share of full load | 34.5%, 57.8% (routed) | 17.0%, 51.0% (tree stage) | 14.0%, 43.1% (tree stage) | 12.1%, 40.8% (tree stage) |
-| detailed routing | first pass, 43,846 violations | not run | first pass, 20,915 violations, stopped at its budget | not run; global route with no overflow, setup +0.26 ps and hold met (M2 52.7%, M6 36.9%) |
+| detailed routing | first pass, 43,846 violations | not run | first pass, 20,915 violations, stopped at its budget | zero violations in five steps, 4 h 49 min on 15 threads (`runs/route_convergence.rst`); global route with no overflow, setup +0.26 ps and hold met |
+| routed timing, the ECO stage's check (extracted, both corners, flow constraints) | sign-off: -783 ps setup, -122 ps hold | not routed | not routed | setup +116.6 ps, hold -76.6 ps, no slew or capacitance violation; hold repair running |
 
-Detailed routing is the gate to everything else, and its run time is the binding limit.
-A profile of the router shows four fifths of a tile's time going into the costs of the
-cells' fixed shapes before anything is routed, so every pass over the die costs about
-the same whatever it routes. The routing stage (`flow/route.tcl`) therefore runs one
-first pass on tiles of 14 gcells, which left a third of the markers of the schedule's
-tiles of 7 on a window, and then repair steps only, and stops within a time budget into
-a partial database that the next `make route` resumes from. On the second gating round
-the block's first pass left 20,915 violations (38,842 with tiles of 7) in 3 h 30 min on
-twelve threads of a shared machine and stopped at its budget. Resuming costs a whole
-pass, and the third gating round has since replaced that design, so its global route is
-the next to be routed (`runs/route_convergence.rst`).
+Detailed routing was the gate to everything else. A profile of the router shows four
+fifths of a tile's time going into the costs of the cells' fixed shapes before anything
+is routed, so every pass over the die costs about the same whatever it routes. The
+routing stage (`flow/route.tcl`) therefore runs one first pass on tiles of 14 gcells and
+then repair steps only, within a time budget. On the third gating round it reached zero
+violations in five steps and 4 h 49 min on fifteen threads (16,539 after the first pass,
+then 5,980, 107, 4 and 0), with no antenna violation. The first repair step, on the
+first pass's own tile grid, took two hours and left most of the M6 markers (on the
+second gating round's first pass most M6 markers had a clock net as one source); the
+next, on a grid shifted by four gcells, took 5,980 to 107
+(`runs/route_convergence.rst`).
 
 ## Targets and results
 
@@ -66,7 +68,7 @@ the next to be routed (`runs/route_convergence.rst`).
 | clock slew | at most 60 ps at the clock pins (SDC) | 667 ps worst, 502 of 15,234 pins over | third release run, sign-off clocks |
 | clock arrival | port registers within 55.6 ps of the mean | 112.8 ps worst at SS (`u_enqueue.in_desc[15]`), 16 of 1,731 port registers over | third release run, sign-off clocks |
 | slew and capacitance | Liberty's and the SDC's limits | 612 pins over the 320 ps slew limit at SS (worst 715 ps), one pin over its capacitance limit (53.5 of 46.1 fF) | third release run, sign-off electrical |
-| routing, DRC, LVS | clean | detailed routing's first pass only: 43,846 violations; LVS finds 2,386 shorts | third release run, `runs/release3.rst`, sign-off lvs |
+| routing, DRC, LVS | clean | detailed routing's first pass only: 43,846 violations; LVS finds 2,386 shorts. Third gating round: the router reports zero violations and no antenna violation; sign-off's routing, DRC and LVS checks not yet run on it | third release run, `runs/release3.rst`, sign-off lvs; route_g3 (`runs/route_convergence.rst`) |
 | `enqueue_interval_cycles` | at most 2.0 | 2.007 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
 | `dequeue_interval_cycles` | at most 2.0 | 2.005 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
 | `relink_move_cycles` | at most 16 | 11.34 | sign-off bench, workload |
@@ -105,13 +107,13 @@ hand-off views and their read-back on the third release run's database.
 Open (every failing sign-off item is listed in `signoff/pending`; the power ratio and
 the clock slew are the project's own checks):
 
-- Detailed routing: no design after the third release run is routed to the end. The
-  routing stage runs a first pass on 14-gcell tiles and repair steps within a time
-  budget and resumes from a partial database; on the second gating round its first pass
-  left 20,915 violations in 3 h 30 min and stopped at the budget. Repair steps have not
-  yet run on the block, and a resumed stage costs another whole pass. On windows the
-  first pass and repair steps reached zero in about 4.5 times the first pass's CPU, which
-  on the block is more than one eight-hour session (`runs/route_convergence.rst`).
+- Sign-off on a routed design: the third gating round is routed to zero violations by
+  the router (route_g3), but no whole sign-off run has read it yet, so routing, DRC, LVS,
+  slack, clocks, electrical, power and IR stay on the pending list with the third release
+  run's figures. Its ECO stage's check with extracted parasitics at both corners found
+  setup +116.6 ps, no slew or capacitance violation and hold -76.6 ps, so the stage went
+  on to hold repair and a second detailed route, which had not ended when these records
+  were written.
 - Timing: on the third release run setup misses by 783 ps at SS and hold by 122 ps at FF,
   with clock slews up to 725 ps, in the channels between the macros. The closure trials
   keep those channels free of unrelated logic and meet setup and hold at global routing
@@ -153,11 +155,18 @@ the clock slew are the project's own checks):
   are those of a design that is not signed off. The Liberty models carry the late
   clock-to-output only, so hold at the block's outputs must be timed with the netlist
   and SPEF (integration notes, Views).
-- Not run on the third gating round yet: a routed database, a whole sign-off run, the
-  gate-level bench on its netlist, the four-state run on a netlist, the scan shift and the
-  own checks other than the power ratio and the clock slew. Its unit tests, bench (12 of
-  12, intervals unchanged), coverage (98.3% and 97.6%), SRAM-enable check and both
-  protocol models (16,061,824 states in 560 s and 1,219,154 in 191 s on one thread) pass.
+- Not run on the third gating round yet: a whole sign-off run, the gate-level bench on
+  its netlist, the four-state run on a netlist, the scan shift and the own checks other
+  than the power ratio and the clock slew. Its unit tests, bench (12 of 12, intervals
+  unchanged), coverage (98.3% and 97.6%), SRAM-enable check and the protocol models pass.
+- The stopped relink sweep now has a review of its own (design review rows S1 to S6),
+  the rule stated exactly in the specification (Sweep), two copies of the relink
+  protocol model with the sweep on the engines and its stop (6,465,544 and 1,172,032
+  states, planted faults 9 to 12 caught, fault 11 only at three buckets), and a longer
+  `longstall` run that holds a marker for three sweep passes and checks its clearing
+  bound, which a mutant counting every sweep read as clean fails. Rows S2 and S4 (a
+  restart and an addition in one cycle, owed sweeps while the map is clean) have no test
+  yet. The bench now takes 49 s against sign-off's 40 s guide (44 s before).
 
 ## RTL freeze and outline
 
@@ -188,8 +197,10 @@ The function checks and the flow run side by side. It passed (4 passed, 0 failed
 34 minutes (2,024 s) on 15 cores on a clean clone of commit aa2b359 with an empty HOME,
 while a routing trial on five threads and a tree trial on three shared the machine. The
 mutant check is open at 24 of 30 under its pending row, so the function run ends
-SIGNOFF PARTIAL. The later commits change the routing and ECO scripts and a run record,
-which CI does not reach.
+SIGNOFF PARTIAL. Of the later commits, CI reaches only the longer `longstall` run: with
+it, sign-off's lock, design and bench checks (16 of 16 bench items) and coverage (98.3%
+of lines, 97.6% of branches) passed on one thread each; the whole CI has not been run on
+it.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the ECO stage on the
 routed database, the whole `signoff run signoff/pondweed_qm.toml` on its result, the
@@ -201,9 +212,10 @@ tree with its repair 35 (eleven threads); global routing with its repair 92 (fou
 the detailed router's first pass and fill 131 (fifteen); the final report and GDS 13.
 That is about five hours to GDS. The whole sign-off run on eight jobs took 59 minutes,
 and the own checks, beside it, 41 minutes. The routing stage now runs to zero
-violations in steps within `ROUTE_BUDGET_MIN` (420 minutes by default), which on this
-block is estimated at eight hours or more, so `make signoff` from a clean checkout
-does not fit in one eight-hour session and has not been run as one command.
+violations in steps within `ROUTE_BUDGET_MIN` (420 minutes by default), which took
+4 h 49 min on fifteen threads for the third gating round. With the ECO stage's second
+route on top, `make signoff` from a clean checkout does not fit in one eight-hour session
+and has not been run as one command.
 
 Required tools, as installed on the project's machine: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts
