@@ -495,3 +495,10 @@ been run, so the stage keeps its schedule for now: changing it would make the ro
 database stale against the committed flow.
 
 The routed design went on to fill and the ECO stage in the same session.
+
+``route_g3.png`` is the routed database drawn by ``scripts/layout_view.py`` (cell density
+in 5 um bins, the macros, the enqueue pins in red on the north edge, the member pins in
+blue on the south edge and the bus pins in green on the west edge)::
+
+  klayout -zz -r scripts/layout_view.py -rd odb=build/flow/results/asap7/pondweed_qm/base/5_route.odb \
+    -rd png=runs/route_g3.png -rd title="Third gating round, routed to zero violations (route_g3)" -rd width=1200
