@@ -36,8 +36,13 @@ if {$slow_setup < 0 || $slow_slew > 0 || $slow_cap > 0} {
 }
 
 # Fast corner with extracted parasitics
+# The extraction reaches the timer only through a SPEF, as in the flow's final report.
+# Without it the first run of this stage timed the routed design on the estimates of the
+# stage before and read hold at -56.8 ps on 1,747 endpoints, against -7.9 ps on 14.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_fast.spef
+read_spef $::env(RESULTS_DIR)/5_eco_fast.spef
 puts "Fast corner before the ECO:"
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -69,7 +74,23 @@ if {$slew_count > 0 || $cap_count > 0} {
   repair_design -verbose
 }
 repair_timing -hold -hold_margin 5 -verbose
+
+# Only new and resized cells move in legalisation, so that few routed nets are touched.
+# Left free, the legaliser moved cells all over the block and touched 3,031 nets, and
+# the incremental global route then ended in congestion.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
 detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets whose pins changed or moved lose their wires, and are routed again.
 set touched [dict create]
@@ -129,6 +150,8 @@ check_placement -verbose
 
 # Fast-corner timing after the ECO
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_fast_after.spef
+read_spef $::env(RESULTS_DIR)/5_eco_fast_after.spef
 puts "Fast corner after the ECO:"
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -8,8 +8,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 set_propagated_clock [all_clocks]
 
+# The extraction reaches the timer only through a SPEF, as in the flow's final report.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_slow.spef
+read_spef $::env(RESULTS_DIR)/5_eco_slow.spef
 puts "Slow corner before the ECO:"
 report_worst_slack -max -digits 1
 report_tns -digits 1
