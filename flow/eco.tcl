@@ -1,13 +1,9 @@
 # Timing ECO on the routed database
-# Run in the flow's environment by `make eco` with the fast corner alone (CORNERS=BC),
-# after flow/eco_check.tcl has read the slow corner in a session of its own, because
-# sign-off times one corner at a time and a session with both corners loaded reads hold
-# at the fast corner far worse than either (5_eco_slow.txt). A design that meets setup,
-# slew and capacitance at the slow corner and hold, slew and capacitance at the fast one
-# is kept as routed. One that misses hold only is repaired for hold at the fast corner,
-# legalised and routed again where cells moved or changed, and the result is the _eco
-# variant's 5_route.odb, which the flow's final stage takes as usual. A miss at the slow
-# corner stops the stage, since this stage has no slow-corner repair.
+# Run in the flow's environment by `make eco`: the routed database of a variant is copied to
+# the results of its _eco variant as 5_eco_start.odb and timed with extracted parasitics at
+# both corners. A design that meets setup, hold, slew and capacitance there is kept as
+# routed. Otherwise it is repaired, legalised and routed again where cells moved or changed,
+# and the result is that variant's 5_route.odb, which the flow's final stage takes as usual.
 #
 # The second routing is not small. The router keeps no state between sessions, and even in
 # the session that routed the design a second detailed_route redoes pin access and works
@@ -19,40 +15,29 @@ load_design 5_eco_start.odb 5_eco_start.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Slow corner, from its own session
-set slow_file $::env(RESULTS_DIR)/5_eco_slow.txt
-if {![file exists $slow_file]} {
-  error "ECO: no $slow_file, flow/eco_check.tcl has not run"
-}
-set slow [open $slow_file]
-set slow_line [string trim [read $slow]]
-close $slow
-if {![regexp {^setup (\S+) slew (\d+) capacitance (\d+)$} $slow_line -> slow_setup slow_slew slow_cap]
-    || ![string is double -strict $slow_setup]} {
-  error "ECO: cannot read '$slow_line' in $slow_file"
-}
-if {$slow_setup < 0 || $slow_slew > 0 || $slow_cap > 0} {
-  error "ECO: the slow corner misses (setup $slow_setup, slew violations $slow_slew, capacitance violations $slow_cap), and this stage repairs hold only"
-}
-
-# Fast corner with extracted parasitics
-# The extraction reaches the timer only through a SPEF, as in the flow's final report.
-# Without it the first run of this stage timed the routed design on the estimates of the
-# stage before and read hold at -56.8 ps on 1,747 endpoints, against -7.9 ps on 14.
+# Extracted parasitics
+# The kit has one set of extraction rules, which both corners use. The extraction reaches
+# the timer only through a SPEF read for each corner, as in the flow's final report.
+# Without it the first run of this stage timed the routed third gating round on the
+# estimates of the stage before, and read hold at -76.6 ps on 2,348 endpoints and setup at
+# +116.6 ps, where the extraction gives -7.9 ps on 14 and -41.6 ps (runs/eco_g3.rst).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_fast.spef
-read_spef $::env(RESULTS_DIR)/5_eco_fast.spef
-puts "Fast corner before the ECO:"
+write_spef $::env(RESULTS_DIR)/5_eco_start.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
+}
+puts "Before the ECO:"
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set hold_count [sta::endpoint_violation_count min]
 set slew_count [sta::max_slew_violation_count]
 set cap_count [sta::max_capacitance_violation_count]
-puts "ECO check: slow corner setup $slow_setup, fast corner hold $hold_wns on $hold_count endpoints, fast corner slew violations $slew_count, capacitance violations $cap_count"
-if {$hold_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
+puts "ECO check: setup $setup_wns, hold $hold_wns, slew violations $slew_count, capacitance violations $cap_count"
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
   puts "ECO: the routed design meets setup, hold, slew and capacitance and is kept as routed"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -65,14 +50,12 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Hold repair at the fast corner. Slew and capacitance at this corner are repaired first
-# if they miss. The hold buffers lengthen only short paths, and the slow corner's setup
-# slack is read again by sign-off.
+# Slew and capacitance first. On the global-route database 54 slew violations on long
+# nets accounted for 140 ps of the worst setup slack (runs/release.rst).
 remove_fillers
 global_route -start_incremental
-if {$slew_count > 0 || $cap_count > 0} {
-  repair_design -verbose
-}
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Only new and resized cells move in legalisation, so that few routed nets are touched.
@@ -148,11 +131,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Fast-corner timing after the ECO
+# Timing after the ECO
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_fast_after.spef
-read_spef $::env(RESULTS_DIR)/5_eco_fast_after.spef
-puts "Fast corner after the ECO:"
+write_spef $::env(RESULTS_DIR)/5_route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+puts "After the ECO:"
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
