@@ -509,9 +509,9 @@ beside this file give the cause and fix for the runs that decided something.
      - 370 x 92.5
      - detailed route to zero violations in five steps (4 h 49 min, 57.5 CPU h, 15 threads), fill; ECO check (``eco_g3.rst``)
      - not read
-     - +116.6 (extracted, both corners)
-     - 0.0
-     - -7.9 (FF alone, 14 endpoints, extracted; -76.6 with both corners loaded)
+     - -41.6 (SS, extracted, 659 endpoints)
+     - -7.35
+     - -7.9 (FF, 14 endpoints, extracted)
      - 0 (global)
      - 0 (router), sign-off's deck not run
      - 18,747 with the macros (57% of the core)

@@ -43,7 +43,7 @@ sign-off run yet:
 | setup after the tree stage's repair | +0.1 ps | not read | +0.03 ps | +0.03 ps |
 | idle and partial-load power, share of full load | 34.5%, 57.8% (routed) | 17.0%, 51.0% (tree stage) | 14.0%, 43.1% (tree stage) | 12.1%, 40.8% (tree stage) |
 | detailed routing | first pass, 43,846 violations | not run | first pass, 20,915 violations, stopped at its budget | zero violations in five steps, 4 h 49 min on 15 threads (`runs/route_convergence.rst`); global route with no overflow, setup +0.26 ps and hold met |
-| routed timing (extracted, flow constraints) | sign-off: -783 ps setup, -122 ps hold | not routed | not routed | setup +116.6 ps, no slew or capacitance violation; hold -7.9 ps on 14 endpoints with the fast corner alone (-76.6 ps on 2,348 with both corners in one session); `runs/eco_g3.rst` |
+| routed timing (extracted, flow constraints, one corner a session) | sign-off: -783 ps setup, -122 ps hold | not routed | not routed | setup -41.6 ps at SS (659 endpoints), hold -7.9 ps at FF (14), 100 pins over the slew limit at SS (worst 381 ps); `runs/eco_g3.rst` |
 
 Detailed routing was the gate to everything else. A profile of the router shows four
 fifths of a tile's time going into the costs of the cells' fixed shapes before anything
@@ -110,13 +110,14 @@ the clock slew are the project's own checks):
 - Sign-off on a routed design: the third gating round is routed to zero violations by
   the router (route_g3), but no whole sign-off run has read it yet, so routing, DRC, LVS,
   slack, clocks, electrical, power and IR stay on the pending list with the third release
-  run's figures. With extracted parasitics it meets setup by 116.6 ps with no slew or
-  capacitance violation, and misses hold by 7.9 ps on 14 endpoints with the fast corner
-  alone. The ECO stage's check, which loaded both corners in one session, read -76.6 ps
-  on 2,348 endpoints instead and began to repair paths that sign-off does not see
-  missing, so it was stopped. The stage now times each corner in a session of its own
-  and repairs hold only (`runs/eco_g3.rst`); that stage and its second detailed route had
-  not ended when these records were written.
+  run's figures. Timed with its extraction one corner at a time, it misses setup by
+  41.6 ps at SS on 659 endpoints (the relink controller's walk stage and the dequeue's
+  usable-slot table), hold by 7.9 ps at FF on 14, and the slew limit on 100 pins. The
+  ECO stage's check had never run on the block and did not read its extraction into the
+  timer, so it first saw +116.6 ps and -76.6 ps; it now reads a SPEF for each corner,
+  repairs slew, setup and hold, and legalises only new and resized cells
+  (`runs/eco_g3.rst`). That stage and its second detailed route had not ended when
+  these records were written.
 - Timing: on the third release run setup misses by 783 ps at SS and hold by 122 ps at FF,
   with clock slews up to 725 ps, in the channels between the macros. The closure trials
   keep those channels free of unrelated logic and meet setup and hold at global routing
