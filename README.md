@@ -32,8 +32,9 @@ dequeue and bank arbiters, `runs/gating2.rst`; the ring manager gated by registe
 and the failover table by its writes, `runs/gating3.rst`), a clock tree of smaller
 buffers without dummy loads (`runs/clock_buffers.rst`), and a new floorplan, scan order
 and clock-tree set-up. The third gating round is now routed to zero violations by the
-detailed router, and its ECO stage was started; it has not been through a whole
-sign-off run yet:
+detailed router (route_g3: the flow and RTL of commit aa2b359 with the routing stage of
+commit 7433497), and its ECO stage was started; it has not been through a whole sign-off
+run yet:
 
 | Figure | Third release run | Second closure trial (`runs/closure2.rst`) | Second gating round (`runs/gating2.rst`) | Third gating round, smaller-buffer tree (`runs/gating3.rst`) |
 |---|---|---|---|---|
