@@ -59,8 +59,16 @@ hold at -56.8 ps on 1,747 endpoints, and its legaliser moved cells all over the 
 extraction as a SPEF and reads it for each corner, repairs slew, setup and hold together,
 lets only new and resized cells move in legalisation (the others are locked around it),
 and starts the second route's repair steps on a grid shifted from the incremental
-pass's. That version was started on the same routed database; its result is not part of
-this record.
+pass's. That version was started on the same routed database, and its check, with both
+corners in one session and the SPEF read for each, agreed with the one-corner sessions::
+
+  Before the ECO:
+  worst slack max -41.6
+  worst slack min -7.9
+  tns max -7348.9
+  ECO check: setup -41.63347461210499, hold -7.941952682814918, slew violations 109, capacitance violations 0
+
+Its repair and second route had not ended when this record was written.
 
 Not run on this database: sign-off's slack check, and a reading in shift mode on its
 own (the flow's constraints leave ``scan_en`` and ``test_mode`` free, so shift hops are
