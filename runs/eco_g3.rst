@@ -73,3 +73,12 @@ Its repair and second route had not ended when this record was written.
 Not run on this database: sign-off's slack check, and a reading in shift mode on its
 own (the flow's constraints leave ``scan_en`` and ``test_mode`` free, so shift hops are
 timed alongside the functional paths).
+
+The own power-ratio and SLVT checks ran on the routed database before the ECO, with the
+extraction's SPEF, at TT::
+
+  workload standard cells 16.7809 mW (sequential 3.7011, combinational 5.7714, clock 7.3086), macros 10.0740 mW left out, 100.0% of pins annotated
+  partial  standard cells 6.9510 mW (sequential 1.4309, combinational 1.9122, clock 3.6079), macros 3.6966 mW left out, 100.0% of pins annotated
+  idle     standard cells 2.1709 mW (sequential 0.2799, combinational 0.0740, clock 1.8171), macros 1.5468 mW left out, 100.0% of pins annotated
+  POWER_RATIO FAIL: partial 41.4% (limit 40.0%), idle 12.9% (limit 15.0%) of full-load standard-cell power, typical corner (TT, 0.7 V, 25 C)
+  VT_SHARE PASS: 0.84% SLVT (818 of 97549 cells; LVT 30339, RVT 66392; 170263 taps, fill, decap and macros left out), limit 25.0%
