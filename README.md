@@ -133,8 +133,9 @@ the clock slew are the project's own checks):
   Three attempts missed: the second round (43.1%), the smaller-buffer tree on it (41.9%)
   and the third round with that tree (40.8%). A quarter of partial load is clock that
   runs in every cycle, which includes the tree's BUFx16f buffers above the gates, so a
-  smaller trunk buffer is the next change to try. Not yet read on a routed design
-  (`runs/gating3.rst`, `runs/clock_buffers.rst`).
+  smaller trunk buffer is the next change to try. On the routed design before its ECO,
+  with its SPEF, partial load is 41.4% and idle 12.9% (`runs/eco_g3.rst`,
+  `runs/gating3.rst`, `runs/clock_buffers.rst`).
 - Throughput: the enqueue and dequeue intervals are 2.007 and 2.005 cycles in the
   workload's window, against at most 2.0. A fourth attempt merged the enqueue and
   dequeue updates of one bucket's queue word (2.0012 and 2.0030 over 20 seeds) but broke
