@@ -205,8 +205,10 @@ while a routing trial on five threads and a tree trial on three shared the machi
 mutant check is open at 24 of 30 under its pending row, so the function run ends
 SIGNOFF PARTIAL. Of the later commits, CI reaches only the longer `longstall` run: with
 it, sign-off's lock, design and bench checks (16 of 16 bench items) and coverage (98.3%
-of lines, 97.6% of branches) passed on one thread each; the whole CI has not been run on
-it.
+of lines, 97.6% of branches) passed on one thread each, and the whole CI passed (4 passed,
+0 failed, 2,287 s) on a clean clone of commit d88fe59 with an empty HOME, beside the ECO
+stage's run. The commits after d88fe59 change only run records, the README and the
+pending list.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the ECO stage on the
 routed database, the whole `signoff run signoff/pondweed_qm.toml` on its result, the
