@@ -68,7 +68,16 @@ corners in one session and the SPEF read for each, agreed with the one-corner se
   tns max -7348.9
   ECO check: setup -41.63347461210499, hold -7.941952682814918, slew violations 109, capacitance violations 0
 
-Its repair and second route had not ended when this record was written.
+It repaired slew on 13 nets, setup with 90 resized cells and hold with 68 buffers (hold
++5.0 ps in its own reading), and legalisation with the unchanged cells locked left 427
+nets to route again, after which the incremental global route passed. Its second
+detailed route, the incremental pass of ``-single_step_dr``, reported 1,358,769 markers
+a third of the way through (single-net markers on M2 and M3, with "marker bloat"
+warnings) and was stopped. The same sequence on routed window A (five BUFx2 swapped to
+BUFx4, cells locked around legalisation, wires of the touched nets removed, incremental
+global route, then the incremental step) ended with no marker in 757 s on eight threads,
+so the cause on the block is not found yet. The window had no fill cells to remove and
+no cells inserted by the repair, which are the differences to test first.
 
 Not run on this database: sign-off's slack check, and a reading in shift mode on its
 own (the flow's constraints leave ``scan_en`` and ``test_mode`` free, so shift hops are
@@ -82,3 +91,8 @@ extraction's SPEF, at TT::
   idle     standard cells 2.1709 mW (sequential 0.2799, combinational 0.0740, clock 1.8171), macros 1.5468 mW left out, 100.0% of pins annotated
   POWER_RATIO FAIL: partial 41.4% (limit 40.0%), idle 12.9% (limit 15.0%) of full-load standard-cell power, typical corner (TT, 0.7 V, 25 C)
   VT_SHARE PASS: 0.84% SLVT (818 of 97549 cells; LVT 30339, RVT 66392; 170263 taps, fill, decap and macros left out), limit 25.0%
+
+Also on the routed database before the ECO::
+
+  SCAN_SHIFT PASS: 16 chains, 15246 flops and 388 lockup latches, each pattern out after exactly its length in 1127 shift cycles at 100 MHz
+  FOURSTATE PASS (netlist build/flow/results/asap7/pondweed_qm/base/1_2_yosys.v): 0 unknown samples of enq_ready, deq_valid, HREADYOUT, HRESP, scan_out in 800 core and 445 fabric cycles after both resets (64 ns), enq_ready high from cycle 261

@@ -117,8 +117,10 @@ the clock slew are the project's own checks):
   ECO stage's check had never run on the block and did not read its extraction into the
   timer, so it first saw +116.6 ps and -76.6 ps; it now reads a SPEF for each corner,
   repairs slew, setup and hold, and legalises only new and resized cells
-  (`runs/eco_g3.rst`). That stage and its second detailed route had not ended when
-  these records were written.
+  (`runs/eco_g3.rst`). Its repair met setup and hold with 68 hold buffers and 427 nets to
+  route again, but its second detailed route reported 1,358,769 markers a third of the
+  way through the incremental pass and was stopped. The same steps with five swapped
+  buffers on routed window A ended with none, so the cause on the block is still open.
 - Timing: on the third release run setup misses by 783 ps at SS and hold by 122 ps at FF,
   with clock slews up to 725 ps, in the channels between the macros. The closure trials
   keep those channels free of unrelated logic and meet setup and hold at global routing
@@ -161,9 +163,10 @@ the clock slew are the project's own checks):
   are those of a design that is not signed off. The Liberty models carry the late
   clock-to-output only, so hold at the block's outputs must be timed with the netlist
   and SPEF (integration notes, Views).
-- Not run on the third gating round yet: a whole sign-off run, the gate-level bench on
-  its netlist, the four-state run on a netlist, the scan shift and the own checks other
-  than the power ratio and the clock slew. Its unit tests, bench (12 of 12, intervals
+- Not run on the third gating round yet: a whole sign-off run and the gate-level bench
+  on its netlist. On its routed database before the ECO, the scan shift passes (16
+  chains, 15,246 flops, 388 lockup latches, 1,127 shift cycles) and the SLVT share is
+  0.84%; the four-state run passes on its RTL and synthesised netlist. Its unit tests, bench (12 of 12, intervals
   unchanged), coverage (98.3% and 97.6%), SRAM-enable check and the protocol models pass.
 - The stopped relink sweep now has a review of its own (design review rows S1 to S6),
   the rule stated exactly in the specification (Sweep), two copies of the relink
