@@ -844,43 +844,112 @@ scan capture free of unknown values.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built by the flow's tree builder on the placed design, with the clock
-wires estimated on M5. Before it runs, the clock gates are sized for what they drive
-(x8 for a macro gate, whose clock pin is 25 fF, x4 for a unit gate and x2 for a
-register gate, all LVT like the clock buffers), and each unit gate is moved to the
-middle of the registers and gates it clocks, so its subtree starts among them. The
-enable of a unit gate comes from one flop and at most two gates, so it can take the
-longer wire. Each macro gate is placed beside its macro's clock pin, just outside the
-keep-out, and is a sink of the register tree, which clocks the macros within the
-spread of the registers around them.
+Each clock has one tree from its pin, built by the flow's tree builder on the placed
+design, with our own steps before and after it. Before the builder runs, the clock
+gates are sized for what they drive, all LVT: x8 for a macro gate, whose clock pin is
+25 fF, x4 for the gates behind ``pq_clock_gate`` (unit, stage, member and arbiter gates)
+and x2 for the register gates that synthesis adds. Each unit gate is moved to the middle
+of the registers and gates it clocks, so its subtree starts among them, and its enable
+(one flop and at most two gates) takes the longer wire. Each macro gate stands beside
+its macro's clock pin, just outside the keep-out, and is a sink of the register tree,
+so the macros are clocked within the spread of the registers around them.
+
+The builder estimates clock wires on M5, takes leaf clusters of at most 20 sinks within
+25 um and puts a trunk buffer every 60 um. It chooses from BUFx4, BUFx8 and BUFx12f with
+a BUFx16f root, all LVT, and adds no dummy loads. It balances each gated branch with a
+chain of delay buffers, and ``flow/delay_trim.tcl`` then takes buffers off each chain
+while the registers behind it stay later than their domain's mean by more than half a
+buffer delay. After the tree, every clock wire longer than 40 um gets a buffer, and a
+BUFx24 beside each clock pin drives the wire to the root buffer, which the builder puts
+in the middle of its tree. The trunk nets, those that drive buffers or gates, keep twice
+the default spacing on M5 to M7.
+
+Left to choose, the builder made every clock
+buffer a BUFx24 and added about 1,200 load cells to even out branches, all switching with
+the clock, and the smaller buffers took the clock's power at full load from 9.08 to
+6.32 mW on the second gating round's placement (record "Clock tree of smaller buffers").
+The trunk rule also doubled the wire width at first, which left M5 rect-only markers that
+the detailed router never removed, so the width goes back to each layer's own before
+detailed routing (record "Detailed routing convergence").
 
 Every clock pin must see at most 60 ps of slew at the typical corner, and the tree is
 built to that figure at the slow corner (the flow's SDC sets it on the clock paths, and
-the project's own check reads every pin of the tree at each corner in both modes). The
-builder takes leaf clusters of at most 20 sinks within 25 um and a trunk buffer every
-60 um, and a buffer beside each clock pin takes the wire from the pin to the root
-buffer, which the builder puts in the middle of its tree. On the first closure trial
-the builder's defaults left three upper nets of the core tree 165 um long behind one
-buffer, at up to 180 ps at SS, and the macro pins at 70 to 86 ps behind x5 gates. The
-builder's spacing still left upper and leaf nets of up to 160 um, so after the tree
-every clock wire longer than 40 um gets a buffer. On the third closure trial that left
-no pin over 60 ps at TT and one at 60.1 ps at SS, for 87 ps more insertion delay and
-about 1,150 more hold buffers.
+the project's own check reads every pin of the tree at each corner in both modes).
 
-The tree's buffers are BUFx4, BUFx8 and BUFx12f with a BUFx16f root (all LVT), and the
-builder adds no dummy load cells. Left to choose, it made every clock buffer a BUFx24
-and added about 1,200 load cells to even out branches, and all of them switch with the
-clock. On the second gating round's placement the smaller tree took the clock's power
-at full load from 9.08 to 6.32 mW, for 587 more hold buffers (``runs/clock_buffers.rst``).
+In the routed third gating round before its ECO stage (route_g3), read with
+``scripts/asbuilt.tcl``, the trees hold 2,859 buffers and 418 clock gates:
 
-The builder balances every gated branch with a chain of delay buffers, and it delays
-some branches (the root's own registers among them) beyond the mean of their domain.
-After the tree, ``flow/delay_trim.tcl`` takes buffers off each chain while the
-registers behind it stay later than the domain's mean by more than half a buffer
-delay. The upper clock nets, those that drive buffers or gates, carry a rule of twice
-the width and spacing on M5 to M7. A trunk of our own along the long axis, with the
-unit gates at its taps, was not built, because the builder's tree with these steps
-gave a spread of about 150 ps in the core domain in the trials (``runs/clock_tree.rst``).
+.. list-table:: Clock tree cells in route_g3
+   :header-rows: 1
+
+   * - Cells
+     - Instances
+     - Masters
+   * - builder's buffers
+     - 2,393
+     - 2,159 BUFx16f, 34 BUFx12f, 200 BUFx8
+   * - delay buffers left after the trim
+     - 282 (core 265, fabric 17)
+     - BUFx16f
+   * - buffers on long clock wires
+     - 182
+     - BUFx2 to BUFx16f as the repairs sized them, 170 of them SLVT
+   * - clock pin buffers
+     - 2
+     - BUFx24
+   * - clock gates
+     - 418
+     - 16 ICGx8DC macro gates, 65 ICGx4, 337 ICGx2 register gates
+
+The builder used its root cell for nearly every buffer above the leaves and no BUFx4 at
+all. The core tree has 2,969 buffers and gates for 13,111 flops, 352 lockup latches and
+the 16 clock pins of the twelve macros, and its sinks lie 18 to 28 cells below the clock
+pin, 78% of them at 19 to 22. The fabric tree has 308 buffers and gates for 2,173 flops
+and 36 lockup latches, 10 to 14 cells deep, 94% of them at 10 or 11.
+
+The clock arrival in route_g3, with its SPEF and the SDC's 5% derate, late edge:
+
+.. list-table:: Clock arrival in route_g3 (ps)
+   :header-rows: 1
+
+   * - Sinks
+     - Pins
+     - SS min, mean, max
+     - SS spread
+     - TT min, mean, max
+     - TT spread
+   * - ``core_clk`` registers
+     - 13,463
+     - 473.0, 532.9, 709.0
+     - 236.0
+     - 353.2, 397.6, 527.4
+     - 174.2
+   * - ``core_clk`` macro pins
+     - 16
+     - 499.2, 544.2, 597.6
+     - 98.4
+     - 373.5, 407.0, 445.2
+     - 71.6
+   * - ``fabric_clk`` registers
+     - 2,209
+     - 277.5, 303.0, 338.1
+     - 60.6
+     - 207.6, 226.8, 254.1
+     - 46.4
+
+The mean of the early and late arrival at the registers, from which the port budgets
+count, is 496.3 ps at SS and 370.8 ps at TT for ``core_clk``, and 280.7 ps and 210.5 ps
+for ``fabric_clk``. In the core domain 98% of the registers lie within 131 ps of each
+other at SS (475.3 to 606.5 ps). The late tail is in the relink controller, whose latest
+register (``u_relink_ctrl.v1_engine[1]``, 709.0 ps at SS) sits behind 26 cells, 14 of
+them buffers on long clock wires.
+
+The clock-pin slew check (``scripts/clock_slew.tcl``) on route_g3 with its SPEF, in the
+functional mode, finds 17 of 22,242 pins over 60 ps at TT (worst 93.3 ps) and 25 at SS
+(worst 98.4 ps), so the tree as built misses its limit. At TT every one of them is the
+input of a buffer on one of two trunk nets on which one BUFx16f drives 15 or 16 buffers,
+in the ring manager's lane-register subtree (``u_ring.lane_clk``) and the table copy of
+``pq_cdc`` (``u_cdc.table_clk``). The shift mode and FF were not read on route_g3.
 
 The block is one flat level, so sign-off's timing of it is already the flat timing of
 the whole design, and no partition timing views are used.
