@@ -137,8 +137,9 @@ Units
 
 RELINK_ENGINES can be 6 to 10 and is set to 6, the legal value nearest the planned
 50,000 instances. One engine is about 1,170 cells at synthesis and 1,480 placed,
-while the design has placed at 82,000 to 94,000 cells, so no legal count comes near
-50,000. Six engines still give the failover rate (see Failover).
+while the routed design (route_g3, see Floorplan) holds 97,549 standard cells besides
+taps and fill, so no legal count comes near 50,000. Six engines still give the failover
+rate (see Failover).
 
 Pipelines
 ---------
@@ -996,6 +997,12 @@ together in its sixteenth of the south edge.
 Floorplan
 ---------
 
+The block is a 4:1 rectangle of 370 x 92.5 um with its long edges north and south. Its
+core is 367.794 x 89.64 um (32,969 um2), 1.08 um in from the west and south die edges,
+1.126 um from the east and 1.78 um from the north. The core top, at y = 90.72 um, lies
+on both the 0.27 um row grid and the 0.048 um M4 track grid, because the macros stand
+flush against it and their M4 pins must land on tracks.
+
 The twelve macros measure:
 
 .. list-table::
@@ -1017,62 +1024,210 @@ The twelve macros measure:
      -
      - 4,028.3 um2
 
-The outline is a 4:1 rectangle with its long edges north and south, sized for 52%
-utilisation. The plan's estimate of 7,000 um2 of cells gave 11,028 um2, which
-needs 21,208 um2 of core, and the first floorplan was 300 x 75 um. The first full
-synthesis came to 12,037 um2 of cells after the scan swap, plus 4,028 um2 of
-macros and about 135 um2 of taps, 16,200 um2 in all, which needs 31,150 um2 of
-core at 52%. The die is therefore 360 x 90 um with a core of 357.80 x 87.48 um
-(31,300 um2). The core top is 41 rows of 2.16 um, a multiple of both the row
-height and the M4 track pitch, because the macros stand flush against it and
-their M4 pins must land on tracks.
+The outline is sized for 52% utilisation, counted as standard cells, taps and macros
+over the core. The first floorplan of the frozen RTL (commit 4fcef90) held 12,823 um2 of
+standard cells after the scan swap, about 125 um2 of taps and 4,028 um2 of macros,
+16,976 um2 in all, which needs 32,647 um2 of core at 52%. The 4:1 die that gives this
+core with the margins above is 370 x 92.5 um, where that floorplan starts at 51.5%.
 
-The macros stand in one row against the north core edge, unrotated, grouped by
-bank and mirrored so that two macros face each of six channels of 14 um (R12).
-The channels keep 12 um rows inside 1 um keep-outs and hold the macro inputs'
-hold buffers and the clock buffers of the macro gates. A gap of 28 um in the
-middle lets the enqueue pins in, with the enqueue's port registers under them and
-the rest of the enqueue pipeline below. The row is 102.6 + 6 x 14 + 28 = 215 um
-wide, centred, 77 um from each end.
+The routed third gating round before its ECO stage (route_g3, read with
+``scripts/asbuilt.tcl``) holds 97,549 standard cells besides taps and fill. Their
+14,576 um2, with 142 um2 of taps and 4,028 um2 of macros, cover 56.9% of the core
+(56.4% without the taps):
 
-On the third release run the placer filled the channels and the gap with whatever
-logic sat nearby. After the tree and the repairs the gap was at 69% and the
-channels at 60%, and the enqueue's hold buffers and clock leaves were legalised on
-both sides of the map macros beside the gap, with clock-pin slews up to 717 ps
-(``runs/release3_layout.rst``). Each channel therefore has a soft placement
-blockage over the macro row's height, which keeps global placement out and still
-lets the tree and the repairs put buffers there. The gap has a partial blockage of
-35% during global placement only, because the detailed placer treats a partial
-blockage as a hard one. The density target is the cells' own bound plus 5% of the
-free area, so the cells cover the whole core: with a tenth, the ends of the die
-stayed half empty while the band under the row was packed. The dequeue unit, ring manager, counters and relink units sit in the
-band below the row, with the walker against the map macros. The member
-schedulers sit along the south edge in member order, each in its 22.4 um
-sixteenth under its own pins. The AHB register file, ``pq_cdc`` and the MBIST
-controller sit at the west end.
+.. list-table:: Cells of route_g3
+   :header-rows: 1
 
-The RTL is frozen at commit 4fcef90. Its floorplan holds 12,823 um2 of standard
-cells after the scan swap, about 125 um2 of taps and 4,028 um2 of macros, 16,976
-um2 in all, which needs 32,647 um2 of core at 52%. With the same margins and the
-core top on the 2.16 um grid, the 4:1 outline for that is a die of 370 x 92.5 um
-(34,225 um2) with a core of 367.84 x 89.64 um, at 51.5%. The first release run kept
-the 360 x 90 um die (32,400 um2), where it started at 53.8%, and the flow uses the
-frozen outline from the second on.
+   * - Cells
+     - Instances
+     - Area (um2)
+   * - scan flops
+     - 15,246
+     - 5,557.2
+   * - reset synchroniser flops
+     - 38
+     - 14.4
+   * - lockup latches
+     - 388
+     - 85.0
+   * - clock gates
+     - 418
+     - 124.5
+   * - clock tree buffers
+     - 2,859
+     - 851.4
+   * - hold buffers
+     - 3,463
+     - 252.5
+   * - buffers of the placement's repair
+     - 6,736
+     - 627.6
+   * - port buffers
+     - 728
+     - 53.3
+   * - other repair buffers
+     - 168
+     - 22.7
+   * - tie cells
+     - 57
+     - 2.5
+   * - logic
+     - 67,448
+     - 6,985.3
+   * - standard cells in all
+     - 97,549
+     - 14,576.2
+   * - taps
+     - 4,885
+     - 142.4
+   * - macros
+     - 12
+     - 4,028.3
+   * - fill and decap
+     - 165,366
+     - 13,419.3
 
-Signals route on M1 to M7, and macros block M1 to M4, so wires over the row use
-M5 to M7. Global routing derates M2 to 55% of its tracks and gives M4 and M6 90% and
-95%, which keeps the horizontal capacity about the same and moves demand off M2, where
-the detailed router's markers gathered on the third release run (59.6% of M2 in use,
-against 25% of M6). Long and critical nets are routed on the upper layers first
-(resistance-aware global routing), and clock nets use M4 and above. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps that carry
-M6 up, and wide M8 and M9 straps fed from the chip's bumps (50 um grid, VDD and
-VSS alternating, so each rail has a bump every 100 um along a row). The block
-assumes bump rows 12.5 and 62.5 um above its south edge and columns every 50 um
-from 25 um. The static drop limit of 3% at 1.25 times full-load power is 2.4% at
-full-load power, because static drop is linear in current. For IR analysis each
-1R1W macro counts 2.0 mW and each single-port macro 1.5 mW, on top of the
-Liberty's clock energy (about 2.7 pJ a cycle, 2.4 mW at 900 MHz), which is why
-every macro clock is gated by its access.
+The macros stand in one row against the north core edge, unrotated (R0 or MY), grouped
+by bank and mirrored so that two macros face each of six channels of 14 um (R12). West
+to east the row holds link 0, queue 0, map 0, link 1, queue 1 and map 1, a centre gap of
+28 um, then map 2, queue 2, link 2, map 3, queue 3 and link 3, so the map macros lean
+toward the middle. The row is 102.6 + 6 x 14 + 28 = 214.6 um of macros and spaces, and
+each macro is placed on the 0.054 um site grid, which adds up to 50 nm to each space.
+As built it runs from x = 77.706 to 292.670 um (214.964 um), 77.706 um from the west die
+edge and 77.330 um from the east, and reaches down to y = 48.72 um (the link macros to
+57.12 um). Macros that stand back to back are 0.010 to 0.034 um apart.
+
+.. list-table:: Channels and centre gap in route_g3
+   :header-rows: 1
+
+   * - Space
+     - x (um)
+     - Width (um)
+     - Depth (um)
+     - Covered by cells
+   * - link 0 and queue 0
+     - 86.066 to 100.116
+     - 14.050
+     - 33.6
+     - 1%
+   * - map 0 and link 1
+     - 117.440 to 131.490
+     - 14.050
+     - 33.6
+     - 2%
+   * - queue 1 and map 1
+     - 148.790 to 162.810
+     - 14.020
+     - 42.0
+     - 1%
+   * - centre gap
+     - 171.170 to 199.206
+     - 28.036
+     - 42.0
+     - 20%
+   * - map 2 and queue 2
+     - 207.566 to 221.616
+     - 14.050
+     - 42.0
+     - 1%
+   * - link 2 and map 3
+     - 238.940 to 252.990
+     - 14.050
+     - 33.6
+     - 2%
+   * - queue 3 and link 3
+     - 270.290 to 284.310
+     - 14.020
+     - 33.6
+     - 2%
+
+The depth of a space is that of its shorter macro. The channels keep 12 um of rows
+inside 1 um keep-outs and carry a soft placement blockage over the row's depth, which
+keeps global placement out and still lets the tree and the repairs put cells there. In
+route_g3 each channel holds 19 to 68 cells, mostly hold buffers, the placement's repair
+buffers, the macro gates and clock buffers. The centre gap lets the enqueue pins
+in, with the enqueue's port registers under them and the rest of the enqueue pipeline
+below. It has a partial blockage of 35% during global placement only, because the
+detailed placer treats a partial blockage as a hard one. In route_g3 it holds 1,722
+cells, among them 236 flops and 553 hold buffers. The blockages came after the third
+release run, where the placer filled the channels and the gap with whatever logic sat
+nearby and the enqueue's hold buffers and clock leaves were legalised across the map
+macros (record "Third release run, layout").
+
+The density target of global placement is the cells' own bound plus 5% of the free
+area, so the cells cover the whole core. With a tenth, the ends of the die stayed half
+empty while the band under the row was packed (record "First closure trial"). No region
+or group constrains the units, and in route_g3 the placer put them as follows. The AHB
+register file and ``pq_cdc`` sit at the west end, with all their registers west of
+x = 100 um. The ring manager and the six relink engines sit at the east end, with 96% and
+99% of their registers east of x = 280 um. The enqueue, dequeue, relink controller and
+bank arbiters fill the rest, along the band under the row and toward both ends. The
+member schedulers lie along the south edge in member order, and each member's dequeue
+output registers sit in or next to its own 23.0 um sixteenth of the core, under its
+pins, except member 8's. Those sit at x = 148 to 159 um, 30 to 57 um west of its pins
+(x = 188 to 205 um).
+
+The pins are on three edges: 68 on the north edge (M5, in the centre gap), 576 on the
+south edge (M5, 36 for each member) and 122 on the west edge (M4). The east edge has none.
+
+Signals are routed on M2 to M7, with M1 left to the cells' own pins and the rails.
+Macros block M1 to M4, so wires over the row use M5 to M7. Global routing derates M2 to
+55% of its tracks and gives M4 and M6 90% and 95%, which keeps the horizontal capacity
+about the same and moves demand off M2, where the detailed router's markers gathered on
+the third release run (59.6% of M2 in use, against 25% of M6). Long and critical nets
+are routed on the upper layers first (resistance-aware global routing), and clock nets
+are given M4 to M7. The global route that route_g3 was routed from had no overflow, with
+52.7% of M2, 43.1% of M4 and 36.9% of M6 in use (record "Gate duty at RTL, third
+round"). The detailed route uses the layers as follows:
+
+.. list-table:: Routed wire in route_g3 (um)
+   :header-rows: 1
+
+   * - Layer
+     - All nets
+     - Share
+     - Clock nets
+   * - M2
+     - 136,956
+     - 15.8%
+     - 2,286
+   * - M3
+     - 255,914
+     - 29.5%
+     - 6,965
+   * - M4
+     - 243,113
+     - 28.0%
+     - 10,799
+   * - M5
+     - 67,911
+     - 7.8%
+     - 7,762
+   * - M6
+     - 141,590
+     - 16.3%
+     - 21,403
+   * - M7
+     - 22,230
+     - 2.6%
+     - 11,058
+   * - all
+     - 867,714
+     -
+     - 60,273
+
+Of the clock's wire, 54% is on M6 and M7, and 15% is on M2 and M3, where the detailed
+router reaches the pins below the global route's layers. The 1,569 trunk nets carry
+twice the default spacing on M5 to M7 (Clock tree).
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps that carry M6 up, and wide M8
+and M9 straps fed from the chip's bumps (50 um grid, VDD and VSS alternating, so each
+rail has a bump every 100 um along a row). The block assumes bump rows 12.5 and 62.5 um
+above its south edge and columns every 50 um from 25 um. The static drop limit of 3% at
+1.25 times full-load power is 2.4% at full-load power, because static drop is linear in
+current. For IR analysis each 1R1W macro counts 2.0 mW and each single-port macro
+1.5 mW, on top of the Liberty's clock energy (about 2.7 pJ a cycle, 2.4 mW at 900 MHz),
+which is why every macro clock is gated by its access.
 
 Model results
 -------------
