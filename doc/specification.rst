@@ -137,8 +137,9 @@ Units
 
 RELINK_ENGINES can be 6 to 10 and is set to 6, the legal value nearest the planned
 50,000 instances. One engine is about 1,170 cells at synthesis and 1,480 placed,
-while the design has placed at 82,000 to 94,000 cells, so no legal count comes near
-50,000. Six engines still give the failover rate (see Failover).
+while the routed design (route_g3, see Floorplan) holds 97,549 standard cells besides
+taps and fill, so no legal count comes near 50,000. Six engines still give the failover
+rate (see Failover).
 
 Pipelines
 ---------
@@ -844,43 +845,112 @@ scan capture free of unknown values.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built by the flow's tree builder on the placed design, with the clock
-wires estimated on M5. Before it runs, the clock gates are sized for what they drive
-(x8 for a macro gate, whose clock pin is 25 fF, x4 for a unit gate and x2 for a
-register gate, all LVT like the clock buffers), and each unit gate is moved to the
-middle of the registers and gates it clocks, so its subtree starts among them. The
-enable of a unit gate comes from one flop and at most two gates, so it can take the
-longer wire. Each macro gate is placed beside its macro's clock pin, just outside the
-keep-out, and is a sink of the register tree, which clocks the macros within the
-spread of the registers around them.
+Each clock has one tree from its pin, built by the flow's tree builder on the placed
+design, with our own steps before and after it. Before the builder runs, the clock
+gates are sized for what they drive, all LVT: x8 for a macro gate, whose clock pin is
+25 fF, x4 for the gates behind ``pq_clock_gate`` (unit, stage, member and arbiter gates)
+and x2 for the register gates that synthesis adds. Each unit gate is moved to the middle
+of the registers and gates it clocks, so its subtree starts among them, and its enable
+(one flop and at most two gates) takes the longer wire. Each macro gate stands beside
+its macro's clock pin, just outside the keep-out, and is a sink of the register tree,
+so the macros are clocked within the spread of the registers around them.
+
+The builder estimates clock wires on M5, takes leaf clusters of at most 20 sinks within
+25 um and puts a trunk buffer every 60 um. It chooses from BUFx4, BUFx8 and BUFx12f with
+a BUFx16f root, all LVT, and adds no dummy loads. It balances each gated branch with a
+chain of delay buffers, and ``flow/delay_trim.tcl`` then takes buffers off each chain
+while the registers behind it stay later than their domain's mean by more than half a
+buffer delay. After the tree, every clock wire longer than 40 um gets a buffer, and a
+BUFx24 beside each clock pin drives the wire to the root buffer, which the builder puts
+in the middle of its tree. The trunk nets, those that drive buffers or gates, keep twice
+the default spacing on M5 to M7.
+
+Left to choose, the builder made every clock
+buffer a BUFx24 and added about 1,200 load cells to even out branches, all switching with
+the clock, and the smaller buffers took the clock's power at full load from 9.08 to
+6.32 mW on the second gating round's placement (record "Clock tree of smaller buffers").
+The trunk rule also doubled the wire width at first, which left M5 rect-only markers that
+the detailed router never removed, so the width goes back to each layer's own before
+detailed routing (record "Detailed routing convergence").
 
 Every clock pin must see at most 60 ps of slew at the typical corner, and the tree is
 built to that figure at the slow corner (the flow's SDC sets it on the clock paths, and
-the project's own check reads every pin of the tree at each corner in both modes). The
-builder takes leaf clusters of at most 20 sinks within 25 um and a trunk buffer every
-60 um, and a buffer beside each clock pin takes the wire from the pin to the root
-buffer, which the builder puts in the middle of its tree. On the first closure trial
-the builder's defaults left three upper nets of the core tree 165 um long behind one
-buffer, at up to 180 ps at SS, and the macro pins at 70 to 86 ps behind x5 gates. The
-builder's spacing still left upper and leaf nets of up to 160 um, so after the tree
-every clock wire longer than 40 um gets a buffer. On the third closure trial that left
-no pin over 60 ps at TT and one at 60.1 ps at SS, for 87 ps more insertion delay and
-about 1,150 more hold buffers.
+the project's own check reads every pin of the tree at each corner in both modes).
 
-The tree's buffers are BUFx4, BUFx8 and BUFx12f with a BUFx16f root (all LVT), and the
-builder adds no dummy load cells. Left to choose, it made every clock buffer a BUFx24
-and added about 1,200 load cells to even out branches, and all of them switch with the
-clock. On the second gating round's placement the smaller tree took the clock's power
-at full load from 9.08 to 6.32 mW, for 587 more hold buffers (``runs/clock_buffers.rst``).
+In the routed third gating round before its ECO stage (route_g3), read with
+``scripts/asbuilt.tcl``, the trees hold 2,859 buffers and 418 clock gates:
 
-The builder balances every gated branch with a chain of delay buffers, and it delays
-some branches (the root's own registers among them) beyond the mean of their domain.
-After the tree, ``flow/delay_trim.tcl`` takes buffers off each chain while the
-registers behind it stay later than the domain's mean by more than half a buffer
-delay. The upper clock nets, those that drive buffers or gates, carry a rule of twice
-the width and spacing on M5 to M7. A trunk of our own along the long axis, with the
-unit gates at its taps, was not built, because the builder's tree with these steps
-gave a spread of about 150 ps in the core domain in the trials (``runs/clock_tree.rst``).
+.. list-table:: Clock tree cells in route_g3
+   :header-rows: 1
+
+   * - Cells
+     - Instances
+     - Masters
+   * - builder's buffers
+     - 2,393
+     - 2,159 BUFx16f, 34 BUFx12f, 200 BUFx8
+   * - delay buffers left after the trim
+     - 282 (core 265, fabric 17)
+     - BUFx16f
+   * - buffers on long clock wires
+     - 182
+     - BUFx2 to BUFx16f as the repairs sized them, 170 of them SLVT
+   * - clock pin buffers
+     - 2
+     - BUFx24
+   * - clock gates
+     - 418
+     - 16 ICGx8DC macro gates, 65 ICGx4, 337 ICGx2 register gates
+
+The builder used its root cell for nearly every buffer above the leaves and no BUFx4 at
+all. The core tree has 2,969 buffers and gates for 13,111 flops, 352 lockup latches and
+the 16 clock pins of the twelve macros, and its sinks lie 18 to 28 cells below the clock
+pin, 78% of them at 19 to 22. The fabric tree has 308 buffers and gates for 2,173 flops
+and 36 lockup latches, 10 to 14 cells deep, 94% of them at 10 or 11.
+
+The clock arrival in route_g3, with its SPEF and the SDC's 5% derate, late edge:
+
+.. list-table:: Clock arrival in route_g3 (ps)
+   :header-rows: 1
+
+   * - Sinks
+     - Pins
+     - SS min, mean, max
+     - SS spread
+     - TT min, mean, max
+     - TT spread
+   * - ``core_clk`` registers
+     - 13,463
+     - 473.0, 532.9, 709.0
+     - 236.0
+     - 353.2, 397.6, 527.4
+     - 174.2
+   * - ``core_clk`` macro pins
+     - 16
+     - 499.2, 544.2, 597.6
+     - 98.4
+     - 373.5, 407.0, 445.2
+     - 71.6
+   * - ``fabric_clk`` registers
+     - 2,209
+     - 277.5, 303.0, 338.1
+     - 60.6
+     - 207.6, 226.8, 254.1
+     - 46.4
+
+The mean of the early and late arrival at the registers, from which the port budgets
+count, is 496.3 ps at SS and 370.8 ps at TT for ``core_clk``, and 280.7 ps and 210.5 ps
+for ``fabric_clk``. In the core domain 98% of the registers lie within 131 ps of each
+other at SS (475.3 to 606.5 ps). The late tail is in the relink controller, whose latest
+register (``u_relink_ctrl.v1_engine[1]``, 709.0 ps at SS) sits behind 26 cells, 14 of
+them buffers on long clock wires.
+
+The clock-pin slew check (``scripts/clock_slew.tcl``) on route_g3 with its SPEF, in the
+functional mode, finds 17 of 22,242 pins over 60 ps at TT (worst 93.3 ps) and 25 at SS
+(worst 98.4 ps), so the tree as built misses its limit. At TT every one of them is the
+input of a buffer on one of two trunk nets on which one BUFx16f drives 15 or 16 buffers,
+in the ring manager's lane-register subtree (``u_ring.lane_clk``) and the table copy of
+``pq_cdc`` (``u_cdc.table_clk``). The shift mode and FF were not read on route_g3.
 
 The block is one flat level, so sign-off's timing of it is already the flat timing of
 the whole design, and no partition timing views are used.
@@ -927,6 +997,12 @@ together in its sixteenth of the south edge.
 Floorplan
 ---------
 
+The block is a 4:1 rectangle of 370 x 92.5 um with its long edges north and south. Its
+core is 367.794 x 89.64 um (32,969 um2), 1.08 um in from the west and south die edges,
+1.126 um from the east and 1.78 um from the north. The core top, at y = 90.72 um, lies
+on both the 0.27 um row grid and the 0.048 um M4 track grid, because the macros stand
+flush against it and their M4 pins must land on tracks.
+
 The twelve macros measure:
 
 .. list-table::
@@ -948,62 +1024,210 @@ The twelve macros measure:
      -
      - 4,028.3 um2
 
-The outline is a 4:1 rectangle with its long edges north and south, sized for 52%
-utilisation. The plan's estimate of 7,000 um2 of cells gave 11,028 um2, which
-needs 21,208 um2 of core, and the first floorplan was 300 x 75 um. The first full
-synthesis came to 12,037 um2 of cells after the scan swap, plus 4,028 um2 of
-macros and about 135 um2 of taps, 16,200 um2 in all, which needs 31,150 um2 of
-core at 52%. The die is therefore 360 x 90 um with a core of 357.80 x 87.48 um
-(31,300 um2). The core top is 41 rows of 2.16 um, a multiple of both the row
-height and the M4 track pitch, because the macros stand flush against it and
-their M4 pins must land on tracks.
+The outline is sized for 52% utilisation, counted as standard cells, taps and macros
+over the core. The first floorplan of the frozen RTL (commit 4fcef90) held 12,823 um2 of
+standard cells after the scan swap, about 125 um2 of taps and 4,028 um2 of macros,
+16,976 um2 in all, which needs 32,647 um2 of core at 52%. The 4:1 die that gives this
+core with the margins above is 370 x 92.5 um, where that floorplan starts at 51.5%.
 
-The macros stand in one row against the north core edge, unrotated, grouped by
-bank and mirrored so that two macros face each of six channels of 14 um (R12).
-The channels keep 12 um rows inside 1 um keep-outs and hold the macro inputs'
-hold buffers and the clock buffers of the macro gates. A gap of 28 um in the
-middle lets the enqueue pins in, with the enqueue's port registers under them and
-the rest of the enqueue pipeline below. The row is 102.6 + 6 x 14 + 28 = 215 um
-wide, centred, 77 um from each end.
+The routed third gating round before its ECO stage (route_g3, read with
+``scripts/asbuilt.tcl``) holds 97,549 standard cells besides taps and fill. Their
+14,576 um2, with 142 um2 of taps and 4,028 um2 of macros, cover 56.9% of the core
+(56.4% without the taps):
 
-On the third release run the placer filled the channels and the gap with whatever
-logic sat nearby. After the tree and the repairs the gap was at 69% and the
-channels at 60%, and the enqueue's hold buffers and clock leaves were legalised on
-both sides of the map macros beside the gap, with clock-pin slews up to 717 ps
-(``runs/release3_layout.rst``). Each channel therefore has a soft placement
-blockage over the macro row's height, which keeps global placement out and still
-lets the tree and the repairs put buffers there. The gap has a partial blockage of
-35% during global placement only, because the detailed placer treats a partial
-blockage as a hard one. The density target is the cells' own bound plus 5% of the
-free area, so the cells cover the whole core: with a tenth, the ends of the die
-stayed half empty while the band under the row was packed. The dequeue unit, ring manager, counters and relink units sit in the
-band below the row, with the walker against the map macros. The member
-schedulers sit along the south edge in member order, each in its 22.4 um
-sixteenth under its own pins. The AHB register file, ``pq_cdc`` and the MBIST
-controller sit at the west end.
+.. list-table:: Cells of route_g3
+   :header-rows: 1
 
-The RTL is frozen at commit 4fcef90. Its floorplan holds 12,823 um2 of standard
-cells after the scan swap, about 125 um2 of taps and 4,028 um2 of macros, 16,976
-um2 in all, which needs 32,647 um2 of core at 52%. With the same margins and the
-core top on the 2.16 um grid, the 4:1 outline for that is a die of 370 x 92.5 um
-(34,225 um2) with a core of 367.84 x 89.64 um, at 51.5%. The first release run kept
-the 360 x 90 um die (32,400 um2), where it started at 53.8%, and the flow uses the
-frozen outline from the second on.
+   * - Cells
+     - Instances
+     - Area (um2)
+   * - scan flops
+     - 15,246
+     - 5,557.2
+   * - reset synchroniser flops
+     - 38
+     - 14.4
+   * - lockup latches
+     - 388
+     - 85.0
+   * - clock gates
+     - 418
+     - 124.5
+   * - clock tree buffers
+     - 2,859
+     - 851.4
+   * - hold buffers
+     - 3,463
+     - 252.5
+   * - buffers of the placement's repair
+     - 6,736
+     - 627.6
+   * - port buffers
+     - 728
+     - 53.3
+   * - other repair buffers
+     - 168
+     - 22.7
+   * - tie cells
+     - 57
+     - 2.5
+   * - logic
+     - 67,448
+     - 6,985.3
+   * - standard cells in all
+     - 97,549
+     - 14,576.2
+   * - taps
+     - 4,885
+     - 142.4
+   * - macros
+     - 12
+     - 4,028.3
+   * - fill and decap
+     - 165,366
+     - 13,419.3
 
-Signals route on M1 to M7, and macros block M1 to M4, so wires over the row use
-M5 to M7. Global routing derates M2 to 55% of its tracks and gives M4 and M6 90% and
-95%, which keeps the horizontal capacity about the same and moves demand off M2, where
-the detailed router's markers gathered on the third release run (59.6% of M2 in use,
-against 25% of M6). Long and critical nets are routed on the upper layers first
-(resistance-aware global routing), and clock nets use M4 and above. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps that carry
-M6 up, and wide M8 and M9 straps fed from the chip's bumps (50 um grid, VDD and
-VSS alternating, so each rail has a bump every 100 um along a row). The block
-assumes bump rows 12.5 and 62.5 um above its south edge and columns every 50 um
-from 25 um. The static drop limit of 3% at 1.25 times full-load power is 2.4% at
-full-load power, because static drop is linear in current. For IR analysis each
-1R1W macro counts 2.0 mW and each single-port macro 1.5 mW, on top of the
-Liberty's clock energy (about 2.7 pJ a cycle, 2.4 mW at 900 MHz), which is why
-every macro clock is gated by its access.
+The macros stand in one row against the north core edge, unrotated (R0 or MY), grouped
+by bank and mirrored so that two macros face each of six channels of 14 um (R12). West
+to east the row holds link 0, queue 0, map 0, link 1, queue 1 and map 1, a centre gap of
+28 um, then map 2, queue 2, link 2, map 3, queue 3 and link 3, so the map macros lean
+toward the middle. The row is 102.6 + 6 x 14 + 28 = 214.6 um of macros and spaces, and
+each macro is placed on the 0.054 um site grid, which adds up to 50 nm to each space.
+As built it runs from x = 77.706 to 292.670 um (214.964 um), 77.706 um from the west die
+edge and 77.330 um from the east, and reaches down to y = 48.72 um (the link macros to
+57.12 um). Macros that stand back to back are 0.010 to 0.034 um apart.
+
+.. list-table:: Channels and centre gap in route_g3
+   :header-rows: 1
+
+   * - Space
+     - x (um)
+     - Width (um)
+     - Depth (um)
+     - Covered by cells
+   * - link 0 and queue 0
+     - 86.066 to 100.116
+     - 14.050
+     - 33.6
+     - 1%
+   * - map 0 and link 1
+     - 117.440 to 131.490
+     - 14.050
+     - 33.6
+     - 2%
+   * - queue 1 and map 1
+     - 148.790 to 162.810
+     - 14.020
+     - 42.0
+     - 1%
+   * - centre gap
+     - 171.170 to 199.206
+     - 28.036
+     - 42.0
+     - 20%
+   * - map 2 and queue 2
+     - 207.566 to 221.616
+     - 14.050
+     - 42.0
+     - 1%
+   * - link 2 and map 3
+     - 238.940 to 252.990
+     - 14.050
+     - 33.6
+     - 2%
+   * - queue 3 and link 3
+     - 270.290 to 284.310
+     - 14.020
+     - 33.6
+     - 2%
+
+The depth of a space is that of its shorter macro. The channels keep 12 um of rows
+inside 1 um keep-outs and carry a soft placement blockage over the row's depth, which
+keeps global placement out and still lets the tree and the repairs put cells there. In
+route_g3 each channel holds 19 to 68 cells, mostly hold buffers, the placement's repair
+buffers, the macro gates and clock buffers. The centre gap lets the enqueue pins
+in, with the enqueue's port registers under them and the rest of the enqueue pipeline
+below. It has a partial blockage of 35% during global placement only, because the
+detailed placer treats a partial blockage as a hard one. In route_g3 it holds 1,722
+cells, among them 236 flops and 553 hold buffers. The blockages came after the third
+release run, where the placer filled the channels and the gap with whatever logic sat
+nearby and the enqueue's hold buffers and clock leaves were legalised across the map
+macros (record "Third release run, layout").
+
+The density target of global placement is the cells' own bound plus 5% of the free
+area, so the cells cover the whole core. With a tenth, the ends of the die stayed half
+empty while the band under the row was packed (record "First closure trial"). No region
+or group constrains the units, and in route_g3 the placer put them as follows. The AHB
+register file and ``pq_cdc`` sit at the west end, with all their registers west of
+x = 100 um. The ring manager and the six relink engines sit at the east end, with 96% and
+99% of their registers east of x = 280 um. The enqueue, dequeue, relink controller and
+bank arbiters fill the rest, along the band under the row and toward both ends. The
+member schedulers lie along the south edge in member order, and each member's dequeue
+output registers sit in or next to its own 23.0 um sixteenth of the core, under its
+pins, except member 8's. Those sit at x = 148 to 159 um, 30 to 57 um west of its pins
+(x = 188 to 205 um).
+
+The pins are on three edges: 68 on the north edge (M5, in the centre gap), 576 on the
+south edge (M5, 36 for each member) and 122 on the west edge (M4). The east edge has none.
+
+Signals are routed on M2 to M7, with M1 left to the cells' own pins and the rails.
+Macros block M1 to M4, so wires over the row use M5 to M7. Global routing derates M2 to
+55% of its tracks and gives M4 and M6 90% and 95%, which keeps the horizontal capacity
+about the same and moves demand off M2, where the detailed router's markers gathered on
+the third release run (59.6% of M2 in use, against 25% of M6). Long and critical nets
+are routed on the upper layers first (resistance-aware global routing), and clock nets
+are given M4 to M7. The global route that route_g3 was routed from had no overflow, with
+52.7% of M2, 43.1% of M4 and 36.9% of M6 in use (record "Gate duty at RTL, third
+round"). The detailed route uses the layers as follows:
+
+.. list-table:: Routed wire in route_g3 (um)
+   :header-rows: 1
+
+   * - Layer
+     - All nets
+     - Share
+     - Clock nets
+   * - M2
+     - 136,956
+     - 15.8%
+     - 2,286
+   * - M3
+     - 255,914
+     - 29.5%
+     - 6,965
+   * - M4
+     - 243,113
+     - 28.0%
+     - 10,799
+   * - M5
+     - 67,911
+     - 7.8%
+     - 7,762
+   * - M6
+     - 141,590
+     - 16.3%
+     - 21,403
+   * - M7
+     - 22,230
+     - 2.6%
+     - 11,058
+   * - all
+     - 867,714
+     -
+     - 60,273
+
+Of the clock's wire, 54% is on M6 and M7, and 15% is on M2 and M3, where the detailed
+router reaches the pins below the global route's layers. The 1,569 trunk nets carry
+twice the default spacing on M5 to M7 (Clock tree).
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps that carry M6 up, and wide M8
+and M9 straps fed from the chip's bumps (50 um grid, VDD and VSS alternating, so each
+rail has a bump every 100 um along a row). The block assumes bump rows 12.5 and 62.5 um
+above its south edge and columns every 50 um from 25 um. The static drop limit of 3% at
+1.25 times full-load power is 2.4% at full-load power, because static drop is linear in
+current. For IR analysis each 1R1W macro counts 2.0 mW and each single-port macro
+1.5 mW, on top of the Liberty's clock energy (about 2.7 pJ a cycle, 2.4 mW at 900 MHz),
+which is why every macro clock is gated by its access.
 
 Model results
 -------------
