@@ -59,7 +59,7 @@ detail_inputs = flow/connect_supplies.tcl
 cts_inputs = flow/cts.tcl flow/post_cts.tcl flow/delay_trim.tcl flow/scan_reorder.tcl $(SDC)
 final_inputs = flow/final.tcl
 drt_inputs = flow/pre_route.tcl flow/route.tcl
-eco_inputs = flow/eco.tcl
+eco_inputs = flow/eco_extract.tcl flow/eco.tcl
 
 .PHONY: FORCE
 $(STAMPS)/%.inputs: FORCE
@@ -139,6 +139,7 @@ $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.inputs
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final.inputs $(STAMPS)/final.settings
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds

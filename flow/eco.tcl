@@ -21,9 +21,7 @@ set block [ord::get_db_block]
 # Without it the first run of this stage timed the routed third gating round on the
 # estimates of the stage before, and read hold at -76.6 ps on 2,348 endpoints and setup at
 # +116.6 ps, where the extraction gives -7.9 ps on 14 and -41.6 ps (runs/eco_g3.rst).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_start.spef
+# The SPEF comes from flow/eco_extract.tcl, run in a session of its own.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
 }
@@ -44,18 +42,124 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
   exit
 }
 
-# Cells as routed
+# Cells and connections as routed
+# A cell's pins are recorded with their nets, since the setup repair also swaps the pins
+# of unchanged cells (11 on the third gating round), and a swapped pin's wire then ends on
+# the other net's pin.
+proc eco_cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+}
 set routed [dict create]
 foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set routed [$inst getName] [eco_cell_state $inst]
 }
+
+# The global router's layers and adjustments as in the flow's global route. Without them
+# the first repair branch's incremental global route ran on the router's defaults.
+source $::env(FASTROUTE_TCL)
+
+# Fill out, and the global router follows every change from here
+remove_fillers
+global_route -start_incremental
+
+# Clock nets over the clock-pin slew limit
+# On the routed third gating round two upper nets of the tree missed the 60 ps limit at
+# every pin: clknet_0_u_ring.lane_clk, where one BUFx16f drives sixteen BUFx16f over
+# about 100 um of wire (93 ps at TT, 98 ps at SS), and the net above the leaves of
+# u_cdc.table_clk (up to 75 ps). The wire's resistance sets these slews, so a larger driver
+# does not help. Each such net whose loads are all tree cells gets one BUFx8 for every
+# group of at most four loads, placed at the group's centre, which puts the same extra
+# stage on every branch of the net. A net with register or macro loads is left for the
+# clock slew check to report.
+set clock_limit 60.0
+set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+proc eco_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index $index $keyed] {
+    lappend sorted [lindex $entry 0]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [eco_groups [lrange $sorted $half end] $size]]
+}
+set split_nets 0
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set worst 0.0
+  set tree_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    set pin [get_pins [$iterm getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set tree_only 0
+    }
+  }
+  if {$worst <= $clock_limit} {
+    continue
+  }
+  if {!$tree_only || [llength $loads] < 2} {
+    puts [format "ECO: clock net %s reaches %.1f ps and has register or macro loads, left as built" [$net getName] $worst]
+    continue
+  }
+  set groups [eco_groups $loads 4]
+  puts [format "ECO: clock net %s reaches %.1f ps at %d loads, %d groups" [$net getName] $worst [llength $loads] [llength $groups]]
+  incr split_nets
+  foreach group $groups {
+    set name "eco_clkbuf_${clock_buffers}"
+    incr clock_buffers
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+}
+puts "ECO: $split_nets clock nets split with $clock_buffers buffers"
 
 # Slew and capacitance first. On the global-route database 54 slew violations on long
 # nets accounted for 140 ps of the worst setup slack (runs/release.rst).
-remove_fillers
-global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin 3 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Only new and resized cells move in legalisation, so that few routed nets are touched.
@@ -76,17 +180,37 @@ foreach inst $unchanged {
 }
 
 # Nets whose pins changed or moved lose their wires, and are routed again.
+# A cell that is new, resized, moved or reconnected touches the nets on its pins now and
+# the nets it had as routed; a removed cell touches the nets it had.
 set touched [dict create]
+proc eco_touch {name} {
+  upvar touched touched
+  set net [[ord::get_db_block] findNet $name]
+  if {$name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+    dict set touched $name $net
+  }
+}
+set present [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set present $name 1
+  set now [eco_cell_state $inst]
   if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  foreach {pin net} [lindex $now end] {
+    eco_touch $net
+  }
+  if {[dict exists $routed $name]} {
+    foreach {pin net} [lindex [dict get $routed $name] end] {
+      eco_touch $net
+    }
+  }
+}
+dict for {name state} $routed {
+  if {![dict exists $present $name]} {
+    foreach {pin net} [lindex $state end] {
+      eco_touch $net
     }
   }
 }
@@ -98,6 +222,13 @@ foreach net [dict values $touched] {
 }
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
+# Checkpoint for diagnosis and restart: repaired, legalised, touched wires removed
+orfs_write_db $::env(RESULTS_DIR)/5_eco_repaired.odb
+set touched_file [open $::env(RESULTS_DIR)/5_eco_touched.txt w]
+foreach {name net} $touched {
+  puts $touched_file "$name [llength [$net getITerms]]"
+}
+close $touched_file
 
 # Detailed routing of the touched nets, in steps as in the routing stage
 # A plain detailed_route on a routed design runs its first three iterations in the
@@ -112,6 +243,7 @@ foreach costs {{8 32 16} {16 64 32} {32 128 64}} {
     lappend steps [list 14 $offset 8 {*}$costs 0.95 0 false]
   }
 }
+set_thread_count $::env(NUM_CORES)
 detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 foreach step $steps {
   set step_start [clock seconds]
@@ -127,11 +259,23 @@ if {$violations != 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_eco_unrouted.odb
   error "ECO: $violations routing violations remain after the last step"
 }
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
+if {$antenna_nets != 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_eco_antenna.odb
+  error "ECO: check_antennas reports $antenna_nets nets"
+}
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Timing after the ECO
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Timing after the ECO, extracted after the database is written
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route.spef
 foreach corner $::env(CORNERS) {
@@ -141,6 +285,4 @@ puts "After the ECO:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+puts "ECO after: slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"

@@ -76,8 +76,48 @@ a third of the way through (single-net markers on M2 and M3, with "marker bloat"
 warnings) and was stopped. The same sequence on routed window A (five BUFx2 swapped to
 BUFx4, cells locked around legalisation, wires of the touched nets removed, incremental
 global route, then the incremental step) ended with no marker in 757 s on eight threads,
-so the cause on the block is not found yet. The window had no fill cells to remove and
-no cells inserted by the repair, which are the differences to test first.
+which left the cause on the block open at that point.
+
+Cause of the marker explosion
+-----------------------------
+
+The stage was run again with the global router's layer settings sourced and pin swaps
+counted as touched (1,019 nets), and the incremental pass again reported 1,345,257
+markers at 30%. None of the nets named in its warnings was among the touched nets. They
+were buffered nets of earlier repairs, such as ``net22670`` (a BUFx5 driving 55
+scan-enable pins), and the markers sat on 18 x 36 nm pads on M2 and M3. Cropped windows of 35 x 34 um
+(x 25 to 60 um, y 55 to 89 um) with one incremental step on 7 to 14 threads then
+separated the candidates:
+
+.. list-table:: Incremental step on a cropped window (markers more than 2 um inside the window)
+   :header-rows: 1
+
+   * - Window cut from
+     - Markers in all
+     - Inside
+   * - the routed database, fill removed
+     - 5,761
+     - 0
+   * - the routed database before fill
+     - 5,761
+     - 0
+   * - the routed database, fill kept
+     - 5,761
+     - 0
+   * - the ECO's repaired database
+     - 175,326 at 80%, stopped
+     - many
+   * - the routed database, extracted in the same session first
+     - 138,401 at 60%, stopped
+     - many
+
+The 5,761 markers of the clean windows are all Min Area on M1 and M2 at wires cut by the
+window's edge. Reloading a routed database, removing fill, the repair's new cells and
+the touched nets are therefore not the cause. ``extract_parasitics`` is: it rewrites the
+wires it reads, and a detailed route in the same session then finds Min Area markers on
+nets that nothing else changed. The ECO stage now extracts in a session of its own
+(``flow/eco_extract.tcl``), reads that SPEF, and writes its database before the closing
+extraction.
 
 Not run on this database: sign-off's slack check, and a reading in shift mode on its
 own (the flow's constraints leave ``scan_en`` and ``test_mode`` free, so shift hops are
