@@ -952,6 +952,14 @@ input of a buffer on one of two trunk nets on which one BUFx16f drives 15 or 16 
 in the ring manager's lane-register subtree (``u_ring.lane_clk``) and the table copy of
 ``pq_cdc`` (``u_cdc.table_clk``). The shift mode and FF were not read on route_g3.
 
+Those slews come from the wire, about 100 um of it on the lane net, so a larger driver
+does not help. The ECO stage on the routed database therefore splits every clock net
+that misses 60 ps at SS and drives only tree cells: each group of at most four loads,
+found by halving the net's loads along its longer side, gets a BUFx8 at its centre. On
+route_g3 that split the two nets above with four buffers each, which puts the same
+extra stage on every branch of each net, and the stage's timing repair and second route
+follow it (record "ECO check of the routed third gating round").
+
 The block is one flat level, so sign-off's timing of it is already the flat timing of
 the whole design, and no partition timing views are used.
 

@@ -191,6 +191,7 @@ proc eco_touch {name} {
   }
 }
 set present [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set present $name 1
@@ -198,6 +199,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
     continue
   }
+  lappend changed $inst
   foreach {pin net} [lindex $now end] {
     eco_touch $net
   }
@@ -214,6 +216,71 @@ dict for {name state} $routed {
     }
   }
 }
+set own_nets [dict size $touched]
+
+# Neighbours of changed cells
+# A cell placed or resized beside an unchanged one can leave one of that cell's pins
+# without an access point. The second route then stopped with DRT-1231 on such a pin
+# (the SE pin of engine_eval_marker[37]) 88 minutes in, on a net that the ECO had not
+# touched. Every cell within 1 um of a changed cell in the same rows therefore has its
+# nets routed again as well.
+set reach [ord::microns_to_dbu 1.0]
+set bin_width [ord::microns_to_dbu 5.0]
+set row_height [ord::microns_to_dbu 0.27]
+proc eco_bins {x_low x_high y_low y_high} {
+  global bin_width row_height
+  set bins {}
+  for {set row [expr {$y_low / $row_height}]} {$row * $row_height < $y_high} {incr row} {
+    for {set column [expr {$x_low / $bin_width}]} {$column <= $x_high / $bin_width} {incr column} {
+      lappend bins "$column,$row"
+    }
+  }
+  return $bins
+}
+set zones [dict create]
+set changed_names [dict create]
+foreach inst $changed {
+  dict set changed_names [$inst getName] 1
+  set box [$inst getBBox]
+  set zone [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] [$box yMin] [$box yMax]]
+  foreach key [eco_bins {*}$zone] {
+    dict lappend zones $key $zone
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[dict exists $changed_names [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set near 0
+  foreach key [eco_bins [$box xMin] [$box xMax] [$box yMin] [$box yMax]] {
+    if {![dict exists $zones $key]} {
+      continue
+    }
+    foreach zone [dict get $zones $key] {
+      lassign $zone x_low x_high y_low y_high
+      if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      break
+    }
+  }
+  if {$near} {
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        eco_touch [$net getName]
+      }
+    }
+  }
+}
+puts "ECO: $neighbours cells beside changed ones add [expr {[dict size $touched] - $own_nets}] nets"
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
