@@ -136,3 +136,29 @@ Also on the routed database before the ECO::
 
   SCAN_SHIFT PASS: 16 chains, 15246 flops and 388 lockup latches, each pattern out after exactly its length in 1127 shift cycles at 100 MHz
   FOURSTATE PASS (netlist build/flow/results/asap7/pondweed_qm/base/1_2_yosys.v): 0 unknown samples of enq_ready, deq_valid, HREADYOUT, HRESP, scan_out in 800 core and 445 fabric cycles after both resets (64 ns), enq_ready high from cycle 261
+
+Second route after the extraction fix
+-------------------------------------
+
+With the extraction in its own session, the stage's check read the same figures as
+before (setup -41.6 ps, hold -7.9 ps, 109 slew violations). It split the two clock nets
+over 60 ps (``clknet_0_u_ring.lane_clk`` at 98.4 ps and
+``clknet_2_1__leaf_u_cdc.table_clk`` at 74.7 ps, four BUFx8 each), repaired slew on 13
+nets, setup with 129 resized cells and 11 pin swaps (+3.1 ps against the 3 ps margin in
+its own reading) and hold with 65 buffers (+5.0 ps), and left 1,146 nets to route again.
+The incremental pass then behaved like a routing pass, not like the explosion above::
+
+  Completing 30% with 416 violations.
+  [INFO DRT-0199]   Number of violations = 1312.
+  ECO route: step {14 0 8 8 32 8 0.95 3 true} left 1312 violations in 3845 s
+
+The first repair step stopped 27 minutes in, after 948 markers at 30%::
+
+  [ERROR DRT-1231] Pin engine_eval_marker\[37\]$_DFFE_PP_/SE does not have access point
+
+That pin's cell was not changed and its net was not touched. A cell legalised or resized
+beside it had taken its access point, and the repair step, ripping up near a marker,
+needed the pin again. The stage now routes again the nets of every cell within 1 um of a
+changed cell in the same rows, which added 1,175 cells and 2,980 nets (4,126 nets in
+all).
+
