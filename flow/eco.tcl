@@ -156,6 +156,52 @@ foreach net [$block getNets] {
 }
 puts "ECO: $split_nets clock nets split with $clock_buffers buffers"
 
+# Ports that meet logic without a buffer
+# The scan stitching gates each scan_out with test_mode by an AND2 after the flow has
+# buffered its ports, and the hold repair left scan_in[8] straight on a flop's SI pin.
+# Sign-off's electrical check wants a buffer between every port and its logic, so each
+# such port gets a BUFx2 at its pin.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  set name "eco_portbuf_${port_buffers}"
+  incr port_buffers
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block "${name}_net"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  puts "ECO: port [$bterm getName] buffered by $name"
+}
+puts "ECO: $port_buffers ports buffered"
+
 # Slew and capacitance first. On the global-route database 54 slew violations on long
 # nets accounted for 140 ps of the worst setup slack (runs/release.rst).
 repair_design -verbose

@@ -162,3 +162,10 @@ needed the pin again. The stage now routes again the nets of every cell within 1
 changed cell in the same rows, which added 1,175 cells and 2,980 nets (4,126 nets in
 all).
 
+
+The whole sign-off run on route_g3 (``runs/signoff_g3.rst``) then found 17 ports that meet
+logic without a buffer: the sixteen ``scan_out`` ports, each driven by the AND2 that
+gates it with ``test_mode``, and ``scan_in[8]``, which the hold repair left on a flop's
+SI pin. The stage now puts a BUFx2 at each such port before its repair. A dry run of that
+step on route_g3's final database (no write) buffered exactly those 17 ports. The stage
+with both additions has not yet run to the end on the block.
