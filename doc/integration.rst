@@ -8,9 +8,12 @@ of its pipe. This note gives the top level what it needs to place, connect, time
 and power the block. What the ports mean and how they behave is in the interface
 document, and the design itself is in the specification.
 
-The block is **not signed off**. Every figure below that comes from a layout is from
-the third release run (routed database of the flow at the RTL of commit 4fcef90),
-whose sign-off run failed on the items listed under Open items.
+The block is **not signed off**. The power and IR figures below are from the routed
+third gating round (route_g3), whose whole sign-off run is recorded in the run record
+"Whole sign-off run on the routed third gating round". The views, pins, clock
+arrivals and port budgets below are still those of the third release run (routed
+database of the flow at the RTL of commit 4fcef90), because the views have not been
+built again since; the pins and the outline have not changed.
 
 Views
 -----
@@ -299,9 +302,9 @@ The specification's limit is 3% static drop on each rail at 1.25 times full-load
 power, which is 2.4% at full-load power. In a hierarchy the drops add, so the block
 and the path above its straps share that limit. Sign-off fed the block at the
 straps under each bump (three points on each of the two straps under a pad, 42
-points a rail) as ideal sources, and read at full load (50.6 mW at TT) a drop of
-1.58% on VDD (11.1 mV) and 1.48% on VSS. That leaves 0.82% of the 0.7 V supply on
-VDD and 0.92% on VSS at full load, about 5.7 mV and 6.4 mV, for the bumps,
+points a rail) as ideal sources, and read on route_g3 at full load (45.8 mW at
+TT) a drop of 1.28% on VDD (8.96 mV) and 1.29% on VSS (9.02 mV). That leaves 1.12% of
+the 0.7 V supply on VDD and 1.11% on VSS at full load, about 7.8 mV each, for the bumps,
 redistribution layer and package above the block.
 
 Power at the three workloads
@@ -311,8 +314,8 @@ The three reports come from the testbench's own workloads (``workload``, ``parti
 and ``idle``) run on the routed netlist, with the SPEF of the flow's final stage, at
 TT. Full load is all sixteen members at line rate with a failover in progress,
 partial load is four members at line rate without a rebalance, and idle has every
-member up, no traffic and the bus quiet. These figures are from the third release
-run.
+member up, no traffic and the bus quiet. These figures are from the routed third
+gating round (route_g3), the block's newest routed database, before its ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -325,36 +328,33 @@ run.
      - Macros (Liberty)
      - Standard cells against full load
    * - full load
-     - 21.10 mW
-     - 4.27 mW
-     - 6.20 mW
-     - 10.63 mW
-     - 10.12 mW
+     - 16.78 mW
+     - 3.70 mW
+     - 5.77 mW
+     - 7.31 mW
+     - 10.07 mW
      -
    * - partial load
-     - 12.19 mW
-     - 2.63 mW
-     - 2.13 mW
-     - 7.43 mW
-     - 3.85 mW
-     - 57.8% (limit 40%)
+     - 6.95 mW
+     - 1.43 mW
+     - 1.91 mW
+     - 3.61 mW
+     - 3.70 mW
+     - 41.4% (limit 40%)
    * - idle
-     - 7.27 mW
-     - 1.67 mW
-     - 0.24 mW
-     - 5.36 mW
-     - 1.70 mW
-     - 34.5% (limit 15%)
+     - 2.17 mW
+     - 0.28 mW
+     - 0.07 mW
+     - 1.82 mW
+     - 1.55 mW
+     - 12.9% (limit 15%)
 
-The two ratios are not met. The clock is most of the idle power, because in that RTL
-the bank arbiters and the crossing ran on the free clock and the ring manager's gate
-opened on every relink wake. The RTL has since gated them, and at the tree stage of
-the second closure trial the ratios are 17.0% and 51.0% (run record "Second closure
-trial"); the routed figures of that RTL are not measured yet. The macro column is the macros' own Liberty power. Sign-off's
-power check reports 30.2 mW for the macros and 50.6 mW in all at full load. Its
-macro figure matches the Liberty's 10.1 mW plus the specification's IR figures for
-the twelve macros (2.0 mW for each 1R1W and 1.5 mW for each single-port macro, 20 mW
-in all). The supply and the IR budget should be planned on the 50.6 mW.
+Idle is within its limit and partial load is 1.4 points over. A quarter of partial
+load is clock that runs in every cycle (the tree above the clock gates, the free core
+clock and the fabric side). The macro column is the macros' own Liberty power. Sign-off's
+power check adds the specification's IR figures for the twelve macros (2.0 mW for each
+1R1W and 1.5 mW for each single-port macro, 20 mW
+in all) to the Liberty's figure. The supply and the IR budget should be planned on sign-off's full-load total, 45.8 mW.
 
 Scan
 ----
@@ -411,20 +411,16 @@ real memories replace them.
 Open items
 ----------
 
-The block has not passed sign-off. Its open items, from the sign-off run of the
-third release run, are:
+The block has not passed sign-off. Its open items, from the whole sign-off run on
+route_g3, are:
 
-- Detailed routing stopped after its first pass with 43,846 violations, so routing,
-  DRC and LVS (2,386 shorts) fail.
-- Setup misses by 783 ps at SS and hold by 122 ps at FF in the routed design, with
-  pulse width, port skew (113 ps against 55.6 ps), clock slew (667 ps against 60 ps)
-  and 612 pins over the slew limit, most of them in the channels between the macros
-  near the enqueue port. The timing models reflect this layout, and their enqueue
-  arcs will change when the timing is closed.
-- The idle and partial-load power ratios are 34.5% and 57.8% against 15% and 40%
-  (17.0% and 51.0% at the tree stage with the new clock gates).
+- Setup misses by 41.6 ps at SS on 659 endpoints and hold by 7.9 ps at FF on 14, and
+  100 pins are over the 320 ps slew limit at SS. Routing, DRC and LVS pass.
+- Port skew is 65.2 ps at SS against 55.6 ps, on 150 of 1,730 port registers.
+- The sixteen ``scan_out`` ports and ``scan_in[8]`` meet logic without a port buffer.
+- Partial-load power is 41.4% of full load against 40% (idle 12.9%, within 15%).
 - The enqueue and dequeue intervals are 2.007 and 2.005 cycles against at most 2.0.
-- The block has about 105,000 cells against the planned 50,000.
+- The block has 97,549 standard cells against the planned 50,000.
 
 Fixing any of these will change the netlist, the timing models, the SPEF and the
 power reports. The outline is frozen at 370 x 92.5 um.

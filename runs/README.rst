@@ -507,20 +507,20 @@ beside this file give the cause and fix for the runs that decided something.
    * - route_g3
      - third gating round
      - 370 x 92.5
-     - detailed route to zero violations in five steps (4 h 49 min, 57.5 CPU h, 15 threads), fill; ECO check (``eco_g3.rst``)
-     - not read
-     - -41.6 (SS, extracted, 659 endpoints)
+     - detailed route to zero violations in five steps (4 h 49 min, 57.5 CPU h, 15 threads), fill, final stage and GDS, whole sign-off run (SIGNOFF FAIL on three stale pending rows, ``signoff_g3.rst``); ECO stage not finished (``eco_g3.rst``)
+     - 97,549
+     - -41.6 (SS, sign-off, 659 endpoints)
      - -7.35
      - -7.9 (FF, 14 endpoints, extracted)
      - 0 (global)
-     - 0 (router), sign-off's deck not run
+     - 0 (router); sign-off: routing, DRC (74 windows) and LVS pass (``signoff_g3.rst``)
      - 18,747 with the macros (57% of the core)
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by
-``signoff run --record`` (the third release run), which later whole runs are compared
-with. The RTL column names the working tree at that time, because the RTL changed under the
+``signoff run --record`` (route_g3, the record "Whole sign-off run on the routed third
+gating round"), which later whole runs are compared with. The RTL column names the working tree at that time, because the RTL changed under the
 runs during the trial. Synthesis counts and the engine sizing are in
-``sizing.rst``. The picture in the README is the third release run's GDS (``release3.png``); ``placement.png`` is the ``final`` run's placement. Its worst path is the
+``sizing.rst``. The picture in the README is route_g3's routed database (``route_g3.png``); ``release3.png`` is the third release run's GDS; ``placement.png`` is the ``final`` run's placement. Its worst path is the
 failover mask lookup into ``u_enqueue.e4_mask`` (785 failing endpoints). The ``rtl`` runs that
 closed the core clock at placement are described in the record "Core clock closure at placement".
 
