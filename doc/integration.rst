@@ -8,12 +8,13 @@ of its pipe. This note gives the top level what it needs to place, connect, time
 and power the block. What the ports mean and how they behave is in the interface
 document, and the design itself is in the specification.
 
-The block is **not signed off**. The power and IR figures below are from the routed
-third gating round (route_g3), whose whole sign-off run is recorded in the run record
-"Whole sign-off run on the routed third gating round". The views, pins, clock
-arrivals and port budgets below are still those of the third release run (routed
-database of the flow at the RTL of commit 4fcef90), because the views have not been
-built again since; the pins and the outline have not changed.
+The block is **not signed off**. Every figure below is from the routed third gating
+round (route_g3), whose whole sign-off run is recorded in the run record "Whole
+sign-off run on the routed third gating round", and the views were built from that
+database by ``make handoff`` on the tree of commit 262d4fc, with sign-off's extraction
+and the power-ratio check's reports of the same database. Its ECO stage, which the
+next views will come from, had not finished a routed database when they were built.
+The pins and the outline are those of every routed run since the outline was frozen.
 
 Views
 -----
@@ -54,7 +55,8 @@ constraints. The clock-to-output and setup arcs include the block's clock insert
 delay from its clock pins.
 
 Each clock-to-output arc of a model holds the latest delay only, so the model gives
-the top an earliest clock-to-output that is up to 124 ps too late at SS. Hold
+the top an earliest clock-to-output that is up to 121 ps too late at SS (the
+read-back of route_g3's views: 120.7 ps on the AHB-Lite outputs). Hold
 at the top's registers that the block's outputs reach must therefore be timed with
 the netlist and SPEF, not with the models. The models are for the functional mode,
 and shift mode is timed with the netlist.
@@ -152,8 +154,8 @@ Port budgets
 A budget is the external delay that the top may use on each side of the pin. It is
 counted from the mean clock arrival at the block's registers of that clock, not
 from the clock pin. The block's constraints name the register whose arrival is
-nearest that mean at each corner. In the third release run the mean arrivals,
-measured from the clock pins, are:
+nearest that mean at each corner. On route_g3 the mean arrivals at the port
+registers, measured from the clock pins as sign-off reads them, are:
 
 .. list-table::
    :header-rows: 1
@@ -163,16 +165,18 @@ measured from the clock pins, are:
      - TT
      - FF
    * - ``core_clk``
-     - 522.2 ps
-     - 401.2 ps
-     - 334.4 ps
+     - 497.3 ps
+     - 371.2 ps
+     - 300.8 ps
    * - ``fabric_clk``
-     - 292.5 ps
-     - 219.0 ps
-     - 179.0 ps
+     - 281.1 ps
+     - 210.7 ps
+     - 171.5 ps
 
-For example, an input of the enqueue port must settle at the pin by 522.2 + 450 =
-972 ps after the ``core_clk`` edge at the pin, at SS. The top's clock
+For example, an input of the enqueue port must settle at the pin by 497.3 + 450 =
+947 ps after the ``core_clk`` edge at the pin, at SS. The latest port register of
+``core_clk`` (in member 10) arrives 65.2 ps after that mean at SS, more than the
+55.6 ps that the specification allows (see Open items). The top's clock
 tree has to match the block's insertion delay, which the timing models give in
 their clock arcs.
 
@@ -373,17 +377,19 @@ invert the pattern.
      - Inverting
    * - 0 to 12
      - ``core_clk``
-     - 1,001 or 1,002
-     - 0, 2, 5, 7 and 10
+     - 990 to 1,031
+     - 0, 2, 3, 7 and 9
    * - 13 to 15
      - ``fabric_clk``
-     - 725
-     - all three
+     - 723 or 724
+     - 13
 
-A full load of the chains takes 1,002 shift cycles, about 10 us at 100 MHz. Chain n
-runs from ``scan_in[n]`` to ``scan_out[n]``. The chain lengths and inversions are
-those of the third release run's database, where a shift simulation passed each
-pattern through every chain.
+A full load of the chains takes 1,031 shift cycles, about 10.3 us at 100 MHz. Chain n
+runs from ``scan_in[n]`` to ``scan_out[n]``; its length is 1,001, 1,008, 991, 1,031,
+1,004, 996, 1,008, 1,023, 990, 1,005, 1,006, 1,006, 1,006, 723, 724 and 724 for n = 0
+to 15. The chain lengths and inversions are those of route_g3, where the project's
+scan-shift check passed a pattern through every chain of the routed netlist
+(15,246 flops and 388 lockup latches).
 
 Memory self-test
 ----------------
