@@ -525,7 +525,8 @@ failover mask lookup into ``u_enqueue.e4_mask`` (785 failing endpoints). The ``r
 closed the core clock at placement are described in the record "Core clock closure at placement".
 
 The record "Hand-off views of the third release run" covers the views that ``make handoff``
-built from that run's routed database and how each of them read back.
+built from that run's routed database and how each of them read back, and the record
+"Hand-off views of route_g3" the same for route_g3 (``HANDOFF_CHECK PASS``).
 
 The record "Gate duty at RTL" is not a flow run. It gives each clock gate's duty in RTL
 simulation before and after the stage gates and the stopped sweep, from
