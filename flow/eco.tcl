@@ -156,6 +156,212 @@ foreach net [$block getNets] {
 }
 puts "ECO: $split_nets clock nets split with $clock_buffers buffers"
 
+# Registers at the ports near their clock's mean arrival
+# Sign-off wants each register at a port within 5% of the period of the mean clock
+# arrival of its clock's port registers (55.6 ps for core_clk). On the routed third gating
+# round at SS 150 of the 1,730 core_clk port registers missed it, all late: members 9 and
+# 10 and 20 of their deq_data output registers at 553 to 562 ps against a mean of 497 ps.
+# The tree builder balanced their leaf against deeper branches with a chain of BUFx16f
+# delay buffers (delaybuf_165 and delaybuf_166, 22 ps each) that serves only the insert
+# gate of the enqueue unit and the gates of members 9 and 10. A delay buffer of the tree
+# above late port registers is taken out, and its loads go to its input net, when every
+# port register below it stays inside the window after the loss of its delay. The one
+# nearest the registers is taken first, and the arrivals are read again after each.
+# Read on route_g3 with sign-off's SS extraction (and no repair after it), the step took
+# out delaybuf_166, delaybuf_29 and delaybuf_165 and left no port register outside the
+# window; setup stayed at -41.6 ps and the worst hold at SS went from 11.8 to 9.2 ps.
+# The ports that sign-off leaves out of the window are left out here too: the resets,
+# which reach their synchronisers and asynchronous pins, test_mode and scan_en, which are
+# static in function, and the scan ports, which are used only in shift.
+proc eco_port_registers {block} {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [regexp {^(core_clk|fabric_clk|core_rst_n|fabric_rst_n|test_mode|scan_en|scan_in|scan_out)} $name]} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set seen [dict create]
+    set todo [list $net]
+    while {[llength $todo]} {
+      set todo [lassign $todo net]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+          if {![regexp {^ICG} [$master getName]] && [$inst findITerm CLK] ne "NULL"} {
+            dict set registers [$inst getName] $inst
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next ne "NULL" && [$next getSigType] ni {POWER GROUND}
+              && ($input ? [$other isOutputSignal] : [$other isInputSignal])} {
+            lappend todo $next
+          }
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+# The clock path of a clock pin, from the pin up to the port: the cells that drive it.
+proc eco_clock_path {iterm} {
+  set path {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list "" $path]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      return [list [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : ""}] $path]
+    }
+    set inst [$driver getInst]
+    lappend path $inst
+    set iterm ""
+    foreach name {A CLK} {
+      set pin [$inst findITerm $name]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        set iterm $pin
+        break
+      }
+    }
+    if {$iterm eq ""} {
+      return [list "" $path]
+    }
+  }
+}
+# The step reads the late arrival of the slow corner with its derate, where sign-off
+# takes the mean of the early and the late arrival at each corner. With both corners
+# loaded the timer gives only the latest and the earliest over all of them, and the
+# earliest is the fast corner's. On route_g3 at SS the late arrival spreads about 7%
+# wider than sign-off's (604.0 against 562.5 ps at member 10's latest register, mean
+# about 530 against 497 ps), so the step aims 15 ps inside the window.
+proc eco_arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+set skew_clock core_clk
+set skew_window [expr {0.05 * [get_property [get_clocks $skew_clock] period]}]
+set skew_aim [expr {$skew_window - 15.0}]
+set skew_registers {}
+set skew_paths [dict create]
+foreach inst [eco_port_registers $block] {
+  lassign [eco_clock_path [$inst findITerm CLK]] root path
+  if {$root eq $skew_clock} {
+    lappend skew_registers $inst
+    dict set skew_paths [$inst getName] $path
+  }
+}
+proc eco_skew_state {} {
+  global skew_registers
+  set arrivals [dict create]
+  set sum 0.0
+  foreach inst $skew_registers {
+    set arrival [eco_arrival $inst CLK]
+    dict set arrivals [$inst getName] $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  return [list [expr {$sum / [llength $skew_registers]}] $arrivals]
+}
+lassign [eco_skew_state] mean arrivals
+set late 0
+dict for {name arrival} $arrivals {
+  if {abs($arrival - $mean) > $skew_window} {
+    incr late
+  }
+}
+puts [format "ECO: %d %s port registers, mean arrival %.1f ps, %d outside %.1f ps" [llength $skew_registers] $skew_clock $mean $late $skew_window]
+set bypassed 0
+for {set round 0} {$round < 12} {incr round} {
+  lassign [eco_skew_state] mean arrivals
+  set worst ""
+  dict for {name arrival} $arrivals {
+    if {$arrival > $mean + $skew_aim && ($worst eq "" || $arrival > [dict get $arrivals $worst])} {
+      set worst $name
+    }
+  }
+  if {$worst eq ""} {
+    break
+  }
+  set chosen ""
+  foreach cell [dict get $skew_paths $worst] {
+    if {![string match delaybuf_* [$cell getName]] || [$cell getMaster] eq "NULL"} {
+      continue
+    }
+    set gain [expr {[eco_arrival $cell Y] - [eco_arrival $cell A]}]
+    set low 1e9
+    dict for {name path} $skew_paths {
+      if {[lsearch -exact $path $cell] >= 0} {
+        set low [expr {min($low, [dict get $arrivals $name] - $gain)}]
+      }
+    }
+    if {$low >= $mean - $skew_aim} {
+      set chosen $cell
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    puts [format "ECO: %s at %.1f ps has no delay buffer that can go" $worst [dict get $arrivals $worst]]
+    break
+  }
+  set input [[$chosen findITerm A] getNet]
+  set output [[$chosen findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  puts [format "ECO: %s taken out above %s (%.1f ps), %d loads to %s" [$chosen getName] $worst \
+    [dict get $arrivals $worst] [llength $loads] [$input getName]]
+  set chosen_name [$chosen getName]
+  [$chosen findITerm A] disconnect
+  [$chosen findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $chosen
+  odb::dbNet_destroy $output
+  dict for {name path} $skew_paths {
+    set at [lsearch -exact $path $chosen]
+    if {$at >= 0} {
+      dict set skew_paths $name [lreplace $path $at $at]
+    }
+  }
+  incr bypassed
+}
+lassign [eco_skew_state] mean arrivals
+set late 0
+set spread_low 1e9
+set spread_high -1e9
+dict for {name arrival} $arrivals {
+  if {abs($arrival - $mean) > $skew_window} {
+    incr late
+  }
+  set spread_low [expr {min($spread_low, $arrival)}]
+  set spread_high [expr {max($spread_high, $arrival)}]
+}
+puts [format "ECO: %d delay buffers taken out; mean arrival %.1f ps, %.1f to %.1f ps, %d outside %.1f ps" \
+  $bypassed $mean $spread_low $spread_high $late $skew_window]
+
 # Ports that meet logic without a buffer
 # The scan stitching gates each scan_out with test_mode by an AND2 after the flow has
 # buffered its ports, and the hold repair left scan_in[8] straight on a flop's SI pin.
