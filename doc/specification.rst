@@ -960,6 +960,19 @@ route_g3 that split the two nets above with four buffers each, which puts the sa
 extra stage on every branch of each net, and the stage's timing repair and second route
 follow it (record "ECO check of the routed third gating round").
 
+The registers at the ports must arrive within 5% of the period (55.6 ps) of their clock's
+mean arrival at its port registers. In route_g3 at SS 150 of the 1,730 ``core_clk``
+port registers missed that, all of them late: members 9 and 10 and 20 of their
+``deq_data`` output registers, at up to 562.5 ps against a mean of 497.3 ps. The tree
+builder balanced their leaf (``clkbuf_leaf_12``) against deeper branches with two
+BUFx16f delay buffers of 22 ps each that serve only the gates of members 9 and 10 and
+the enqueue unit's insert gate. The ECO stage takes a delay buffer of the tree out above
+late port registers, nearest the registers first, when every port register below it
+stays inside the window, and reads the arrivals again after each. Read on route_g3's
+SS extraction without the repair that follows, it took out three delay buffers and
+left none outside the window; the stage's timing repair then meets the setup and hold
+that the earlier clock moves.
+
 The block is one flat level, so sign-off's timing of it is already the flat timing of
 the whole design, and no partition timing views are used.
 
