@@ -564,9 +564,25 @@ foreach costs {{8 32 16} {16 64 32} {32 128 64}} {
 }
 set_thread_count $::env(NUM_CORES)
 detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# A repair step can stop on DRT-1231 at a pin of an unchanged cell whose access points lie
+# outside the route box of the tile that rips its net up. Both ECO routes of route_g3 with
+# the neighbour rule stopped so in their first repair step (offset -4), at the SE pin of
+# engine_eval_marker[37], whose cell, neighbours and nets the ECO had not changed, and a
+# pin access run on the repaired database gives that pin its preferred access point. The
+# tiles of the next step lie on another grid, so a step that stops on DRT-1231 is logged
+# and the next step goes on from the routing as the stopped one left it (not yet seen on
+# the block). A fourth such stop, or any other error, ends the stage.
+set stopped_steps 0
+set violations -1
 foreach step $steps {
   set step_start [clock seconds]
-  drt::step_dr {*}$step
+  if {[catch {drt::step_dr {*}$step} message]} {
+    if {![string match "*1231*" $message] || [incr stopped_steps] > 3} {
+      error "ECO: step {$step} stopped: $message"
+    }
+    puts "ECO route: step {$step} stopped after [expr {[clock seconds] - $step_start}] s: $message"
+    continue
+  }
   set violations [detailed_route_num_drvs]
   puts "ECO route: step {$step} left $violations violations in [expr {[clock seconds] - $step_start}] s"
   if {$violations == 0} {
