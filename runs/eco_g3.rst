@@ -169,3 +169,59 @@ gates it with ``test_mode``, and ``scan_in[8]``, which the hold repair left on a
 SI pin. The stage now puts a BUFx2 at each such port before its repair. A dry run of that
 step on route_g3's final database (no write) buffered exactly those 17 ports. The stage
 with both additions has not yet run to the end on the block.
+
+Third route: port registers, port buffers and the neighbour rule
+----------------------------------------------------------------
+
+The next ECO run took in the step that takes delay buffers of the tree out above late
+port registers (specification, Clock tree). The first start of this session, without
+that step, was stopped 31 minutes in, during its incremental pass, to take it in; it
+decided nothing. The run with it read the same check as before and then::
+
+  ECO: 2 clock nets split with 8 buffers
+  ECO: 1730 core_clk port registers, mean arrival 532.5 ps, 192 outside 55.6 ps
+  ECO: delaybuf_166_core_clk taken out above g_member\[10\].u_member.entry\[0\]\[52\]$_DFFE_PP_ (604.0 ps), 3 loads to delaynet_165_core_clk
+  ECO: delaybuf_29_core_clk taken out above g_member\[12\].u_member.entry\[1\]\[2\]$_DFFE_PP_ (579.7 ps), 2 loads to clknet_leaf_11_core_clk
+  ECO: delaybuf_165_core_clk taken out above g_member\[10\].u_member.entry\[0\]\[52\]$_DFFE_PP_ (577.4 ps), 3 loads to clknet_leaf_12_core_clk
+  ECO: 3 delay buffers taken out; mean arrival 523.4 ps, 488.4 to 575.0 ps, 0 outside 55.6 ps
+  ECO: 17 ports buffered
+  [INFO RSZ-0038] Inserted 13 buffers in 13 nets.
+  [INFO RSZ-0051] Resized 152 instances: 18 up, 0 up match, 0 down, 134 VT
+  [INFO RSZ-0043] Swapped pins on 11 instances.
+  [INFO RSZ-0032] Inserted 76 hold buffers.
+  ECO: 1366 cells beside changed ones add 3422 nets
+  ECO: 4750 nets to route again
+  ECO route: step {14 0 8 8 32 8 0.95 3 true} left 5106 violations in 4031 s
+
+The arrivals are the step's own reading, the late arrival at SS, which spreads about 7%
+wider than sign-off's mean of the early and late arrival (604.0 against 562.5 ps at
+member 10's latest register). The setup repair ended at +3.1 ps against its 3 ps margin
+and the hold repair at +5.0 ps, in the stage's reading with the extraction of the routed
+database and no parasitics on the changed nets. The incremental pass left 5,106 markers,
+four times the 1,312 of the run before it, which routed 1,146 nets against 4,750 here:
+
+.. code-block:: text
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    175      0     51      0     38      0     21      0
+  EOL                  0     53      0     58      0     38      0     16      0     11      0      3
+  Metal Spacing        0     71      0    137      0     29      0     46      0    132      0     13
+  Recheck              7    960      0    631      0    270      0     59      0     36      0      2
+  Short                0    235     26    359     10    355      8     28      8    126      1     12
+  eolKeepOut           0    348      0    229      0    365      0     78      0     51      0      9
+
+The first repair step (offset -4) then stopped 24 minutes in, exactly as in the run
+before the neighbour rule::
+
+  [ERROR DRT-1231] Pin engine_eval_marker\[37\]$_DFFE_PP_/SE does not have access point
+
+The neighbour rule was therefore not the cause. The cell (an SDFHx1 at x 331.668, y
+22.95 um) is unchanged, no standard cell within 3 um of it changed (the ECO database
+differs from the routed one there only by the removed fill), and none of its five
+signal nets is among the 4,750 touched. ``pin_access`` run on the repaired database and
+on the routed one (fill removed) gives each of its pins, SE among them, a preferred
+access point. In the router's source the error is raised when none of a pin's access
+points lies inside the route box of the tile that takes its net, so the pin is met at a
+tile edge of the offset -4 grid when a repair rips up its net. The stage now logs a step
+that stops on DRT-1231 and goes on with the next step, on another grid; a fourth such
+stop or any other error still ends it. The run was stopped at 50% of the failed step.
