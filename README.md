@@ -28,14 +28,20 @@ is setup by 41.6 ps at SS and hold by 7.9 ps at FF, 100 pins over the slew limit
 interval goals. The gate-level bench passes on the final netlist (24 of 24 items).
 The targets table below gives that run's figures unless a row names another run.
 
-The ECO stage (`flow/eco.tcl`) that repairs the slack, slew and port-buffer misses on the
-routed database has run its repair on route_g3 but has not yet finished a second route
-(`runs/eco_g3.rst`). Two causes were found and fixed on the way. Extraction in the ECO
-session rewrote the routed wires, so its second route found 1.35 million Min Area
-markers on untouched nets; the stage now extracts in a session of its own. Its next
-route stopped on a pin that a legalised neighbour had left without an access point
-(DRT-1231); the nets of every cell within 1 um of a changed cell are now routed again
-too.
+The ECO stage (`flow/eco.tcl`) that repairs the slack, slew, port-buffer and port-skew
+misses on the routed database has not yet finished a second route (`runs/eco_g3.rst`).
+Three causes were found and fixed on the way. Extraction in the ECO session rewrote the
+routed wires, so its second route found 1.35 million Min Area markers on untouched nets;
+the stage now extracts in a session of its own. Its next two routes stopped in their
+first repair step on DRT-1231 at the same pin of an unchanged cell (`engine_eval_marker[37]`
+SE), once before and once after a rule that routes again the nets of every cell within
+1 um of a changed one. That pin has its access point, and the router raises the error
+when none of a pin's access points lies inside the tile that rips its net up, so a step
+that stops so is now logged and the next step, on another grid, goes on. The stage also
+takes delay buffers of the clock tree out above late port registers: on route_g3 it took
+out three and left no port register outside the 55.6 ps window in its own reading, with
+setup repaired to +3.1 ps and hold to +5.0 ps before the route. The run with the DRT-1231
+rule was started on commit d97cf4f and had not finished when this README was written.
 
 Since the third release run (SIGNOFF FAIL, `runs/release3.rst`) the design has had three
 rounds of RTL changes for the power-ratio check (clock gates on the bank arbiters, the
@@ -114,11 +120,16 @@ the clock slew are the project's own checks):
   -7.9 ps at FF on 14, 100 pins over the slew limit at SS and 17 scan ports without a
   buffer. The ECO stage repairs these on the routed database; its repair met setup and
   hold in its own reading (+3.1 ps, +5.0 ps), but its second route has not finished yet
-  (`runs/eco_g3.rst`). The next step is that route, then `make eco` to GDS and a whole
-  sign-off run on the result.
+  (`runs/eco_g3.rst`: three routes, one stopped by extraction in the session and two by
+  DRT-1231 at an untouched pin). The next step is that route, then `make eco` to GDS and
+  a whole sign-off run on the result.
 - Port skew: 65.2 ps at SS against 55.6, 150 of 1,730 port registers, the worst in the
   member schedulers' output registers. The flow leaves port-register balance to the tree
-  builder, and the core domain spreads over 236 ps at SS. Not yet repaired.
+  builder, and the core domain spreads over 236 ps at SS. The cause in route_g3 is two
+  BUFx16f delay buffers that the tree builder put above the gates of members 9 and 10 and
+  a third above member 12's leaf. The ECO stage now takes such delay buffers out while
+  every port register below stays in the window; in its own reading of route_g3 that left
+  none outside, but no routed database with it has been signed off yet.
 - Clock slew (own check, every pin of the tree): 17 pins over 60 ps at TT on route_g3,
   all buffer inputs on two trunk nets where one BUFx16f drives 15 or 16 buffers over
   about 100 um of wire (worst 93.3 ps). Sign-off's clock slew item passes. The ECO stage
@@ -144,8 +155,9 @@ the clock slew are the project's own checks):
 - `make signoff` as one unbroken command from a clean checkout has not been run, and
   does not fit one working session: routing alone took 4 h 49 min on fifteen threads and
   the ECO stage's route about another two hours. Release 1.0 is not declared.
-- Hand-off views: `make handoff` last ran on the third release run's database; the views
-  of route_g3 or of its ECO result have not been built.
+- Hand-off views: `make handoff` ran on route_g3 and its read-back passed
+  (`runs/handoff_g3.rst`); the views of its ECO result have not been built. The
+  integration notes give route_g3's figures. `signoff run --release` has not been run.
 - The stopped relink sweep has a review of its own (design review rows S1 to S6), the
   rule stated exactly in the specification (Sweep), two copies of the relink protocol
   model with the sweep on the engines and its stop, and a longer `longstall` run. Rows S2
@@ -208,7 +220,7 @@ Verilog, KLayout and, outside CI, rumur for the protocol models.
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages to GDS, each rebuilt only when its inputs or its settings change; `route` stops within `ROUTE_BUDGET_MIN` into a partial database and resumes from it |
 | `make signoff` | the ECO stage, the whole sign-off run on its result, `make own-checks` on the same results, then `make handoff` |
-| `make eco` | extraction in a session of its own, then the timing ECO on the routed database into the `_eco` variant (clock-net split, port buffers, slew, setup and hold repair, second route), then its final stage; its second route has not finished yet |
+| `make eco` | extraction in a session of its own, then the timing ECO on the routed database into the `_eco` variant (clock-net split, delay buffers out above late port registers, port buffers, slew, setup and hold repair, second route), then its final stage; its second route has not finished yet |
 | `make handoff` | GDS, netlist, SPEF, SDC, abstract LEF, a Liberty model for each corner and the power reports, then `make handoff-check` |
 | `make handoff-check` | reads the hand-off views back: LEF and GDS in KLayout, the models and the netlist with SPEF in sta |
 | `make bench` | sign-off's lock, design and bench checks |
