@@ -192,9 +192,10 @@ database, and the floorplan and scan rule check (`make check-floorplan FLOW_VARI
 The function checks and the flow run side by side. The mutant check is open at 24 of 30
 under its pending row, so the function run ends SIGNOFF PARTIAL. CI passed (4 passed,
 0 failed) in 1,728 s on 15 cores on a clean clone of commit 3344a14 with an empty HOME,
-beside the whole sign-off run of route_g3 on three jobs, and in 2,050 s on the landing
-of commit 262d4fc. The later commits change the ECO stage, which CI does not run, run
-records, documents and the README.
+beside the whole sign-off run of route_g3 on three jobs, in 2,050 s on the landing
+of commit 262d4fc, and in 2,148 s on a clean clone of commit 256c0b2 with an empty HOME,
+beside the ECO stage's detailed routing on fifteen threads. The later commits change
+run records, documents and the README.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the ECO stage on the
 routed database, the whole `signoff run signoff/pondweed_qm.toml` on its result, the
