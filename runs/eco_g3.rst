@@ -225,3 +225,28 @@ points lies inside the route box of the tile that takes its net, so the pin is m
 tile edge of the offset -4 grid when a repair rips up its net. The stage now logs a step
 that stops on DRT-1231 and goes on with the next step, on another grid; a fourth such
 stop or any other error still ends it. The run was stopped at 50% of the failed step.
+
+Fourth route: a step stopped by DRT-1231 and the next going on
+---------------------------------------------------------------
+
+The same stage with that rule (commit d97cf4f) repeated the third route's repair and
+pass exactly: the same three delay buffers, 13 slew buffers, 152 resized cells, 76 hold
+buffers and 4,750 nets, and 5,106 markers after the incremental pass, which took 4,559 s
+this time beside a CI run. The first repair step met the same pin and was logged, and the
+next step went on from the markers that the stopped one had reached::
+
+  [ERROR DRT-1231] Pin engine_eval_marker\[37\]$_DFFE_PP_/SE does not have access point
+  ECO route: step {14 -4 8 8 32 16 0.95 0 false} stopped after 1997 s: DRT-1231
+  [INFO DRT-0195] Start 1st optimization iteration.
+      Completing 10% with 3721 violations.
+
+The second repair step (offset -8) was still running when the working session ended, so
+the run gave no routed database, and a later ``make eco`` starts again from the copy of
+route_g3. Two changes follow from these routes for that run, neither yet made:
+
+- The neighbour rule did not prevent the stop and took the nets to route again from
+  1,146 to 4,750 and the markers after the incremental pass from 1,312 to 5,106. With the
+  stop now handled, taking the rule out again should cut the repair steps by about as much.
+- The stage keeps no routing between sessions. A resumed route must rebuild its markers
+  with a pass that costs about as much as the first, as in the routing stage, so the
+  repair and the whole route need one session of about three hours on fifteen threads.
