@@ -40,8 +40,12 @@ when none of a pin's access points lies inside the tile that rips its net up, so
 that stops so is now logged and the next step, on another grid, goes on. The stage also
 takes delay buffers of the clock tree out above late port registers: on route_g3 it took
 out three and left no port register outside the 55.6 ps window in its own reading, with
-setup repaired to +3.1 ps and hold to +5.0 ps before the route. The run with the DRT-1231
-rule was started on commit d97cf4f and had not finished when this README was written.
+setup repaired to +3.1 ps and hold to +5.0 ps before the route. In the run with that rule
+(commit d97cf4f) the first repair step stopped on the same pin and the next step went on
+from its 3,721 markers; that run was still routing when the working session ended, so
+there is no routed ECO database yet. Its next run should also drop the neighbour rule,
+which did not prevent the stop and quadrupled the nets to route again and the markers
+(`runs/eco_g3.rst`).
 
 Since the third release run (SIGNOFF FAIL, `runs/release3.rst`) the design has had three
 rounds of RTL changes for the power-ratio check (clock gates on the bank arbiters, the
