@@ -30,7 +30,7 @@ The targets table below gives that run's figures unless a row names another run.
 
 The ECO stage (`flow/eco.tcl`) that repairs the slack, slew, port-buffer and port-skew
 misses on the routed database has not yet finished a second route (`runs/eco_g3.rst`).
-Three causes were found and fixed on the way. Extraction in the ECO session rewrote the
+Two causes of failed routes were found and dealt with on the way. Extraction in the ECO session rewrote the
 routed wires, so its second route found 1.35 million Min Area markers on untouched nets;
 the stage now extracts in a session of its own. Its next two routes stopped in their
 first repair step on DRT-1231 at the same pin of an unchanged cell (`engine_eval_marker[37]`
@@ -124,8 +124,9 @@ the clock slew are the project's own checks):
   -7.9 ps at FF on 14, 100 pins over the slew limit at SS and 17 scan ports without a
   buffer. The ECO stage repairs these on the routed database; its repair met setup and
   hold in its own reading (+3.1 ps, +5.0 ps), but its second route has not finished yet
-  (`runs/eco_g3.rst`: three routes, one stopped by extraction in the session and two by
-  DRT-1231 at an untouched pin). The next step is that route, then `make eco` to GDS and
+  (`runs/eco_g3.rst`: four routes, one spoilt by extraction in the session, two stopped
+  by DRT-1231 at an untouched pin, and one that went on past that stop but had not
+  finished when the working session ended). The next step is that route, then `make eco` to GDS and
   a whole sign-off run on the result.
 - Port skew: 65.2 ps at SS against 55.6, 150 of 1,730 port registers, the worst in the
   member schedulers' output registers. The flow leaves port-register balance to the tree
@@ -158,7 +159,7 @@ the clock slew are the project's own checks):
   and no legal RELINK_ENGINES comes near it. Nothing was padded or cut.
 - `make signoff` as one unbroken command from a clean checkout has not been run, and
   does not fit one working session: routing alone took 4 h 49 min on fifteen threads and
-  the ECO stage's route about another two hours. Release 1.0 is not declared.
+  the ECO stage about another three hours. Release 1.0 is not declared.
 - Hand-off views: `make handoff` ran on route_g3 and its read-back passed
   (`runs/handoff_g3.rst`); the views of its ECO result have not been built. The
   integration notes give route_g3's figures. `signoff run --release` has not been run.
