@@ -174,9 +174,9 @@ Third route: port registers, port buffers and the neighbour rule
 ----------------------------------------------------------------
 
 The next ECO run took in the step that takes delay buffers of the tree out above late
-port registers (specification, Clock tree). The first start of this session, without
-that step, was stopped 31 minutes in, during its incremental pass, to take it in; it
-decided nothing. The run with it read the same check as before and then::
+port registers (specification, Clock tree). A start of the stage without that step (port
+buffers and neighbour rule only) was stopped 31 minutes in, during its incremental pass,
+to take it in; it decided nothing. The run with it read the same check as before and then::
 
   ECO: 2 clock nets split with 8 buffers
   ECO: 1730 core_clk port registers, mean arrival 532.5 ps, 192 outside 55.6 ps
