@@ -240,9 +240,11 @@ next step went on from the markers that the stopped one had reached::
   [INFO DRT-0195] Start 1st optimization iteration.
       Completing 10% with 3721 violations.
 
-The second repair step (offset -8) was still running when the working session ended, so
-the run gave no routed database, and a later ``make eco`` starts again from the copy of
-route_g3. Two changes follow from these routes for that run, neither yet made:
+The second repair step (offset -8) then took the markers from 3,721 to 46::
+
+  ECO route: step {14 -8 8 8 32 16 0.95 0 false} left 46 violations in 3503 s
+
+and the third (offset -12) was running when this record was written. Two changes follow from these routes for that run, neither yet made:
 
 - The neighbour rule did not prevent the stop and took the nets to route again from
   1,146 to 4,750 and the markers after the incremental pass from 1,312 to 5,106. With the

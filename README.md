@@ -42,8 +42,8 @@ takes delay buffers of the clock tree out above late port registers: on route_g3
 out three and left no port register outside the 55.6 ps window in its own reading, with
 setup repaired to +3.1 ps and hold to +5.0 ps before the route. In the run with that rule
 (commit d97cf4f) the first repair step stopped on the same pin and the next step went on
-from its 3,721 markers; that run was still routing when the working session ended, so
-there is no routed ECO database yet. Its next run should also drop the neighbour rule,
+from its 3,721 markers to 46; that run was in its third repair step when this README
+was written, so no routed ECO database has been read or signed off yet. Its next run should also drop the neighbour rule,
 which did not prevent the stop and quadrupled the nets to route again and the markers
 (`runs/eco_g3.rst`).
 
