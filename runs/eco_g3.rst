@@ -244,7 +244,21 @@ The second repair step (offset -8) then took the markers from 3,721 to 46::
 
   ECO route: step {14 -8 8 8 32 16 0.95 0 false} left 46 violations in 3503 s
 
-and the third (offset -12) was running when this record was written. Two changes follow from these routes for that run, neither yet made:
+and the third (offset -12) reached zero, so the stage wrote its routed database::
+
+  ECO route: step {14 -12 8 8 32 16 0.95 0 false} left 0 violations in 276 s
+  After the ECO:
+  worst slack max -222.6
+  worst slack min -2.0
+  tns max -1447.9
+  ECO after: slew violations 71, capacitance violations 1
+
+That closing reading, from the stage's own extraction of the routed result with both
+corners loaded, is far worse than the -41.6 ps it started from, while the repair had
+read +3.1 ps before the route. Its worst paths have not been read yet, so the cause
+(the rerouted nets, the clock nets that the delay-buffer step merged, or the reading
+itself) is open; the database is not to be signed off before that is known. The final
+stage and sign-off have not run on it. Two changes follow from these routes for that run, neither yet made:
 
 - The neighbour rule did not prevent the stop and took the nets to route again from
   1,146 to 4,750 and the markers after the incremental pass from 1,312 to 5,106. With the

@@ -42,8 +42,10 @@ takes delay buffers of the clock tree out above late port registers: on route_g3
 out three and left no port register outside the 55.6 ps window in its own reading, with
 setup repaired to +3.1 ps and hold to +5.0 ps before the route. In the run with that rule
 (commit d97cf4f) the first repair step stopped on the same pin and the next step went on
-from its 3,721 markers to 46; that run was in its third repair step when this README
-was written, so no routed ECO database has been read or signed off yet. Its next run should also drop the neighbour rule,
+from its 3,721 markers to 46, and the third reached zero. The stage's closing reading
+of that routed database is setup -222.6 ps, hold -2.0 ps, 71 slew and 1 capacitance
+violations, far worse than the -41.6 ps it started from; its worst paths have not been
+read, and neither the final stage nor sign-off has run on it. Its next run should also drop the neighbour rule,
 which did not prevent the stop and quadrupled the nets to route again and the markers
 (`runs/eco_g3.rst`).
 
@@ -123,11 +125,11 @@ the clock slew are the project's own checks):
   controller's walk stage, the dequeue's usable-slot table and the command count), hold
   -7.9 ps at FF on 14, 100 pins over the slew limit at SS and 17 scan ports without a
   buffer. The ECO stage repairs these on the routed database; its repair met setup and
-  hold in its own reading (+3.1 ps, +5.0 ps), but its second route has not finished yet
-  (`runs/eco_g3.rst`: four routes, one spoilt by extraction in the session, two stopped
-  by DRT-1231 at an untouched pin, and one that went on past that stop but had not
-  finished when the working session ended). The next step is that route, then `make eco` to GDS and
-  a whole sign-off run on the result.
+  hold in its own reading (+3.1 ps, +5.0 ps) (`runs/eco_g3.rst`: four routes, one spoilt
+  by extraction in the session, two stopped by DRT-1231 at an untouched pin, and the
+  fourth, which went on past that stop and reached zero violations but read setup
+  -222.6 ps, hold -2.0 ps and 71 slew violations after the route). The next step is to read those paths and find
+  the cause before `make eco` to GDS and a whole sign-off run.
 - Port skew: 65.2 ps at SS against 55.6, 150 of 1,730 port registers, the worst in the
   member schedulers' output registers. The flow leaves port-register balance to the tree
   builder, and the core domain spreads over 236 ps at SS. The cause in route_g3 is two
