@@ -15,6 +15,29 @@ load_design 5_eco_start.odb 5_eco_start.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Worst setup and hold paths of each corner and the slew and capacitance violators, to a
+# report of the stage, so that a reading after the repair or the route can be traced.
+proc eco_report_section {file header script} {
+  set out [open $file a]
+  puts $out "## $header"
+  close $out
+  sta::redirect_file_append_begin $file
+  uplevel 1 $script
+  sta::redirect_file_end
+}
+proc eco_report {file title} {
+  set out [open $file w]
+  puts $out "# $title"
+  close $out
+  foreach corner $::env(CORNERS) {
+    foreach delay {max min} {
+      eco_report_section $file "$corner $delay" [list report_checks -corner $corner -path_delay $delay \
+        -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1]
+    }
+  }
+  eco_report_section $file "slew and capacitance violators" {report_check_types -max_slew -max_capacitance -violators}
+}
+
 # Extracted parasitics
 # The kit has one set of extraction rules, which both corners use. The extraction reaches
 # the timer only through a SPEF read for each corner, as in the flow's final report.
@@ -22,6 +45,15 @@ set block [ord::get_db_block]
 # estimates of the stage before, and read hold at -76.6 ps on 2,348 endpoints and setup at
 # +116.6 ps, where the extraction gives -7.9 ps on 14 and -41.6 ps (runs/eco_g3.rst).
 # The SPEF comes from flow/eco_extract.tcl, run in a session of its own.
+# The resizer times a net that it changes or creates on its own estimate. With no estimate
+# made in the session it falls back to the Liberty wire-load models (EST-0027). The fourth
+# route's repair ran so: it found 13 slew violations where the extraction shows 109, and
+# read +3.1 ps of setup after it. Its repaired database, read with a placement estimate
+# under the start SPEF, gives -225.2 ps before routing, and the route read -222.6 ps.
+# A placement estimate is therefore made first, so that changed nets get one, and the SPEF
+# then replaces it on every net that it holds (on the unrepaired database this reads the
+# SPEF's -41.6 ps exactly).
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
 }
@@ -384,9 +416,21 @@ foreach bterm [$block getBTerms] {
   if {!$bare} {
     continue
   }
+  # An input's buffer goes at its pin and drives the wire into the core. An output's goes
+  # at the cell that drives the port and takes over its wire: placed at the pin, the BUFx2
+  # of scan_out[12] left its AND2 driving the whole wire, at 974 ps of slew.
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  set at_x [$pin_box xCenter]
+  set at_y [$pin_box yCenter]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] at_x at_y
+      }
+    }
+  }
+  set x [expr {min(max($at_x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max($at_y, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
   set name "eco_portbuf_${port_buffers}"
   incr port_buffers
   set buffer [odb::dbInst_create $block $port_buffer $name]
@@ -410,6 +454,11 @@ puts "ECO: $port_buffers ports buffered"
 
 # Slew and capacitance first. On the global-route database 54 slew violations on long
 # nets accounted for 140 ps of the worst setup slack (runs/release.rst).
+# The cells that every stage of the flow bars are barred here too. Without them the fourth
+# route's repair buffered long scan and control wires with HB1xp67 delay cells (wire26859
+# to wire26869, 220 ps and 343 ps of slew each), which gave its worst path, -225.2 ps from
+# scan_lockup_7_15 to an SI pin of bank 1's queue arbiter, before routing.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
 repair_timing -setup -setup_margin 3 -verbose
 repair_timing -hold -hold_margin 5 -verbose
@@ -470,68 +519,13 @@ dict for {name state} $routed {
 }
 set own_nets [dict size $touched]
 
-# Neighbours of changed cells
-# A cell placed or resized beside an unchanged one can leave one of that cell's pins
-# without an access point. The second route then stopped with DRT-1231 on such a pin
-# (the SE pin of engine_eval_marker[37]) 88 minutes in, on a net that the ECO had not
-# touched. Every cell within 1 um of a changed cell in the same rows therefore has its
-# nets routed again as well.
-set reach [ord::microns_to_dbu 1.0]
-set bin_width [ord::microns_to_dbu 5.0]
-set row_height [ord::microns_to_dbu 0.27]
-proc eco_bins {x_low x_high y_low y_high} {
-  global bin_width row_height
-  set bins {}
-  for {set row [expr {$y_low / $row_height}]} {$row * $row_height < $y_high} {incr row} {
-    for {set column [expr {$x_low / $bin_width}]} {$column <= $x_high / $bin_width} {incr column} {
-      lappend bins "$column,$row"
-    }
-  }
-  return $bins
-}
-set zones [dict create]
-set changed_names [dict create]
-foreach inst $changed {
-  dict set changed_names [$inst getName] 1
-  set box [$inst getBBox]
-  set zone [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] [$box yMin] [$box yMax]]
-  foreach key [eco_bins {*}$zone] {
-    dict lappend zones $key $zone
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[dict exists $changed_names [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set near 0
-  foreach key [eco_bins [$box xMin] [$box xMax] [$box yMin] [$box yMax]] {
-    if {![dict exists $zones $key]} {
-      continue
-    }
-    foreach zone [dict get $zones $key] {
-      lassign $zone x_low x_high y_low y_high
-      if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
-        set near 1
-        break
-      }
-    }
-    if {$near} {
-      break
-    }
-  }
-  if {$near} {
-    incr neighbours
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        eco_touch [$net getName]
-      }
-    }
-  }
-}
-puts "ECO: $neighbours cells beside changed ones add [expr {[dict size $touched] - $own_nets}] nets"
+# Neighbours of changed cells are not routed again. The second ECO route of route_g3
+# stopped with DRT-1231 at the SE pin of engine_eval_marker[37], an unchanged cell, and the
+# third and fourth routed the nets of every cell within 1 um of a changed cell as well.
+# That rule took the nets to route again from 1,146 to 4,750 and the markers after the
+# incremental pass from 1,312 to 5,106, and both routes stopped at the same pin all the
+# same (runs/eco_g3.rst). The repair steps below go on past such a stop.
+puts "ECO: $own_nets nets on changed cells"
 
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -562,16 +556,20 @@ foreach costs {{8 32 16} {16 64 32} {32 128 64}} {
     lappend steps [list 14 $offset 8 {*}$costs 0.95 0 false]
   }
 }
+# The repaired design's worst paths and electrical violations as the repair sees them
+eco_report $::env(REPORTS_DIR)/5_eco_repaired.rpt "Repaired, before routing (start SPEF, placement estimate on changed nets)"
+
 set_thread_count $::env(NUM_CORES)
 detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 # A repair step can stop on DRT-1231 at a pin of an unchanged cell whose access points lie
-# outside the route box of the tile that rips its net up. Both ECO routes of route_g3 with
-# the neighbour rule stopped so in their first repair step (offset -4), at the SE pin of
+# outside the route box of the tile that rips its net up. Three ECO routes of route_g3
+# stopped so in their first repair step (offset -4), at the SE pin of
 # engine_eval_marker[37], whose cell, neighbours and nets the ECO had not changed, and a
 # pin access run on the repaired database gives that pin its preferred access point. The
 # tiles of the next step lie on another grid, so a step that stops on DRT-1231 is logged
-# and the next step goes on from the routing as the stopped one left it (not yet seen on
-# the block). A fourth such stop, or any other error, ends the stage.
+# and the next step goes on from the routing as the stopped one left it: in the fourth
+# route the next step took 3,721 markers to 46 and the one after to none. A fourth such
+# stop, or any other error, ends the stage.
 set stopped_steps 0
 set violations -1
 foreach step $steps {
@@ -617,6 +615,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
 puts "After the ECO:"
+eco_report $::env(REPORTS_DIR)/5_eco_routed.rpt "Routed (extracted in the routing session)"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
