@@ -45,15 +45,6 @@ proc eco_report {file title} {
 # estimates of the stage before, and read hold at -76.6 ps on 2,348 endpoints and setup at
 # +116.6 ps, where the extraction gives -7.9 ps on 14 and -41.6 ps (runs/eco_g3.rst).
 # The SPEF comes from flow/eco_extract.tcl, run in a session of its own.
-# The resizer times a net that it changes or creates on its own estimate. With no estimate
-# made in the session it falls back to the Liberty wire-load models (EST-0027). The fourth
-# route's repair ran so: it found 13 slew violations where the extraction shows 109, and
-# read +3.1 ps of setup after it. Its repaired database, read with a placement estimate
-# under the start SPEF, gives -225.2 ps before routing, and the route read -222.6 ps.
-# A placement estimate is therefore made first, so that changed nets get one, and the SPEF
-# then replaces it on every net that it holds (on the unrepaired database this reads the
-# SPEF's -41.6 ps exactly).
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
 }
@@ -459,6 +450,20 @@ puts "ECO: $port_buffers ports buffered"
 # to wire26869, 220 ps and 343 ps of slew each), which gave its worst path, -225.2 ps from
 # scan_lockup_7_15 to an SI pin of bank 1's queue arbiter, before routing.
 set_dont_use $::env(DONT_USE_CELLS)
+# The resizer times a net that it changes or creates on its own estimate. With no estimate
+# made in the session it falls back to the Liberty wire-load models (EST-0027). The fourth
+# route's repair ran so: it found 13 slew violations where the extraction shows 109, and
+# read +3.1 ps of setup after it. Its repaired database, read with a placement estimate
+# under the start SPEF, gives -225.2 ps before routing, and the route read -222.6 ps.
+# A placement estimate is therefore made here, after the edits above (an estimate made
+# before them leaves their nets pending, and repair_design then stops with EST-0104), and
+# the SPEF is read over it again, so that every net it holds keeps its extraction and the
+# new ones have an estimate. On the unrepaired database this reading gives the SPEF's
+# -41.6 ps exactly.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
+}
 repair_design -verbose
 repair_timing -setup -setup_margin 3 -verbose
 repair_timing -hold -hold_margin 5 -verbose
