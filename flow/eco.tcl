@@ -465,7 +465,11 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
 }
 repair_design -verbose
-repair_timing -setup -setup_margin 3 -verbose
+# Setup is repaired by sizing, threshold-voltage swaps and pin swaps only. With the
+# placement estimate the resizer also buffered, and one of those moves stopped the stage
+# inside the incremental global route (GRT-0703, no segment at a pin position) after 8
+# inserted buffers; with the wire-load view of the run before it had used no such move.
+repair_timing -setup -setup_margin 3 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Only new and resized cells move in legalisation, so that few routed nets are touched.
