@@ -255,14 +255,85 @@ and the third (offset -12) reached zero, so the stage wrote its routed database:
 
 That closing reading, from the stage's own extraction of the routed result with both
 corners loaded, is far worse than the -41.6 ps it started from, while the repair had
-read +3.1 ps before the route. Its worst paths have not been read yet, so the cause
-(the rerouted nets, the clock nets that the delay-buffer step merged, or the reading
-itself) is open; the database is not to be signed off before that is known. The final
-stage and sign-off have not run on it. Two changes follow from these routes for that run, neither yet made:
+read +3.1 ps before the route. The routed database itself was lost when the final stage
+was stopped at the end of that session, before its paths were read, and was not signed
+off.
+
+The fourth route's cause, read before routing
+---------------------------------------------
+
+The stage's checkpoint before routing (``5_eco_repaired.odb``) was read again at SS
+alone, with a placement estimate on every net and the start SPEF read over it
+(``openroad`` session of its own, one corner). The same reading of the unrepaired
+database gives the SPEF's figures exactly, so the method adds nothing of its own::
+
+  unrepaired (5_eco_start.odb):  worst slack max -41.6   min 11.8   tns max -7348.9
+  repaired (5_eco_repaired.odb): worst slack max -225.2  min 13.0   tns max -2938.8
+
+The repaired database was already at -225.2 ps before the route (the route read -222.6),
+so the route did not cause the loss. The worst paths::
+
+  scan_lockup_7_15 (DLLx2)        Q    slew 332.6  delay 155.2
+  wire26869 (HB1xp67)             Y    slew 343.0  delay 220.3
+  wire26868 (HB1xp67)             Y    slew 343.0  delay 221.8
+  g_bank[1].u_queue_arb.entry_data[0][28] SI        slack -225.2
+  u_relink_ctrl.v1_slot[0] -> eval_target[0] D (432.9 ps slew, wire26859)  slack -154.5
+  g_bank[3].u_link_arb.entry_data[0][61] -> scan_out[12]                    slack -123.9
+  max slew: eco_portbuf_4/A 974.4 ps (limit 320)
+
+Two faults of the stage, both in its repair:
+
+- ``repair_design`` buffered long wires with HB1xp67 delay cells (``wire26859`` to
+  ``wire26869``). Every stage of the flow bars the ``*xp*`` cells with ``set_dont_use``;
+  the ECO session did not.
+- The resizer had no estimate of its own in the session (``EST-0027 no estimated
+  parasitics. Using wire load models``), so it timed the nets that it changed or created
+  on wire-load models: it found 13 slew violations where the extraction has 109, read
+  hold at -17.6 ps where the timer read -7.9, and saw none of the above.
+
+A third, smaller one: the port buffer of ``scan_out[12]`` was placed at the pin, so its
+AND2 kept driving the whole wire, now into the buffer (974 ps of slew).
+
+The stage now bars the flow's dont-use cells before repairing, makes a placement
+estimate before it reads the SPEF (so that every changed net has an estimate and every
+other net keeps its extraction), places an output's buffer at the cell that drives the
+port, and writes the worst paths of each corner with the slew and capacitance violators
+before the route (``5_eco_repaired.rpt``) and after it (``5_eco_routed.rpt``). Two more
+changes follow from the routes:
 
 - The neighbour rule did not prevent the stop and took the nets to route again from
   1,146 to 4,750 and the markers after the incremental pass from 1,312 to 5,106. With the
-  stop now handled, taking the rule out again should cut the repair steps by about as much.
+  stop now handled, it is taken out again.
 - The stage keeps no routing between sessions. A resumed route must rebuild its markers
   with a pass that costs about as much as the first, as in the routing stage, so the
   repair and the whole route need one session of about three hours on fifteen threads.
+
+Fifth route: the repair on the flow's cells and a placement estimate
+--------------------------------------------------------------------
+
+The stage with those fixes (commits 127dde6, aaa57e9 and the one after it) first stopped
+twice before routing. A placement estimate made before the edits left their nets pending,
+and ``repair_design`` stopped on ``EST-0104 inconsistent parasitics state``; the estimate
+is now made after the edits and the SPEF read over it again. With that view the setup
+repair buffered too, and after 8 inserted buffers one move stopped inside the
+incremental global route (``GRT-0703 No segment was found in the routing that connects
+to the pin position``); setup is now repaired by sizing, threshold-voltage swaps and pin
+swaps only, as the wire-load run before had done of its own accord. The third start ran
+through, with the same clock split (2 nets, 8 buffers), delay-buffer step (the same three
+buffers out, none of the 1,730 port registers left outside) and 17 port buffers::
+
+  [INFO RSZ-0034] Found 14 slew violations.
+  [INFO RSZ-0038] Inserted 16 buffers in 13 nets.
+  final |  0 |  95 |  0 |  0 |  6 |  +0.0% |  3.126 | ...   (setup, margin 3 ps)
+  [INFO RSZ-0051] Resized 95 instances: 16 up, 0 up match, 0 down, 79 VT
+  [INFO RSZ-0032] Inserted 77 hold buffers.             (hold, margin 5 ps)
+  ECO: 1191 nets on changed cells
+
+The 13 nets that ``repair_design`` buffered are the 13 nets of the 100 pins over the
+slew limit in sign-off's reading of route_g3 (read on the start SPEF at SS: two
+BUFx10 nets of 96 and 80 loads, the long wires of two scan lockup latches, and nine
+single gates). Its report before routing (``5_eco_repaired.rpt``, start SPEF with a
+placement estimate on the changed nets) reads::
+
+  WC max  +3.1    WC min  +22.5    BC max  +163.8    BC min  +5.0
+  slew and capacitance violators: none
