@@ -311,7 +311,7 @@ changes follow from the routes:
 Fifth route: the repair on the flow's cells and a placement estimate
 --------------------------------------------------------------------
 
-The stage with those fixes (commits 127dde6, aaa57e9 and the one after it) first stopped
+The stage with those fixes (commits 127dde6, aaa57e9 and 60fdb3c) first stopped
 twice before routing. A placement estimate made before the edits left their nets pending,
 and ``repair_design`` stopped on ``EST-0104 inconsistent parasitics state``; the estimate
 is now made after the edits and the SPEF read over it again. With that view the setup
@@ -329,10 +329,11 @@ buffers out, none of the 1,730 port registers left outside) and 17 port buffers:
   [INFO RSZ-0032] Inserted 77 hold buffers.             (hold, margin 5 ps)
   ECO: 1191 nets on changed cells
 
-The 13 nets that ``repair_design`` buffered are the 13 nets of the 100 pins over the
-slew limit in sign-off's reading of route_g3 (read on the start SPEF at SS: two
-BUFx10 nets of 96 and 80 loads, the long wires of two scan lockup latches, and nine
-single gates). Its report before routing (``5_eco_repaired.rpt``, start SPEF with a
+``repair_design`` buffered 13 nets, as many as carry the 100 pins over the slew limit
+in the start SPEF at SS (read in a session of its own: two BUFx10 nets of 96 and 80
+loads, a BUFx6f net of 78, the long wires of two scan lockup latches, and eight nets
+driven by a gate, a flop or a BUFx3 with 1 to 10 loads); which nets it buffered was not
+listed. Its report before routing (``5_eco_repaired.rpt``, start SPEF with a
 placement estimate on the changed nets) reads::
 
   WC max  +3.1    WC min  +22.5    BC max  +163.8    BC min  +5.0
