@@ -338,3 +338,35 @@ placement estimate on the changed nets) reads::
 
   WC max  +3.1    WC min  +22.5    BC max  +163.8    BC min  +5.0
   slew and capacitance violators: none
+
+The route took 2 h 38 min on fourteen threads: the incremental pass left 1,493 markers
+(3,674 s), the first repair step stopped on DRT-1231 at the same SE pin of
+``engine_eval_marker[37]`` after 1,802 s at 1,091 markers and was logged, and the next
+steps went on to zero::
+
+  ECO route: step {14 0 8 8 32 8 0.95 3 true} left 1493 violations in 3674 s
+  ECO route: step {14 -4 8 8 32 16 0.95 0 false} stopped after 1802 s: DRT-1231
+  ECO route: step {14 -8 8 8 32 16 0.95 0 false} left 33 violations in 3590 s
+  ECO route: step {14 -12 8 8 32 16 0.95 0 false} left 2 violations in 75 s
+  ECO route: step {14 0 8 8 32 16 0.95 0 false} left 2 violations in 0 s
+  ECO route: step {14 -2 8 8 32 16 0.95 0 false} left 0 violations in 328 s
+  After the ECO:
+  worst slack max -24.6
+  worst slack min 0.9
+  tns max -1588.6
+  ECO after: slew violations 24, capacitance violations 0
+
+Against its start (-41.6 ps setup, -7.9 ps hold, 109 slew violations) the stage's own
+reading after the route gives setup -24.6 ps, hold +0.9 ps and 24 slew violations. From
+its report (``5_eco_routed.rpt``):
+
+- Setup at WC: the ten worst endpoints are bank 0's queue arbiter entry data, from
+  ``deq_lock_bucket[1]`` through the dequeue's bucket compare (``_088994_``, an OA21x2
+  driving 22.8 fF at 130.9 ps of slew) to ``g_bank[0].u_queue_arb.entry_data[1][60]``
+  (-24.6 ps), and ``u_dequeue.d1_member[0]`` to ``u_relink_ctrl.cmd_count[4]`` (-23.1 ps).
+  The repair had read +3.1 ps on these before the route, so about 28 ps is lost between
+  the placement estimate of the changed nets and their routed wires.
+- Slew: all 24 pins are loads of ``net18897`` (BUFx10, 96 AND2 and AOI21 loads over
+  about 20 x 20 um), at up to 331 ps against 320; ``repair_design`` treated the net on
+  its estimate and the routed wire is slower at the far loads.
+- Hold: +0.9 ps at BC, capacitance: no violation.
