@@ -339,7 +339,7 @@ placement estimate on the changed nets) reads::
   WC max  +3.1    WC min  +22.5    BC max  +163.8    BC min  +5.0
   slew and capacitance violators: none
 
-The route took 2 h 38 min on fourteen threads: the incremental pass left 1,493 markers
+The route's steps took 2 h 38 min on fourteen threads: the incremental pass left 1,493 markers
 (3,674 s), the first repair step stopped on DRT-1231 at the same SE pin of
 ``engine_eval_marker[37]`` after 1,802 s at 1,091 markers and was logged, and the next
 steps went on to zero::
@@ -361,8 +361,8 @@ reading after the route gives setup -24.6 ps, hold +0.9 ps and 24 slew violation
 its report (``5_eco_routed.rpt``):
 
 - Setup at WC: the ten worst endpoints are bank 0's queue arbiter entry data, from
-  ``deq_lock_bucket[1]`` through the dequeue's bucket compare (``_088994_``, an OA21x2
-  driving 22.8 fF at 130.9 ps of slew) to ``g_bank[0].u_queue_arb.entry_data[1][60]``
+  ``deq_lock_bucket[1]`` through an XNOR2 compare and 19 more cells, among them
+  ``_088994_`` (an OA21x2 driving 22.8 fF at 130.9 ps of slew), to ``g_bank[0].u_queue_arb.entry_data[1][60]``
   (-24.6 ps), and ``u_dequeue.d1_member[0]`` to ``u_relink_ctrl.cmd_count[4]`` (-23.1 ps).
   The repair had read +3.1 ps on these before the route, so about 28 ps is lost between
   the placement estimate of the changed nets and their routed wires.
