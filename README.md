@@ -28,26 +28,21 @@ is setup by 41.6 ps at SS and hold by 7.9 ps at FF, 100 pins over the slew limit
 interval goals. The gate-level bench passes on the final netlist (24 of 24 items).
 The targets table below gives that run's figures unless a row names another run.
 
-The ECO stage (`flow/eco.tcl`) that repairs the slack, slew, port-buffer and port-skew
-misses on the routed database has not yet finished a second route (`runs/eco_g3.rst`).
-Two causes of failed routes were found and dealt with on the way. Extraction in the ECO session rewrote the
-routed wires, so its second route found 1.35 million Min Area markers on untouched nets;
-the stage now extracts in a session of its own. Its next two routes stopped in their
-first repair step on DRT-1231 at the same pin of an unchanged cell (`engine_eval_marker[37]`
-SE), once before and once after a rule that routes again the nets of every cell within
-1 um of a changed one. That pin has its access point, and the router raises the error
-when none of a pin's access points lies inside the tile that rips its net up, so a step
-that stops so is now logged and the next step, on another grid, goes on. The stage also
-takes delay buffers of the clock tree out above late port registers: on route_g3 it took
-out three and left no port register outside the 55.6 ps window in its own reading, with
-setup repaired to +3.1 ps and hold to +5.0 ps before the route. In the run with that rule
-(commit d97cf4f) the first repair step stopped on the same pin and the next step went on
-from its 3,721 markers to 46, and the third reached zero. The stage's closing reading
-of that routed database is setup -222.6 ps, hold -2.0 ps, 71 slew and 1 capacitance
-violations, far worse than the -41.6 ps it started from; its worst paths have not been
-read, and neither the final stage nor sign-off has run on it. Its next run should also drop the neighbour rule,
-which did not prevent the stop and quadrupled the nets to route again and the markers
-(`runs/eco_g3.rst`).
+The ECO stage (`flow/eco.tcl`) repairs the slack, slew, port-buffer, clock-slew and
+port-skew misses on the routed database and routes the changed nets again
+(`runs/eco_g3.rst`). Its fifth route, on route_g3, reached zero violations in 2 h 38 min
+of routing steps on fourteen threads, and its own reading after the route gives setup
+-24.6 ps at WC (from -41.6), hold +0.9 ps (from -7.9) and 24 pins over the slew limit
+(from 109), all on one 96-load net. The causes of the failed routes before it were found
+and dealt with one at a time: extraction in the ECO session rewrote the routed wires (the
+stage now extracts in a session of its own); a repair step stops on DRT-1231 at a pin of
+an unchanged cell (`engine_eval_marker[37]` SE) whose access point lies outside the
+tile's route box (the step is logged and the next, on another grid, goes on); and the
+fourth route's loss to -222.6 ps came from the repair itself, which used HB1xp67 delay
+cells as repeaters because the session did not bar the flow's dont-use cells, and timed
+the nets it changed on wire-load models (its repaired database already read -225.2 ps
+before routing). The stage now bars those cells, makes a placement estimate under the
+SPEF, and places an output port's buffer at its driver.
 
 Since the third release run (SIGNOFF FAIL, `runs/release3.rst`) the design has had three
 rounds of RTL changes for the power-ratio check (clock gates on the bank arbiters, the
@@ -229,7 +224,7 @@ Verilog, KLayout and, outside CI, rumur for the protocol models.
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages to GDS, each rebuilt only when its inputs or its settings change; `route` stops within `ROUTE_BUDGET_MIN` into a partial database and resumes from it |
 | `make signoff` | the ECO stage, the whole sign-off run on its result, `make own-checks` on the same results, then `make handoff` |
-| `make eco` | extraction in a session of its own, then the timing ECO on the routed database into the `_eco` variant (clock-net split, delay buffers out above late port registers, port buffers, slew, setup and hold repair, second route), then its final stage; its second route has not finished yet |
+| `make eco` | extraction in a session of its own, then the timing ECO on the routed database into the `_eco` variant (clock-net split, delay buffers out above late port registers, port buffers, slew, setup and hold repair, second route), then its final stage; its fifth route on route_g3 reached zero violations (`runs/eco_g3.rst`) |
 | `make handoff` | GDS, netlist, SPEF, SDC, abstract LEF, a Liberty model for each corner and the power reports, then `make handoff-check` |
 | `make handoff-check` | reads the hand-off views back: LEF and GDS in KLayout, the models and the netlist with SPEF in sta |
 | `make bench` | sign-off's lock, design and bench checks |
