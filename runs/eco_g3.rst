@@ -370,3 +370,10 @@ its report (``5_eco_routed.rpt``):
   about 20 x 20 um), at up to 331 ps against 320; ``repair_design`` treated the net on
   its estimate and the routed wire is slower at the far loads.
 - Hold: +0.9 ps at BC, capacitance: no violation.
+
+``eco_g3.png`` is the final database of this route, drawn by ``scripts/layout_view.py``
+(cell density in 5 um bins, the macros, the enqueue pins in red on the north edge, the
+member pins in blue on the south edge and the bus pins in green on the west edge)::
+
+  klayout -zz -r scripts/layout_view.py -rd odb=build/flow/results/asap7/pondweed_qm/base_eco/6_final.odb \
+    -rd png=runs/eco_g3.png -rd title="route_g3 after the ECO stage's fifth route (final database)" -rd width=1200
