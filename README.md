@@ -16,17 +16,20 @@ The routed third gating round (route_g3), drawn from its database by
 north edge with the six channels and the centre gap, the enqueue pins in red on the north
 edge, the member pins on the south edge and the AHB and scan pins on the west edge.
 
-**Status: not signed off.** The newest whole sign-off run is on route_g3 before its ECO
-stage (`runs/signoff_g3.rst`: flow and RTL of commit aa2b359 with the routing stage of
-commit 7433497, final stage and `signoff run signoff/pondweed_qm.toml` on the tree of
-commit 1d27770). Its verdict is SIGNOFF FAIL, and its only failed items are the pending rows of routing,
-DRC and LVS, under which nothing fails any more (the rows are now removed). Routing, DRC and LVS pass for the first time,
-as do placement, structure, design, crossings, grid, parasitics, corners, equivalence,
-the bench, power, IR, macros, coverage, exceptions, constraints and the SDC. What fails
-is setup by 41.6 ps at SS and hold by 7.9 ps at FF, 100 pins over the slew limit at SS,
-17 scan ports without a port buffer and port skew of 65.2 ps against 55.6, all open under their pending rows, with the mutant check (24 of 30) and the two
-interval goals. The gate-level bench passes on the final netlist (24 of 24 items).
-The targets table below gives that run's figures unless a row names another run.
+**Status: not signed off.** The newest whole sign-off run is on route_g3 after its ECO
+stage (`runs/signoff_eco5.rst`: route_g3 from the flow and RTL of commit aa2b359 with the
+routing stage of commit 7433497, the ECO stage of commit 60fdb3c, and `make signoff` on
+the tree of commit 78d7967). Its verdict is SIGNOFF FAIL, and its only failed item is the
+pending row of the clocks check, under which nothing fails any more (the row is now
+removed; on the same results the verdict would be SIGNOFF OPEN). Routing, DRC, LVS,
+clocks (port skew 43.6 ps at SS against 55.6, clock slew), hold at every corner, pulse
+width, the port buffers, capacitance, placement, structure, design, crossings, grid,
+parasitics, corners, equivalence, the bench, power, IR, macros, coverage, exceptions,
+constraints, the SDC and the gate-level bench pass. Open under their pending rows: setup
+by 24.6 ps at SS on 184 endpoints, 24 pins of one net over the slew limit at FF, the
+mutant check (24 of 30) and the two interval goals; of the own checks, partial-load
+power (41.3% against 40%). The targets table below gives that run's figures unless a
+row names another run.
 
 The ECO stage (`flow/eco.tcl`) repairs the slack, slew, port-buffer, clock-slew and
 port-skew misses on the routed database and routes the changed nets again
@@ -42,7 +45,9 @@ fourth route's loss to -222.6 ps came from the repair itself, which used HB1xp67
 cells as repeaters because the session did not bar the flow's dont-use cells, and timed
 the nets it changed on wire-load models (its repaired database already read -225.2 ps
 before routing). The stage now bars those cells, makes a placement estimate under the
-SPEF, and places an output port's buffer at its driver.
+SPEF, and places an output port's buffer at its driver. The whole sign-off run on the
+fifth route's result read setup -24.6 ps at SS and hold +0.9 ps at FF, as the stage's
+own reading did.
 
 Since the third release run (SIGNOFF FAIL, `runs/release3.rst`) the design has had three
 rounds of RTL changes for the power-ratio check (clock gates on the bank arbiters, the
@@ -73,33 +78,33 @@ antenna violation (`runs/route_convergence.rst`).
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS with OCV | slack >= 0 at sign-off; about -55 ps at placement | routed, sign-off: -41.6 ps at SS in func, 659 of 32,224 endpoints miss by 7.34 ns in all (worst `u_relink_ctrl.w2_bucket[1]` to `w3_entry[22]`); shift and the TT and FF corners pass | route_g3, sign-off slack (`runs/signoff_g3.rst`) |
+| core_clk setup at SS with OCV | slack >= 0 at sign-off; about -55 ps at placement | routed, sign-off: -24.6 ps at SS in func, 184 of 32,224 endpoints miss by 1.58 ns in all (worst `deq_lock_bucket[1]` to `g_bank[0].u_queue_arb.entry_data[1][60]`); shift and the TT and FF corners pass (route_g3 before the ECO: -41.6 ps, 659 endpoints) | ECO result, sign-off slack (`runs/signoff_eco5.rst`) |
 | fabric_clk setup at SS with OCV | slack >= 0 | met; +137.9 ps in the one-corner reading of the same extraction | route_g3, sign-off slack; `runs/eco_g3.rst` |
-| hold at every corner | slack >= 0 | routed, sign-off: -7.9 ps at FF in func and shift, 14 endpoints (worst `failover_table[786]` to `failover_table[647]` SI); TT and SS pass | route_g3, sign-off slack |
-| pulse width | slack >= 0 | passes | route_g3, sign-off slack |
-| clock slew | at most 60 ps at the clock pins (SDC) | sign-off's clock slew item passes; the own check over every tree pin finds 17 pins over at TT (worst 93.3 ps, buffer inputs on two trunk nets) | route_g3, sign-off clocks; `scripts/clock_slew.tcl` (specification, Clock tree) |
-| clock arrival | port registers within 55.6 ps of the mean | 65.2 ps worst at SS (`g_member[10].u_member.entry[0][52]` at 562.5 ps, mean 497.3 ps), 150 of 1,730 port registers over | route_g3, sign-off clocks |
-| slew and capacitance | Liberty's and the SDC's limits | 100 pins over the 320 ps slew limit at SS (63 at TT, 77 at FF; worst 381 ps), capacitance passes; 17 scan ports meet logic without a port buffer | route_g3, sign-off electrical |
-| routing, DRC, LVS | clean | routing passes (zero violations, no antenna violation), LVS passes; DRC passes (74 of the die's 370 windows drawn by sign-off; 75,175 markers in 17 rules that stock blocks break too, not judged) | route_g3, sign-off routing, lvs, drc |
+| hold at every corner | slack >= 0 | passes: +0.9 ps at FF, +5.7 ps at TT, +13.6 ps at SS, func and shift (route_g3 before the ECO: -7.9 ps at FF) | ECO result, sign-off slack |
+| pulse width | slack >= 0 | passes | ECO result, sign-off slack |
+| clock slew | at most 60 ps at the clock pins (SDC) | passes: sign-off's item 43.4 ps at TT; the own check over every tree pin 47.7 ps at TT and 55.0 ps at SS, none over (route_g3 before the ECO: 17 tree pins over, worst 93.3 ps) | ECO result, sign-off clocks; `scripts/clock_slew.tcl` (specification, Clock tree) |
+| clock arrival | port registers within 55.6 ps of the mean | passes: 43.6 ps worst at SS (`g_member[9].u_port_rst_sync.stage2` at 539.8 ps, mean 496.2 ps), none of 1,730 over; 34.3 ps at TT, 29.1 ps at FF (route_g3 before the ECO: 65.2 ps, 150 over) | ECO result, sign-off clocks |
+| slew and capacitance | Liberty's and the SDC's limits | 24 pins over the 320 ps slew limit at FF, all loads of one 96-load net (worst 331 ps; SS 318.8 and TT 317.9 ps pass); capacitance passes; every port buffered (route_g3 before the ECO: 100 slew pins at SS, 17 ports without a buffer) | ECO result, sign-off electrical |
+| routing, DRC, LVS | clean | routing passes (zero violations, no antenna violation), LVS passes; DRC passes (74 of the die's 370 windows drawn by sign-off; 75,175 markers in 17 rules that stock blocks break too, not judged) | ECO result, sign-off routing, lvs, drc |
 | `enqueue_interval_cycles` | at most 2.0 | 2.007 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
 | `dequeue_interval_cycles` | at most 2.0 | 2.005 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
 | `relink_move_cycles` | at most 16 | 11.34 | sign-off bench, workload |
 | `enqueue_to_eligible_cycles` | at most 8 | 7 | sign-off bench, latency |
 | one-bank rate (review R10) | documented | 4.008 / 3.997 cycles | sign-off bench, flow |
-| SLVT share | at most 25% of instances | 0.84% (818 of 97,549 cells) | `scripts/vt_share.tcl` on route_g3's `6_final.odb` |
-| power at full load | recorded | 45.8 mW at TT on the workload run (standard cells 16.8 mW, of which clock 7.3; macros from their Liberty and the specification's IR figures) | route_g3, sign-off power; `scripts/power_ratio.sh` for the split |
-| idle standard-cell power | at most 15% of full load | 12.9%, 2.17 mW (clock 1.82) of 16.78 mW | `scripts/power_ratio.sh` on route_g3's final netlist and SPEF, TT |
-| partial-load standard-cell power | at most 40% of full load | 41.4% (missed, pending after three attempts), 6.95 mW (clock 3.61) | same run |
+| SLVT share | at most 25% of instances | 0.91% (887 of 97,664 cells) | `scripts/vt_share.tcl` on the ECO result's `6_final.odb` |
+| power at full load | recorded | 45.8 mW at TT on the workload run (standard cells 16.8 mW, of which clock 7.3; macros from their Liberty and the specification's IR figures) | ECO result, sign-off power; `scripts/power_ratio.sh` for the split |
+| idle standard-cell power | at most 15% of full load | 12.8%, 2.15 mW (clock 1.79) of 16.78 mW | `scripts/power_ratio.sh` on the ECO result's final netlist and SPEF, TT |
+| partial-load standard-cell power | at most 40% of full load | 41.3% (missed, pending after three attempts), 6.94 mW (clock 3.59) | same run |
 | SRAM enables low without an access | no violation | 0 violations on workload, partial and idle on the RTL of route_g3 | `scripts/sram_enables.sh` |
 | four-state reset | no unknown control output after reset | passes on the RTL and on route_g3's synthesised netlist | `scripts/fourstate.sh` |
-| static IR drop | at most 2.4% at full load | 1.28% on VDD (8.96 mV), 1.29% on VSS (9.02 mV), fed at the 42 bump points a rail | route_g3, sign-off ir |
+| static IR drop | at most 2.4% at full load | 1.28% on VDD (8.96 mV), 1.29% on VSS (9.02 mV), fed at the 42 bump points a rail | ECO result, sign-off ir |
 | utilisation | 52% at the start | 52% at floorplan; 56.9% of the core in route_g3 (14,576 um2 of cells, 142 um2 of taps, 4,028 um2 of macros) | route_g3, `scripts/asbuilt.tcl` |
-| instances | about 50,000 | 97,549 standard cells besides taps and fill in route_g3, at RELINK_ENGINES = 6 (off plan, see `runs/sizing.rst`) | route_g3 |
+| instances | about 50,000 | 97,664 standard cells besides taps and fill in the ECO result (97,549 in route_g3), at RELINK_ENGINES = 6 (off plan, see `runs/sizing.rst`) | ECO result, `scripts/vt_share.tcl` |
 | cells in the synthesised netlist | at most 1.5 times the limit's 100,000 | 92,852 (passes) | route_g3, sign-off size |
 | mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%, missed, pending; 3 others proved equivalent) and 19 of 20 (95%) in control | route_g3, sign-off mutants; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | passes (3 of 3 items), in CI and in the whole run | route_g3, sign-off coverage |
-| scan | 16 chains, one clock domain each | 16 chains, 15,246 flops and 388 lockup latches, each pattern out after its length in 1,127 shift cycles on the routed netlist | `scripts/scan_shift.sh` on route_g3's `6_final.odb` |
-| gate-level bench | the bench passes on the synthesised and the final netlist | passes on both, 24 of 24 items (each run from three random starts and from all ones) | route_g3, sign-off gatesim |
+| scan | 16 chains, one clock domain each | 16 chains, 15,246 flops and 388 lockup latches, each pattern out after its length in 1,127 shift cycles on the routed netlist | `scripts/scan_shift.sh` on the ECO result's `6_final.odb` |
+| gate-level bench | the bench passes on the synthesised and the final netlist | passes on both, 24 of 24 items (each run from three random starts and from all ones) | ECO result, sign-off gatesim |
 | crossings | every crossing listed with its scheme | passes (8 of 8) on the routed netlist | route_g3, sign-off crossings |
 
 ## What is closed and open
@@ -108,36 +113,27 @@ Closed: the specification, interface and review table; the two protocol models; 
 full-size RTL with its reference model and testbench, which pass sign-off's lock,
 design, bench and coverage checks; constraints for both modes; the flow from synthesis
 to a GDS with the detailed routing converged, through placement in CI; sign-off's
-routing and LVS checks on route_g3; placement, structure, crossings, grid, parasitics,
-corners, equivalence, macros, power and static IR in the same whole run; coverage in CI;
+routing, DRC and LVS checks on route_g3 and on its ECO result; on the ECO result also
+sign-off's clocks (port skew and clock slew), hold at every corner, pulse width, port
+buffers and capacitance, and the own clock-slew check over every tree pin; placement,
+structure, crossings, grid, parasitics, corners, equivalence, macros, power and static
+IR in the same whole runs; coverage in CI;
 RTL freeze and the outline; scan (16 chains by clock gate with lockup latches, shifted
 through on the routed netlist); SLVT share; SRAM enables; four-state reset.
 
-Open (every failing sign-off item is listed in `signoff/pending`; the power ratio and
-the clock slew are the project's own checks):
+Open (every failing sign-off item is listed in `signoff/pending`; the power ratio is
+the project's own check):
 
-- Timing and electrical on route_g3: setup -41.6 ps at SS on 659 endpoints (the relink
-  controller's walk stage, the dequeue's usable-slot table and the command count), hold
-  -7.9 ps at FF on 14, 100 pins over the slew limit at SS and 17 scan ports without a
-  buffer. The ECO stage repairs these on the routed database; its repair met setup and
-  hold in its own reading (+3.1 ps, +5.0 ps) (`runs/eco_g3.rst`: four routes, one spoilt
-  by extraction in the session, two stopped by DRT-1231 at an untouched pin, and the
-  fourth, which went on past that stop and reached zero violations but read setup
-  -222.6 ps, hold -2.0 ps and 71 slew violations after the route). The next step is to read those paths and find
-  the cause before `make eco` to GDS and a whole sign-off run.
-- Port skew: 65.2 ps at SS against 55.6, 150 of 1,730 port registers, the worst in the
-  member schedulers' output registers. The flow leaves port-register balance to the tree
-  builder, and the core domain spreads over 236 ps at SS. The cause in route_g3 is two
-  BUFx16f delay buffers that the tree builder put above the gates of members 9 and 10 and
-  a third above member 12's leaf. The ECO stage now takes such delay buffers out while
-  every port register below stays in the window; in its own reading of route_g3 that left
-  none outside, but no routed database with it has been signed off yet.
-- Clock slew (own check, every pin of the tree): 17 pins over 60 ps at TT on route_g3,
-  all buffer inputs on two trunk nets where one BUFx16f drives 15 or 16 buffers over
-  about 100 um of wire (worst 93.3 ps). Sign-off's clock slew item passes. The ECO stage
-  splits both nets with a BUFx8 for every four loads.
-- Power: partial-load standard-cell power is 41.4% of full load on route_g3 against 40%
-  (idle 12.9%, passes). Three attempts missed (43.1%, 41.9% and 40.8% at the tree stage).
+- Timing and electrical after the ECO stage: setup -24.6 ps at SS on 184 endpoints
+  (bank 0's queue arbiter entry data from `deq_lock_bucket[1]`, and
+  `u_dequeue.d1_member[0]` to `u_relink_ctrl.cmd_count[4]`), and 24 pins of one 96-load
+  net over the slew limit at FF (331 ps against 320). The ECO repair had read +3.1 ps on
+  the setup paths before its route, so about 28 ps went between the placement estimate
+  of the changed nets and their routed wires; the slew net needs its loads split by
+  location (`runs/signoff_eco5.rst`, `runs/eco_g3.rst`). A next ECO round starts from
+  this result's own extraction.
+- Power: partial-load standard-cell power is 41.3% of full load after the ECO stage
+  against 40% (41.4% on route_g3; idle 12.8%, passes). Three attempts missed (43.1%, 41.9% and 40.8% at the tree stage).
   A quarter of partial load is clock that runs in every cycle, including the tree's
   BUFx16f buffers above the gates (`runs/gating3.rst`, `runs/clock_buffers.rst`).
 - Throughput: the enqueue and dequeue intervals are 2.007 and 2.005 cycles in the
@@ -196,8 +192,10 @@ under its pending row, so the function run ends SIGNOFF PARTIAL. CI passed (4 pa
 0 failed) in 1,728 s on 15 cores on a clean clone of commit 3344a14 with an empty HOME,
 beside the whole sign-off run of route_g3 on three jobs, in 2,050 s on the landing
 of commit 262d4fc, and in 2,148 s on a clean clone of commit 256c0b2 with an empty HOME,
-beside the ECO stage's detailed routing on fifteen threads. The later commits change
-run records, documents and the README.
+beside the ECO stage's detailed routing on fifteen threads, and in 2,581 s on a clean
+clone of commit aaa57e9 with an empty HOME, at the lowest priority beside the ECO stage
+on fourteen threads. The later commits change the ECO stage's setup-repair options (a
+stage that CI does not run), run records, the pending list, documents and the README.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the ECO stage on the
 routed database, the whole `signoff run signoff/pondweed_qm.toml` on its result, the
@@ -211,9 +209,12 @@ That is about five hours to GDS. The whole sign-off run on eight jobs took 59 mi
 and on three jobs for route_g3, beside CI and other runs, about 2 h 30 min
 (the mutant check ended at 8,901 s). The routing stage now runs to zero
 violations in steps within `ROUTE_BUDGET_MIN` (420 minutes by default), which took
-4 h 49 min on fifteen threads for the third gating round. With the ECO stage's second
-route on top, `make signoff` from a clean checkout does not fit in one eight-hour session
-and has not been run as one command.
+4 h 49 min on fifteen threads for the third gating round. The ECO stage took 3 h 39 min
+on fourteen threads (about 12 minutes of repair, 2 h 38 min of routing steps, then
+extraction, the final stage and GDS), and `make signoff` after it 67 minutes for the
+whole sign-off run on eleven jobs, then the clock slew check and the hand-off views.
+From a clean checkout that is about eleven hours, more than one eight-hour session, and
+it has not been run as one command.
 
 Required tools, as installed on the project's machine: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts
