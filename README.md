@@ -209,8 +209,8 @@ That is about five hours to GDS. The whole sign-off run on eight jobs took 59 mi
 and on three jobs for route_g3, beside CI and other runs, about 2 h 30 min
 (the mutant check ended at 8,901 s). The routing stage now runs to zero
 violations in steps within `ROUTE_BUDGET_MIN` (420 minutes by default), which took
-4 h 49 min on fifteen threads for the third gating round. The ECO stage took 3 h 39 min
-on fourteen threads (about 12 minutes of repair, 2 h 38 min of routing steps, then
+4 h 49 min on fifteen threads for the third gating round. The ECO stage took 3 h 19 min
+on fourteen threads (about 12 minutes to the repaired database, 2 h 38 min of routing steps, then
 extraction, the final stage and GDS), and `make signoff` after it 67 minutes for the
 whole sign-off run on eleven jobs, then the clock slew check and the hand-off views.
 From a clean checkout that is about eleven hours, more than one eight-hour session, and
