@@ -515,12 +515,23 @@ beside this file give the cause and fix for the runs that decided something.
      - 0 (global)
      - 0 (router); sign-off: routing, DRC (74 windows) and LVS pass (``signoff_g3.rst``)
      - 18,747 with the macros (57% of the core)
+   * - eco_g3
+     - third gating round
+     - 370 x 92.5
+     - ECO stage on route_g3 (commit 60fdb3c: clock split, three delay buffers out, 17 port buffers, slew, setup and hold repair, 1,191 nets routed again to zero violations in 2 h 38 min on 14 threads), final stage and GDS, whole sign-off run (SIGNOFF FAIL on the stale clocks row only, ``signoff_eco5.rst``; ``eco_g3.rst``)
+     - 97,664
+     - -24.6 (SS, sign-off, 184 endpoints)
+     - -1.58
+     - +0.9 (FF, extracted)
+     - 0 (incremental)
+     - 0 (router); sign-off: routing, DRC and LVS pass
+     - 14,587 (cells, sign-off)
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by
-``signoff run --record`` (route_g3, the record "Whole sign-off run on the routed third
-gating round"), which later whole runs are compared with. The RTL column names the working tree at that time, because the RTL changed under the
+``signoff run --record`` (the ECO result of route_g3, the record "Whole sign-off run on
+the ECO stage's fifth route"), which later whole runs are compared with. The RTL column names the working tree at that time, because the RTL changed under the
 runs during the trial. Synthesis counts and the engine sizing are in
-``sizing.rst``. The picture in the README is route_g3's routed database (``route_g3.png``); ``release3.png`` is the third release run's GDS; ``placement.png`` is the ``final`` run's placement. Its worst path is the
+``sizing.rst``. The picture in the README is route_g3's routed database (``route_g3.png``); ``eco_g3.png`` is its ECO result's final database; ``release3.png`` is the third release run's GDS; ``placement.png`` is the ``final`` run's placement. Its worst path is the
 failover mask lookup into ``u_enqueue.e4_mask`` (785 failing endpoints). The ``rtl`` runs that
 closed the core clock at placement are described in the record "Core clock closure at placement".
 
