@@ -8,12 +8,15 @@ of its pipe. This note gives the top level what it needs to place, connect, time
 and power the block. What the ports mean and how they behave is in the interface
 document, and the design itself is in the specification.
 
-The block is **not signed off**. Every figure below is from the routed third gating
-round (route_g3), whose whole sign-off run is recorded in the run record "Whole
-sign-off run on the routed third gating round", and the views were built from that
-database by ``make handoff`` on the tree of commit 262d4fc, with sign-off's extraction
-and the power-ratio check's reports of the same database. Its ECO stage, which the
-next views will come from, had not finished a routed database when they were built.
+The block is **not signed off**. The views were built from route_g3 after its ECO stage
+(the routed third gating round, repaired and routed again) by ``make signoff`` on the
+tree of commit 78d7967, with sign-off's extraction and the power-ratio check's reports of
+that database (run records "Whole sign-off run on the ECO stage's fifth route" and
+"Hand-off views of the ECO result"). The port budgets' mean arrivals and the open items
+are the ECO result's; the other figures below (the model read-back, power, IR and the
+scan chains) are route_g3's before its ECO stage, from the run records "Whole sign-off
+run on the routed third gating round" and "Hand-off views of route_g3", and differ from
+the ECO result's by the few picoseconds and tenths of a percent that those records show.
 The pins and the outline are those of every routed run since the outline was frozen.
 
 Views
@@ -154,8 +157,10 @@ Port budgets
 A budget is the external delay that the top may use on each side of the pin. It is
 counted from the mean clock arrival at the block's registers of that clock, not
 from the clock pin. The block's constraints name the register whose arrival is
-nearest that mean at each corner. On route_g3 the mean arrivals at the port
-registers, measured from the clock pins as sign-off reads them, are:
+nearest that mean at each corner. On route_g3 after its ECO stage (the record "Whole
+sign-off run on the ECO stage's fifth route") the mean arrivals at the port registers,
+measured from the clock pins as sign-off reads them, are (route_g3 before the ECO stage
+in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -165,18 +170,19 @@ registers, measured from the clock pins as sign-off reads them, are:
      - TT
      - FF
    * - ``core_clk``
-     - 497.3 ps
-     - 371.2 ps
-     - 300.8 ps
+     - 496.2 ps (497.3)
+     - 370.3 ps (371.2)
+     - 299.9 ps (300.8)
    * - ``fabric_clk``
-     - 281.1 ps
-     - 210.7 ps
-     - 171.5 ps
+     - 281.0 ps (281.1)
+     - 210.7 ps (210.7)
+     - 171.5 ps (171.5)
 
-For example, an input of the enqueue port must settle at the pin by 497.3 + 450 =
-947 ps after the ``core_clk`` edge at the pin, at SS. The latest port register of
-``core_clk`` (in member 10) arrives 65.2 ps after that mean at SS, more than the
-55.6 ps that the specification allows (see Open items). The top's clock
+For example, an input of the enqueue port must settle at the pin by 496.2 + 450 =
+946 ps after the ``core_clk`` edge at the pin, at SS. After the ECO stage every port
+register of ``core_clk`` lies within 43.6 ps of that mean at SS (member 9's port reset
+synchroniser is the latest), inside the 55.6 ps that the specification allows; on
+route_g3 before it the latest (in member 10) was 65.2 ps after the mean. The top's clock
 tree has to match the block's insertion delay, which the timing models give in
 their clock arcs.
 
@@ -418,15 +424,15 @@ Open items
 ----------
 
 The block has not passed sign-off. Its open items, from the whole sign-off run on
-route_g3, are:
+route_g3 after its ECO stage, are:
 
-- Setup misses by 41.6 ps at SS on 659 endpoints and hold by 7.9 ps at FF on 14, and
-  100 pins are over the 320 ps slew limit at SS. Routing, DRC and LVS pass.
-- Port skew is 65.2 ps at SS against 55.6 ps, on 150 of 1,730 port registers.
-- The sixteen ``scan_out`` ports and ``scan_in[8]`` meet logic without a port buffer.
-- Partial-load power is 41.4% of full load against 40% (idle 12.9%, within 15%).
+- Setup misses by 24.6 ps at SS on 184 endpoints, and 24 loads of one net are over the
+  320 ps slew limit at FF (331 ps). Hold at every corner, routing, DRC, LVS, port skew,
+  clock slew and the port buffers pass.
+- Partial-load power is 41.3% of full load against 40% (idle 12.8%, within 15%).
 - The enqueue and dequeue intervals are 2.007 and 2.005 cycles against at most 2.0.
-- The block has 97,549 standard cells against the planned 50,000.
+- The mutant check catches 24 of 30 against 26.
+- The block has 97,664 standard cells against the planned 50,000.
 
 Fixing any of these will change the netlist, the timing models, the SPEF and the
 power reports. The outline is frozen at 370 x 92.5 um.
