@@ -16,7 +16,8 @@ that database (run records "Whole sign-off run on the ECO stage's fifth route" a
 are the ECO result's; the other figures below (the model read-back, power, IR and the
 scan chains) are route_g3's before its ECO stage, from the run records "Whole sign-off
 run on the routed third gating round" and "Hand-off views of route_g3", and differ from
-the ECO result's by the few picoseconds and tenths of a percent that those records show.
+the ECO result's figures, which the two ECO records give (the completion port's hold
+arc by 29.3 ps, partial-load power by 0.1 point).
 The pins and the outline are those of every routed run since the outline was frozen.
 
 Views

@@ -153,9 +153,11 @@ the project's own check):
 - `make signoff` as one unbroken command from a clean checkout has not been run, and
   does not fit one working session: routing alone took 4 h 49 min on fifteen threads and
   the ECO stage about another three hours. Release 1.0 is not declared.
-- Hand-off views: `make handoff` ran on route_g3 and its read-back passed
-  (`runs/handoff_g3.rst`); the views of its ECO result have not been built. The
-  integration notes give route_g3's figures. `signoff run --release` has not been run.
+- Hand-off views: `make signoff` built the views of the ECO result and their read-back
+  passed (`runs/handoff_eco5.rst`, HANDOFF_CHECK PASS, slack equal to sign-off's at every
+  corner). The integration notes take the ECO result's arrivals and open items; their
+  power, IR and scan figures are still route_g3's. `signoff run --release` has not been
+  run, and release 1.0 is not declared.
 - The stopped relink sweep has a review of its own (design review rows S1 to S6), the
   rule stated exactly in the specification (Sweep), two copies of the relink protocol
   model with the sweep on the engines and its stop, and a longer `longstall` run. Rows S2
