@@ -147,7 +147,7 @@ the project's own check):
   clock running, one inverts a polarity that every reset realigns, one needs a race no
   port sequence aims at, and one answers a register access one core cycle later, inside
   the latency that the crossing allows (`runs/mutants.rst`).
-- Size: 97,549 standard cells in route_g3 against the planned 50,000. The count sits in
+- Size: 97,664 standard cells after the ECO stage (97,549 in route_g3) against the planned 50,000. The count sits in
   the RTL (about 15,200 flops, including three 1,024-bit copies of the failover table),
   and no legal RELINK_ENGINES comes near it. Nothing was padded or cut.
 - `make signoff` as one unbroken command from a clean checkout has not been run, and
