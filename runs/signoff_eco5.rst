@@ -88,3 +88,6 @@ What is left, and its cause
   judges on its estimate. Splitting the loads by location is the repair at its cause.
 - Partial-load power 41.3% (from 41.4%): the ECO does not change the clock that runs in
   every cycle; pending after three attempts (``runs/gating3.rst``).
+
+``make signoff`` ended with status 1, from the sign-off verdict and the power-ratio
+check; the clock slew check and the hand-off views (``handoff_eco5.rst``) passed.
