@@ -196,8 +196,9 @@ beside the whole sign-off run of route_g3 on three jobs, in 2,050 s on the landi
 of commit 262d4fc, and in 2,148 s on a clean clone of commit 256c0b2 with an empty HOME,
 beside the ECO stage's detailed routing on fifteen threads, and in 2,581 s on a clean
 clone of commit aaa57e9 with an empty HOME, at the lowest priority beside the ECO stage
-on fourteen threads. The later commits change the ECO stage's setup-repair options (a
-stage that CI does not run), run records, the pending list, documents and the README.
+on fourteen threads, and in 1,774 s on a clean clone of commit c31edef with an empty
+HOME after the ECO result's sign-off. The later commits change run records and the
+README.
 
 `make signoff` builds the design from a clean checkout to GDS, runs the ECO stage on the
 routed database, the whole `signoff run signoff/pondweed_qm.toml` on its result, the
