@@ -147,18 +147,17 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final.inputs $(
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
 # Second ECO round on the first round's routed result, into a variant of its own
-# flow/eco2_vt.tcl repairs setup by threshold-voltage swaps, which change no wire, on an
-# extraction of the routed database made in a session of its own, and writes the round's
-# 5_route.odb; the final stage follows. ECO2_FROM names the routed database it starts
-# from: the first round's result, or the slew step's (make eco2-slew:
-# flow/eco2_slew.tcl splits wide nets over the slew limit by location and routes the
-# touched nets again, at a fixed thread count so that the route repeats). The slew
-# step's route takes about three hours at ten threads (runs/eco2.rst) and is not yet in
-# the chain that make signoff runs.
+# Two steps, each on an extraction of the database it starts from, made in a session of
+# its own. flow/eco2_slew.tcl (make eco2-slew) splits wide nets over the slew limit by
+# location and routes the touched nets again, at a fixed thread count so that the route
+# repeats; its route takes about two and a half hours at ten threads. flow/eco2_vt.tcl
+# then repairs setup by threshold-voltage swaps, which change no wire, on the database
+# that ECO2_FROM names (the slew step's result), and writes the round's 5_route.odb; the
+# final stage follows.
 ECO2_VARIANT = $(FLOW_VARIANT)_eco2
 ECO2_RESULTS = $(WORK_HOME)/results/asap7/pondweed_qm/$(ECO2_VARIANT)
 ECO2_CORES ?= 10
-ECO2_FROM ?= $(ECO_RESULTS)/5_route.odb
+ECO2_FROM ?= $(ECO2_RESULTS)/5_eco2_slew.odb
 eco2: $(ECO2_RESULTS)/6_final.gds
 eco2-slew: $(ECO2_RESULTS)/5_eco2_slew.odb
 $(ECO2_RESULTS)/5_eco2_slew.odb: $(ECO_RESULTS)/5_route.odb $(STAMPS)/eco2_slew.inputs
@@ -187,7 +186,8 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb $(STAMPS)/final.inputs 
 # The whole sign-off run on the routed design in both modes, with the project's own checks
 # on the same results beside it. The clock-slew check reads sign-off's parasitics, so it
 # follows the run. Every part always runs, and the target fails if any one failed.
-# The design that is signed off and handed over is the second ECO round's result.
+# The design that is signed off and handed over is the second ECO round's result: routing,
+# the first ECO round, then the slew and setup steps of the second.
 # The run writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECKS = $(filter-out check-clock-slew,$(OWN_CHECKS))

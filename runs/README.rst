@@ -526,10 +526,32 @@ beside this file give the cause and fix for the runs that decided something.
      - 0 (incremental)
      - 0 (router); sign-off: routing, DRC and LVS pass
      - 14,587 (cells, sign-off)
+   * - eco2
+     - third gating round
+     - 370 x 92.5
+     - second ECO round on the ECO result (commit 291a74c): 1,491 SLVT swaps for setup, no wire changed, final stage and GDS, whole sign-off run (SIGNOFF FAIL on the stale slack row only; ``eco2.rst``)
+     - 97,664
+     - +12.3 (SS, sign-off)
+     - 0
+     - +0.7 (FF, sign-off)
+     - 0 (ECO result's)
+     - 0 (router); sign-off: routing, DRC and LVS pass
+     - not read
+   * - eco2 slew
+     - third gating round
+     - 370 x 92.5
+     - slew step of the second round on the ECO result (``make eco2-slew``): 5 nets split with 18 buffers, 23 nets routed again to zero violations in 2 h 14 min of steps on 10 threads; setup step on it in a scratch variant; not through the final stage or sign-off (``eco2.rst``)
+     - 97,682
+     - +12.3 (SS, own extraction)
+     - 0
+     - +0.7 (own extraction)
+     - 0 (incremental)
+     - 0 (router)
+     - not read
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by
-``signoff run --record`` (the ECO result of route_g3, the record "Whole sign-off run on
-the ECO stage's fifth route"), which later whole runs are compared with. The RTL column names the working tree at that time, because the RTL changed under the
+``signoff run --record`` (the second ECO round's result, the record "Second ECO round"),
+which later whole runs are compared with. The RTL column names the working tree at that time, because the RTL changed under the
 runs during the trial. Synthesis counts and the engine sizing are in
 ``sizing.rst``. The picture in the README is route_g3's routed database (``route_g3.png``); ``eco_g3.png`` is its ECO result's final database; ``release3.png`` is the third release run's GDS; ``placement.png`` is the ``final`` run's placement. Its worst path is the
 failover mask lookup into ``u_enqueue.e4_mask`` (785 failing endpoints). The ``rtl`` runs that

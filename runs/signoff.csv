@@ -19,11 +19,11 @@ pondweed_qm,core_area_um2,32969.1
 pondweed_qm,die_area_um2,34225
 pondweed_qm,excepted_endpoints,19344
 pondweed_qm,exceptions,12
-pondweed_qm,hold_slack_ns,0.000928
+pondweed_qm,hold_slack_ns,0.000703
 pondweed_qm,max_delays_ns,13.111
 pondweed_qm,period_ns,1.111
-pondweed_qm,power_mw,45.8062
-pondweed_qm,setup_slack_ns,-0.024562
+pondweed_qm,power_mw,45.8618
+pondweed_qm,setup_slack_ns,0.012288
 pondweed_qm,synth_cells,92852
 pondweed_qm,timed_endpoints,65679
 pondweed_qm,wire_length_um,868141
