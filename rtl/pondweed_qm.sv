@@ -274,6 +274,7 @@ module pondweed_qm #(
 
   // wakes
   logic         relink_wake;
+  logic         member_change;
   logic [3:0]   relink_map_wake;
   logic [3:0]   relink_queue_wake;
   logic         relink_ring_wake;
@@ -377,6 +378,10 @@ module pondweed_qm #(
   assign enq_ring_wake = |enq_lock_valid[6:2];
   assign deq_ring_wake = |deq_lock_valid[7:2];
 
+  // A change of mbr_up opens the relink controller's clock for the edge that first shows it in
+  // mbr_up_q, so a low or high of a single edge is seen like any other.
+  assign member_change = |(mbr_up ^ mbr_up_q);
+
   always_ff @(posedge core_clk) begin
     if (!dp_rst_n) begin
       relink_on <= 1'b1;
@@ -389,7 +394,7 @@ module pondweed_qm #(
       queue_read_on <= '1;
       link_read_on <= '1;
     end else begin
-      relink_on <= relink_wake || insert_wake;
+      relink_on <= relink_wake || insert_wake || member_change;
       engine_on <= engine_wake;
       member_on <= member_active | member_wake | member_word_valid;
       map_arb_on <= map_arb_wake | ring_map_wake;

@@ -50,7 +50,9 @@ package pq_pkg;
     fold_hash = hash[9:0] ^ hash[19:10] ^ hash[29:20] ^ {8'b0, hash[31:30]};
   endfunction
 
-  // The marker is map word bits 31:14. It holds its bucket while it lies 1 to 2,048 ahead of the drain member's completions.
+  // The marker is map word bits 31:14. It holds its bucket while it lies 1 to 2,052 ahead of the
+  // drain member's completions: 2,048 words delivered and not completed, and up to four dequeued
+  // toward the member and not yet delivered.
   function automatic logic marker_held(
     input logic [17:0] marker,
     input logic [MEMBERS*13-1:0] completions,
@@ -60,7 +62,7 @@ package pq_pkg;
     logic [3:0] drain_member;
     drain_member = marker[4:1];
     ahead = marker[17:5] - completions[drain_member*13 +: 13];
-    marker_held = marker[0] && in_service[drain_member] && (ahead != 13'd0) && (ahead <= 13'd2048);
+    marker_held = marker[0] && in_service[drain_member] && (ahead != 13'd0) && (ahead <= 13'd2052);
   endfunction
 
   // Failover choice, first half: a one-hot grant of the first slot from the bucket's own slot
@@ -95,6 +97,41 @@ package pq_pkg;
     survivor_member = 4'd0;
     for (int s = 0; s < 16; s++) begin
       survivor_member = survivor_member | ({4{grant[s]}} & entry[s*4 +: 4]);
+    end
+  endfunction
+
+  // Round-robin grant among up to sixteen requesters: the first request above the last grant,
+  // else the first request. The mask holds the bits above the last grant.
+  function automatic logic [15:0] round_robin_grant(
+    input logic [15:0] request,
+    input logic [15:0] mask
+  );
+    logic [15:0] upper;
+    logic [15:0] first_upper;
+    logic [15:0] first_any;
+    logic upper_seen;
+    logic any_seen;
+    upper = request & mask;
+    upper_seen = 1'b0;
+    any_seen = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      first_upper[i] = upper[i] && !upper_seen;
+      first_any[i] = request[i] && !any_seen;
+      upper_seen = upper_seen || upper[i];
+      any_seen = any_seen || request[i];
+    end
+    round_robin_grant = upper_seen ? first_upper : first_any;
+  endfunction
+
+  // Mask for the next round-robin grant: every bit above the one granted
+  function automatic logic [15:0] round_robin_mask(
+    input logic [15:0] grant
+  );
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      round_robin_mask[i] = below;
+      below = below || grant[i];
     end
   endfunction
 

@@ -203,6 +203,8 @@ module pq_relink_ctrl #(
   logic [ENGINES-1:0] available;
   logic               avail_found;
   logic [EW-1:0]      avail_engine;
+  logic [15:0]        avail_grant;
+  logic [ENGINES-1:0] hand_mask;
   logic [ENGINES-1:0] reserve_walk;
   logic [ENGINES-1:0] reserve_general;
 
@@ -214,6 +216,8 @@ module pq_relink_ctrl #(
   logic [3:0]  disp_member;
   logic        disp_go;
   logic        disp_sweep;
+  logic        sweep_go;
+  logic        move_go;
   logic        cmd_clash;
 
   // command queue
@@ -248,6 +252,8 @@ module pq_relink_ctrl #(
   logic [ENGINES-1:0] read_asking;
   logic        read_found;
   logic [EW-1:0] read_pick;
+  logic [15:0] read_grant;
+  logic [ENGINES-1:0] read_mask;
   logic [9:0]  read_bucket;
   logic        read_need_queue;
   logic        read_ready;
@@ -262,6 +268,8 @@ module pq_relink_ctrl #(
   // evaluation
   logic        eval_found_req;
   logic [EW-1:0] eval_pick;
+  logic [15:0] eval_grant;
+  logic [ENGINES-1:0] eval_mask;
   logic [3:0]  eval_req_member;
   logic [3:0]  eval_req_word_member;
   logic [17:0] eval_req_marker;
@@ -294,6 +302,8 @@ module pq_relink_ctrl #(
   logic        engine_load;
   logic        edit_found;
   logic [ENGINES-1:0] edit_choice;
+  logic [15:0] edit_grant;
+  logic [ENGINES-1:0] edit_mask;
   logic [3:0]  edit_choice_target;
   logic [1:0]  edit_choice_op;
   logic        edit_choice_arm;
@@ -305,7 +315,9 @@ module pq_relink_ctrl #(
 
   // member state
 
-  assign in_service = ~out_of_service & mbr_up_q;
+  // A released member enters service a cycle after its release, when the dequeue unit has set its
+  // completion count to its dequeue count, so the drain check never sees the stale count.
+  assign in_service = ~out_of_service & mbr_up_q & ~release_member;
 
   always_comb begin
     for (int m = 0; m < 16; m++) begin
@@ -370,20 +382,29 @@ module pq_relink_ctrl #(
 
   assign available = ~engine_busy & ~reserved;
 
+  // Jobs are handed out in turn, so no engine is kept busier than the others.
   always_comb begin
-    avail_found = 1'b0;
+    avail_grant = round_robin_grant(16'(available), 16'(hand_mask));
+    avail_found = |available;
     avail_engine = '0;
-    for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (available[e]) begin
-        avail_found = 1'b1;
-        avail_engine = EW'(e);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (avail_grant[e]) begin
+        avail_engine = avail_engine | EW'(e);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hand_mask <= '0;
+    end else if (walk_issue || disp_go) begin
+      hand_mask <= ENGINES'(round_robin_mask(avail_grant));
     end
   end
 
   // walker
 
-  assign startable = pending & armed & ~deq_inflight;
+  assign startable = pending & armed & out_of_service & ~releasing & ~deq_inflight;
 
   always_comb begin
     start_found = 1'b0;
@@ -430,13 +451,13 @@ module pq_relink_ctrl #(
 
   always_comb begin
     walk_rd_req = '0;
-    walk_rd_req[next_addr[1:0]] = walk_state == WALK_CHASE && next_wanted && avail_found;
+    walk_rd_req[next_addr[1:0]] = walk_state == WALK_CHASE && next_wanted && avail_found && !sweep_go;
     for (int b = 0; b < 4; b++) begin
       walk_rd_addr[b*8 +: 8] = next_addr[9:2];
     end
   end
 
-  assign walk_issue = walk_state == WALK_CHASE && next_valid && avail_found && walk_rd_gnt[next_addr[1:0]];
+  assign walk_issue = walk_state == WALK_CHASE && next_valid && avail_found && !sweep_go && walk_rd_gnt[next_addr[1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -539,7 +560,7 @@ module pq_relink_ctrl #(
 
   assign w3_grant = survivor_grant(w3_usable, w3_slot);
 
-  // general dispatch, only while no walk runs
+  // general dispatch
 
   always_comb begin
     cmd_clash = 1'b0;
@@ -550,9 +571,13 @@ module pq_relink_ctrl #(
     end
   end
 
-  // A sweep waits only for a walk that runs, so a member that stays pending cannot stop the pass.
+  // An owed sweep takes the next free engine ahead of the walker, so back-to-back walks cannot
+  // stop the pass. It waits only while the walker's last read is in W1, whose job would meet it
+  // on the job bus. Planned moves wait for the walker to be idle.
+  assign sweep_go = sweep_due && !disp_valid && avail_found && !w1_valid;
+  assign move_go = walk_state == WALK_IDLE && !start_found && cmd_count != 5'd0 && !cmd_clash && !disp_valid && avail_found;
   assign disp_sweep = sweep_due;
-  assign disp_go = walk_state == WALK_IDLE && !disp_valid && avail_found && (sweep_due || (!start_found && cmd_count != 5'd0 && !cmd_clash));
+  assign disp_go = sweep_go || move_go;
   assign cmd_pop = disp_go && !disp_sweep;
 
   always_comb begin
@@ -633,23 +658,21 @@ module pq_relink_ctrl #(
   end
 
   // sweep
-  // The timer runs on the free clock and stops while a walk runs. Ticks that find no free engine
-  // are owed and dispatched later, so a pass of 1,024 entries takes 16,384 cycles outside walks.
-  // A tick is armed a cycle ahead, when this unit's clock is woken for it, and only while the map
-  // may hold a marker.
+  // The timer runs on the free clock. Ticks that find no free engine are owed and dispatched
+  // later, so a pass of 1,024 entries takes 16,384 cycles plus the wait of owed sweeps for an
+  // engine. A tick is armed a cycle ahead, when this unit's clock is woken for it, and only while
+  // the map may hold a marker.
   always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       sweep_timer <= 4'd0;
       sweep_armed <= 1'b0;
     end else begin
-      if (walk_state == WALK_IDLE) begin
-        sweep_timer <= sweep_timer + 4'd1;
-      end
-      sweep_armed <= sweep_timer == 4'd14 && walk_state == WALK_IDLE && !map_clean;
+      sweep_timer <= sweep_timer + 4'd1;
+      sweep_armed <= sweep_timer == 4'd14 && !map_clean;
     end
   end
 
-  assign sweep_tick = sweep_armed && sweep_timer == 4'd15 && walk_state == WALK_IDLE;
+  assign sweep_tick = sweep_armed && sweep_timer == 4'd15;
   assign sweep_due = sweep_owed != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -757,12 +780,12 @@ module pq_relink_ctrl #(
     if (r1_valid) begin
       read_asking[r1_engine] = 1'b0;
     end
-    read_found = 1'b0;
+    read_grant = round_robin_grant(16'(read_asking), 16'(read_mask));
+    read_found = |read_asking;
     read_pick = '0;
-    for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (read_asking[e]) begin
-        read_found = 1'b1;
-        read_pick = EW'(e);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (read_grant[e]) begin
+        read_pick = read_pick | EW'(e);
       end
     end
     read_bucket = engine_bucket[read_pick*10 +: 10];
@@ -796,9 +819,13 @@ module pq_relink_ctrl #(
     if (!rst_n) begin
       r1_valid <= 1'b0;
       r2_valid <= 1'b0;
+      read_mask <= '0;
     end else begin
       r1_valid <= read_go;
       r2_valid <= r1_valid;
+      if (read_go) begin
+        read_mask <= ENGINES'(round_robin_mask(read_grant));
+      end
     end
   end
 
@@ -819,12 +846,12 @@ module pq_relink_ctrl #(
   // member choice and marker check, three stages
 
   always_comb begin
-    eval_found_req = 1'b0;
+    eval_grant = round_robin_grant(16'(engine_eval_request), 16'(eval_mask));
+    eval_found_req = |engine_eval_request;
     eval_pick = '0;
-    for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (engine_eval_request[e]) begin
-        eval_found_req = 1'b1;
-        eval_pick = EW'(e);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (eval_grant[e]) begin
+        eval_pick = eval_pick | EW'(e);
       end
     end
     eval_req_member = engine_eval_member[eval_pick*4 +: 4];
@@ -839,9 +866,13 @@ module pq_relink_ctrl #(
     if (!rst_n) begin
       v0_valid <= 1'b0;
       v1_valid <= 1'b0;
+      eval_mask <= '0;
     end else begin
       v0_valid <= eval_found_req;
       v1_valid <= v0_valid;
+      if (eval_found_req) begin
+        eval_mask <= ENGINES'(round_robin_mask(eval_grant));
+      end
     end
   end
 
@@ -892,14 +923,12 @@ module pq_relink_ctrl #(
   assign edit_lock_valid = edit_valid && !edit_from_walker;
   assign edit_lock_bucket = edit_bucket;
 
-  // The lowest engine asking wins, as a one-hot choice, so the edit's fields come through an
-  // AND-OR and not through an encoder and a multiplexer.
+  // Engines take the edit register in turn, as a one-hot choice, so the edit's fields come through
+  // an AND-OR and not through an encoder and a multiplexer.
   always_comb begin
-    edit_found = 1'b0;
-    for (int e = 0; e < ENGINES; e++) begin
-      edit_choice[e] = engine_edit_request[e] && !edit_found;
-      edit_found = edit_found || engine_edit_request[e];
-    end
+    edit_grant = round_robin_grant(16'(engine_edit_request), 16'(edit_mask));
+    edit_choice = edit_grant[ENGINES-1:0];
+    edit_found = |engine_edit_request;
     edit_choice_target = '0;
     edit_choice_op = '0;
     edit_choice_arm = 1'b0;
@@ -927,6 +956,14 @@ module pq_relink_ctrl #(
     end else if (edit_free) begin
       edit_valid <= take_load || engine_load;
       edit_from_walker <= take_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edit_mask <= '0;
+    end else if (engine_load) begin
+      edit_mask <= ENGINES'(round_robin_mask(edit_grant));
     end
   end
 
