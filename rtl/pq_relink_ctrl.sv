@@ -451,13 +451,13 @@ module pq_relink_ctrl #(
 
   always_comb begin
     walk_rd_req = '0;
-    walk_rd_req[next_addr[1:0]] = walk_state == WALK_CHASE && next_wanted && avail_found && !sweep_go;
+    walk_rd_req[next_addr[1:0]] = walk_state == WALK_CHASE && next_wanted && avail_found && !sweep_due;
     for (int b = 0; b < 4; b++) begin
       walk_rd_addr[b*8 +: 8] = next_addr[9:2];
     end
   end
 
-  assign walk_issue = walk_state == WALK_CHASE && next_valid && avail_found && !sweep_go && walk_rd_gnt[next_addr[1:0]];
+  assign walk_issue = walk_state == WALK_CHASE && next_valid && avail_found && !sweep_due && walk_rd_gnt[next_addr[1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -572,8 +572,9 @@ module pq_relink_ctrl #(
   end
 
   // An owed sweep takes the next free engine ahead of the walker, so back-to-back walks cannot
-  // stop the pass. It waits only while the walker's last read is in W1, whose job would meet it
-  // on the job bus. Planned moves wait for the walker to be idle.
+  // stop the pass. The walker issues nothing while a sweep is owed, and the sweep waits only for
+  // the walker's last read to leave W1, whose job would meet it on the job bus. Planned moves
+  // wait for the walker to be idle.
   assign sweep_go = sweep_due && !disp_valid && avail_found && !w1_valid;
   assign move_go = walk_state == WALK_IDLE && !start_found && cmd_count != 5'd0 && !cmd_clash && !disp_valid && avail_found;
   assign disp_sweep = sweep_due;
