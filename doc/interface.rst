@@ -321,17 +321,17 @@ its address phase. IDLE and BUSY get an OKAY response with no effect.
      - ``MEMBERS``
      - RO
      - yes
-     - [15:0] ``mbr_up`` as the core sees it, [31:16] member out of service
+     - [15:0] ``mbr_up`` as sampled at the core edge before the one that forms the answer, [31:16] member out of service
    * - 0x00C
      - ``CMD``
      - WO
      - yes
-     - move command: [9:0] bucket, [19:16] new member
+     - move command: [9:0] bucket, [19:16] new member, other bits are ignored
    * - 0x010
      - ``MAP_INDEX``
      - RW
      - no
-     - [9:0] bucket for ``MAP_DATA`` and ``QUEUE_*``, reset 0
+     - [9:0] bucket for ``MAP_DATA`` and ``QUEUE_*``, reset 0, [31:10] read as zero
    * - 0x014
      - ``MAP_DATA``
      - RO
@@ -371,7 +371,7 @@ its address phase. IDLE and BUSY get an OKAY response with no effect.
      - ``BYTES[m]``
      - RO
      - yes
-     - bytes enqueued to member m since core reset, modulo 2^32
+     - bytes enqueued to member m since the last core reset or self-test, modulo 2^32. A descriptor counts toward the member that its bucket's map word names when the descriptor is appended. If that member was out of service when the descriptor was accepted, it counts toward the member that the failover entry of that member chooses for the bucket, or toward the member itself when the entry names none in service
    * - 0x240 + 4m
      - ``COUNTS[m]``
      - RO
