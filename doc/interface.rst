@@ -161,9 +161,20 @@ Enqueue
 
 A descriptor is accepted on a rising edge of ``core_clk`` with ``enq_valid`` and
 ``enq_ready`` both high. ``enq_ready`` does not depend on ``enq_valid`` in the
-same cycle. At most one descriptor is accepted every two cycles, and a
-descriptor offered with ``enq_valid`` held high is accepted within two cycles
-while its bank has room. The descriptor is appended to the tail of its bucket.
+same cycle, and an offer that has not been accepted may be withdrawn or changed.
+At most one descriptor is accepted every two cycles. The descriptor is appended
+to the tail of its bucket.
+
+``enq_ready`` is low in the cycle after every accept, and while more than one
+accepted descriptor waits for its queue and map reads. An accepted descriptor
+waits for its reads while a dequeue or a relink job holds its bucket, while the
+queue of inserts into the rings is full (counting the descriptors on their way
+to it), and while its bank is taken by a dequeue in turn, by the failover walker
+or by its write buffer. A descriptor offered with ``enq_valid`` held high is
+therefore accepted within two cycles when the descriptor before it found its
+bucket free and its bank open, and in any case within
+[[FIGURE: longest wait from enq_valid high to acceptance, full traffic with failovers and planned moves]]
+cycles.
 
 Each bucket is mapped to one member. After reset, bucket b maps to member
 b[5:2]. The map is changed by planned moves and by failover, described below.
@@ -182,16 +193,18 @@ Dequeue
 
 Each member has its own valid/ready port. A word is delivered on a rising edge
 with ``deq_valid[m]`` and ``deq_ready[m]`` both high. ``deq_valid[m]`` never
-falls without a transfer, except when member m goes down or a core reset is
-asserted. ``deq_data`` bits of member m are stable while ``deq_valid[m]`` is high
-and ``deq_ready[m]`` is low.
+falls without a transfer, except when member m goes down, a core reset is
+asserted or the self-test starts. ``deq_data`` bits of member m are stable while
+``deq_valid[m]`` is high and ``deq_ready[m]`` is low.
 
 Each member serves the non-empty buckets mapped to it round-robin, one
 descriptor per visit, in the order in which the buckets became non-empty. Within
 a bucket, descriptors are delivered in the order in which they were accepted.
 The block dequeues at most one descriptor every two cycles over all members, and
 one member at most once every six cycles. Each member has an output FIFO of
-four words behind its port.
+four words behind its port. At most four words are dequeued toward a member and
+not yet delivered, counting the FIFO and the words on their way to it, so a
+failure discards at most four.
 
 The sequence number is bits 7:0 of member m's dequeue count. The dequeue count
 starts at 0 after a core reset and advances by one for each descriptor
@@ -207,7 +220,8 @@ consecutive cycles. Member m must not report more completions than words
 delivered on its port, and must never have more than 2,048 words delivered on
 its port and not yet completed. The block does not check either rule.
 Completions are ignored while member m is out of service (see Member failure
-and return).
+and return). Completions count only words delivered since the last core reset or
+self-test, and the member logic sends none for earlier words.
 The completion count of each member is kept modulo 2^13.
 
 Ordering rule
