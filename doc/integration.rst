@@ -264,10 +264,12 @@ released through a two-flop synchroniser in their own domain. Each must be held
 low for at least 64 ns. They may be asserted and released in any order and at any
 time, alone or together. After ``core_rst_n`` rises, the core clears its memories
 (256 core cycles) and reloads its copy of the failover table before ``enq_ready``
-rises. AHB-Lite transfers with their address phase on the first or second
-``fabric_clk`` edge after ``fabric_rst_n`` rises are ignored, so the first transfer
-must start on the third edge or later. The interface document gives the full
-behaviour of each reset.
+rises. An AHB-Lite master may start a transfer on any ``fabric_clk`` edge after
+``fabric_rst_n`` rises, and one on the first or second edge is held with
+``HREADYOUT`` low until the block can serve it. A transfer in flight when
+``fabric_rst_n`` is asserted ends with OKAY, since a slave in reset drives
+``HREADYOUT`` high, and a read that waited for the core then returns zero. The
+interface document gives the full behaviour of each reset.
 
 ``test_mode`` and ``scan_en`` must be tied low, or held low by the chip's test
 controller, in functional operation. ``test_mode`` high bypasses the reset

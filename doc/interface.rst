@@ -440,16 +440,17 @@ Memory self-test
 ~~~~~~~~~~~~~~~~
 
 Writing 1 to ``MBIST_CTRL`` runs March C- over all twelve macros. While it runs,
-``enq_ready`` and every ``deq_valid`` are low and ``CORE_READY`` is low. March C-
-makes ten accesses to each of the 256 rows, one a cycle, so the test holds
+``enq_ready`` and every ``deq_valid`` are low and ``CORE_READY`` is low.
+March C- makes ten accesses to each of the 256 rows, one a cycle, so the test holds
 ``enq_ready`` low for at least 2,560 core cycles, and the memory clear after it
-takes 256 more. The test
-destroys the queues: at its end the core clears its memories and returns to the
-state after a core reset (default map, empty buckets, counters at zero), and
-keeps the failover table. ``MBIST_STATUS`` keeps the result until the next
-start or core reset. A start while a test runs is ignored. Because ``CORE_READY``
-is low while the test runs, ``MBIST_STATUS`` can only be read once the test
-and the memory clear after it have ended. Software writes ``MBIST_CTRL``, polls
+takes 256 more. The test destroys the queues: at its end the core clears its
+memories and returns to the state after a core reset (default map, empty
+buckets, counters at zero, every member out of service until released), and
+keeps the failover table. Move commands waiting in the core are dropped when the
+test starts. ``MBIST_STATUS`` keeps the result until the next start or core
+reset. A start while a test runs is ignored. Because ``CORE_READY`` is low while
+the test runs, ``MBIST_STATUS`` can only be read once the test and the memory
+clear after it have ended. Software writes ``MBIST_CTRL``, polls
 ``STATUS.CORE_READY`` until it is high again, and then reads ``MBIST_STATUS``.
 
 Resets
@@ -471,15 +472,22 @@ block. Both may be asserted at any time, for any reason.
        accesses over AHB end with ERROR; fabric registers are kept
      - memories are cleared in 256 cycles and the failover table copy is
        reloaded; then ``enq_ready`` rises and ``CORE_READY`` is set. All held
-       descriptors are dropped, every bucket is empty, the map is the default,
-       counters are zero
+       descriptors and the move commands waiting in the core are dropped,
+       every bucket is empty, the map is the default, counters are zero. Every
+       member starts out of service and is released, as after a failure, once
+       its ``mbr_up`` is high
    * - ``fabric_rst_n`` alone
      - 64 ns
-     - ``HREADYOUT`` is high and ``HRESP`` OKAY; traffic continues
+     - ``HREADYOUT`` is high and ``HRESP`` OKAY, so a transfer in flight ends
+       with OKAY, and a read that waited for the core returns zero. Traffic
+       continues
      - the fabric registers take their reset values (including ``FAILOVER``),
        and the core's copy of the table follows them. Move commands already
        taken by the core are kept. A command crossing at the moment of the
-       reset either takes effect whole or not at all
+       reset either takes effect whole or not at all. ``CORE_READY`` is low,
+       ``TABLE_BUSY`` is high and core accesses end with ERROR until the core's
+       copy has been reloaded, at most 15 fabric cycles after ``fabric_rst_n``
+       rises (19 if every synchroniser on the way resolves an edge late)
    * - both
      - 64 ns
      - as both rows above
@@ -487,14 +495,14 @@ block. Both may be asserted at any time, for any reason.
 
 Each reset input is synchronised to its own clock inside the block, so the
 logic behind it leaves reset on the second rising edge of that clock after the
-input rises. The first transfer is taken on the third edge: a ``fabric_clk``
-edge for AHB-Lite, a ``core_clk`` edge for ``enq_ready`` (which then stays low
-for the memory clear anyway). An AHB transfer whose address phase is on the
-first or second ``fabric_clk`` edge after ``fabric_rst_n`` rises gets an OKAY
-response and is ignored, so masters must start no transfer there. With
-``test_mode`` high the synchronisers are bypassed: the first transfer that must
-be taken is on the second ``fabric_clk`` edge after ``fabric_rst_n`` rises, and one
-on the first edge may be taken or ignored.
+input rises. A master may start an AHB-Lite transfer on any ``fabric_clk`` edge
+after ``fabric_rst_n`` rises. One whose address phase is on the first or second
+edge is held with ``HREADYOUT`` low until the block can serve it, and is then
+served as if it had started on the third edge. A fabric register access then
+takes effect with OKAY, and a core register access ends with ERROR while
+``CORE_READY`` is low. With ``test_mode`` high the synchronisers are bypassed:
+the first transfer that must be taken is on the second ``fabric_clk`` edge after
+``fabric_rst_n`` rises, and one on the first edge may be taken or ignored.
 
 The 64 ns minimum covers two-flop synchronisation of each reset into the other
 domain and the clearing of both halves of every crossing. A reset shorter than
