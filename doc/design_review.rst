@@ -43,7 +43,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
    * - R5
      - A marker sits unchecked while its member completes 6,144 more, and the wrapped 13-bit compare holds the bucket for good.
      - serious
-     - Held only 1 to 2,048 ahead; a sweep clears markers that are not held, one entry every 16 cycles (M1).
+     - Held only 1 to 2,052 ahead (2,048 delivered and not completed, and at most four dequeued and not yet delivered); a sweep clears markers that are not held, one entry every 16 cycles (M1).
      - ``longstall`` (a marker held for 50,000 cycles must be cleared within 16,384 + 64 cycles of its release, and its bucket is served once the old member's counts have wrapped past 8,192 into the marker's window); protocol model (fault 7)
    * - R6
      - The bucket lock between two enqueues of one flow takes the port to one every 3 or 4 cycles.
@@ -118,7 +118,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
    * - M1
      - A marker released while its member has 2,048 words outstanding, followed by a full sweep pass of dequeues, leaves the dequeue count 7,510 past it; a burst of completions or a return of the member then makes it look held again, and the bucket waits for good.
      - serious
-     - One entry every 16 cycles, from a timer that stops only while a walk runs; ticks that find no free engine are owed (up to seven) and go ahead of planned moves. A pass takes 16,384 cycles outside walks, inside the 24,576 that the bound allows.
+     - One entry every 16 cycles, from a timer that runs whether or not a walk runs; ticks that find no free engine are owed (up to seven) and take the next free engine ahead of the walker and of planned moves. A pass takes 16,384 cycles plus the waits of owed sweeps for an engine, inside the 24,528 that the bound allows with the window of 2,052.
      - protocol model (fault 8 is the plan's bound); ``longstall`` runs the sweep with wrapping counts; the worst lead at release is not yet covered
    * - M2
      - A member that holds completions for more than 2,048 delivered words gets a marker set beyond the window, and its bucket is released at once.

@@ -270,10 +270,13 @@ A moved bucket carries a marker (drain member, drain count), where the drain
 count is the old member's dequeue count at the moment of the move. The bucket is
 held (skipped by its new member's scheduler) while
 ``(drain count - completion count of drain member) mod 2^13`` is between 1 and
-2,048. It is released once the old member has completed that many, or once the
-old member goes down. A marker that has been passed counts as absent: a later
-move replaces it with a new one. A passed marker is cleared in the background
-within 16,384 cycles, plus the time of any failover walk in progress.
+2,052, which covers the 2,048 words that the old member may hold delivered and
+not completed and the four that may be dequeued toward it and not yet
+delivered. It is released once the old member has completed that many, or once
+the old member goes down. A marker that has been passed counts as absent: a
+later move replaces it with a new one. A passed marker is cleared in the
+background within 16,384 cycles plus the short waits of the sweep for a free
+relink engine, also while failover walks run.
 
 Member failure and return
 -------------------------

@@ -408,7 +408,7 @@ Drain rule
 A moved bucket carries a marker (drain member, drain count), where the drain
 count is the old member's dequeue count at the move. The bucket is held while
 the marker is valid, its drain member is in service, and
-(drain count - completion count) mod 2^13 lies in 1 to 2,048. The check is one
+(drain count - completion count) mod 2^13 lies in 1 to 2,052. The check is one
 16-to-1 mux of completion counts and a 13-bit compare in D3. The completion
 counts sit beside the dequeue unit and see a completion two to three cycles
 after ``cpl_valid``, which can only hold a bucket longer.
@@ -421,16 +421,19 @@ held, and a failover keeps the word's marker unchanged (R4). For example, bucket
 has completed only 90, so the survivor gets bucket 5 with the marker (3, 100)
 and skips it until member 3 reaches 100.
 
-The window is correct only if a member never has more than 2,048 words delivered
-and not completed, because a marker is set that far ahead at most. The
-interface requires this of every member (Completions), and the block does not
-check it.
+A marker is set at most 2,052 ahead of its member's completion count: 2,048
+words delivered and not completed, and at most four dequeued toward the member
+and not yet delivered, which the output FIFO and the words on their way to it
+keep at four together (D0 selects a member only while its FIFO and the words it
+has been promised leave room). The window is therefore correct only if a member
+never has more than 2,048 words delivered and not completed. The interface
+requires this of every member (Completions), and the block does not check it.
 
 Sweep
 ~~~~~
 
 A marker that stays in a map word after it was passed would alias once its
-member's counts run 6,144 past it (8,192 - 2,048), and the bucket would then be
+member's counts run 6,140 past it (8,192 - 2,052), and the bucket would then be
 held with nothing to wait for. A background sweep visits one map entry every
 16 cycles as a relink engine job. The engine reads the word and checks its
 marker without the bucket lock. Only a marker that is valid and not held makes
@@ -440,12 +443,12 @@ bucket with no passed marker is never locked, so the sweep never holds up its
 traffic.
 
 The bound that matters is the dequeue count, not the completion count. When a
-marker is released its member can still have 2,048 words outstanding, so its
-dequeue count is up to 2,048 past the marker, and both a burst of completions
-and the realignment at a member's return (below) move the completion count up
-to the dequeue count. A member is served at most once every six cycles. The
-sweep must therefore reach every entry within (6,144 - 2,048) x 6 = 24,576 cycles
-of its release, pauses included.
+marker is released its member can still have 2,052 words dequeued and not
+completed, so its dequeue count is up to 2,052 past the marker, and both a burst
+of completions and the realignment at a member's return (below) move the
+completion count up to the dequeue count. A member is served at most once every
+six cycles. The sweep must therefore reach every entry within
+(6,140 - 2,052) x 6 = 24,528 cycles of its release, waits included.
 
 .. list-table::
    :header-rows: 1
@@ -454,30 +457,32 @@ of its release, pauses included.
      - Pass
      - Dequeues in a pass
      - Worst lead at the sweep
-     - Margin to 6,144
+     - Margin to 6,140
    * - 32 cycles (plan)
      - 32,768 cycles
      - 5,462
-     - 7,510
+     - 7,514
      - none
    * - 16 cycles (as built)
      - 16,384 cycles
      - 2,731
-     - 4,779
-     - 1,365 dequeues, about 8,190 cycles of pause
+     - 4,783
+     - 1,357 dequeues, about 8,142 cycles of waits
 
-The plan's count (at most 5,462 completions in a pass, below 6,144) leaves out the
-2,048 outstanding at release, and the protocol model finds the resulting alias.
+The plan's count (at most 5,462 completions in a pass, below 6,140) leaves out the
+2,052 dequeued and not completed at release, and the protocol model finds the
+resulting alias.
 A sweep every 16 cycles costs 0.06 map reads a cycle.
 
-The period comes from a 4-bit timer on the free clock, which stops while a walk
-runs. A walk that is pending but not running (leftovers with no survivor) can last
-while other members carry traffic, so it must not stop the sweep. A tick that finds
-no free engine is owed, up to seven, and a tick beyond seven is dropped. The sweep
-pointer moves on only when a sweep job is dispatched, so a dropped tick skips no
-entry. Owed sweeps are dispatched ahead of planned moves. While the map may hold a
-marker, a pass outside walks therefore takes 16,384 cycles, the interface's bound,
-and the margin above covers the walks of a pass.
+The period comes from a 4-bit timer on the free clock, which runs whether or not a
+walk runs. A tick that finds no free engine is owed, up to seven, and a tick beyond
+seven is dropped. The sweep pointer moves on only when a sweep job is dispatched, so
+a dropped tick skips no entry. An owed sweep takes the next free engine ahead of the
+walker, which waits for the one after, and ahead of planned moves. It does not take
+an engine in the cycle after a walker read is issued, whose job would meet it on the
+job bus. While the map may hold a marker, a pass therefore takes 16,384 cycles plus
+the short waits of owed sweeps for an engine, whether or not walks run, and the
+margin above covers those waits.
 
 The sweep has nothing to do while no map word has drain valid set, which is the
 normal state without planned moves, so it then stops, to keep the relink controller
@@ -502,8 +507,8 @@ the relink controller's clock stays closed. A core reset leaves the map clean, a
 so does the self-test, which holds the relink controller in reset and ends with the
 reset clear of the memories. The first marker written restarts the count, which
 wakes the controller for the next tick, and a pass from there visits every entry
-within 16,384 cycles, so a marker is still cleared within the interface's bound of
-its release.
+within 16,384 cycles plus the waits of owed sweeps, so a marker is still cleared
+within the interface's bound of its release.
 
 Two cases keep the sweep running longer than the markers need, which costs power
 only. A move read restarts the count even when the move writes no marker, so the
