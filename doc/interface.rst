@@ -295,6 +295,9 @@ When ``mbr_up[m]`` falls, member m is taken out of service on the next edge:
 - with no member up, buckets stay where they are until a member comes up; then
   they move by the same rule.
 
+``mbr_up`` has no minimum low or high time. A low or a high seen at a single
+core edge counts like a longer one, so a one-edge low is a full failure.
+
 A choice made within a few cycles of another member's fall or release can still
 see that member's earlier state. A bucket sent to a member that has just fallen
 is moved on by that member's own failover entry, with its queue intact.
@@ -302,9 +305,10 @@ is moved on by that member's own failover entry, with its queue intact.
 Member m stays out of service until ``mbr_up[m]`` is high again and the move of
 its buckets has finished, whichever is later. ``MEMBERS`` bits 31:16 show which
 members are out of service, and completions of a member are ignored for as long
-as it is out of service, also after ``mbr_up`` has risen again. Before it is selected again its
-completion count is set equal to its dequeue count, so descriptors lost with
-the port are not waited for. Buckets that moved away do not return by
+as it is out of service, also after ``mbr_up`` has risen again. When it is
+released, its completion count is set equal to its dequeue count, so descriptors
+lost with the port are not waited for, and it is selected and its completions
+count from the next cycle on. Buckets that moved away do not return by
 themselves. Under full traffic the moves take at most 16 cycles per bucket per
 relink engine. In the bench's workload 64 buckets move in about 120 cycles with
 the default of 6 engines.

@@ -77,7 +77,7 @@ to all 256 lookups, and the register keeps that fan-out out of the choice
 paths. A choice made in the cycle after a member falls can still name it. The
 bucket is then inserted into a ring that is out of service, which arms that
 member's walk again like any other such insert (see Failover), so the bucket
-moves on with its queue intact. A member that has just been released is left
+moves on with its queue intact. A member that has just entered service is left
 out of choices for one extra cycle.
 
 Units
@@ -536,12 +536,17 @@ edit register, one at a time.
      - read and check without the lock; lock only for a valid marker that is not held, read again under the lock if a lane write reached the bucket meanwhile; WRITE with drain valid cleared
 
 The shared choice unit is a three-stage pipeline in the controller that takes
-one request a cycle. An engine's map and queue reads are granted through a flop
-a cycle after the arbiter's grant, so no engine state depends on the map
-grants in their own cycle. From the cycle its read data arrives, an engine
-replaces its word's link with any lane write to its bucket. An engine is free
-once its edit is loaded into the edit register, which keeps the bucket lock
-until the ring manager applies the edit.
+one request a cycle. Wherever engines compete, they are granted round-robin,
+starting after the engine granted last: the bucket locks, the engine that a new
+job (from the walker, or a move or sweep) is handed to, engine reads, the shared choice unit
+and the edit register to the ring manager. An engine that holds a bucket lock,
+and an enqueue that waits for that bucket, are therefore not held up behind a
+stream of jobs for the other engines. An engine's map and queue reads are
+granted through a flop a cycle after the arbiter's grant, so no engine state
+depends on the map grants in their own cycle. From the cycle its read data
+arrives, an engine replaces its word's link with any lane write to its bucket.
+An engine is free once its edit is loaded into the edit register, which keeps
+the bucket lock until the ring manager applies the edit.
 
 Failover
 ~~~~~~~~
@@ -549,16 +554,25 @@ Failover
 When ``mbr_up[A]`` falls while A is in service, A is latched out of service,
 its walk is made pending and armed, and its FIFO and words in flight are
 dropped (review case 4). Completions of A are ignored while it is down or out
-of service. The walker starts the lowest armed member that has nothing in
-flight. It begins with a TAKE edit, which empties A's ring context, and follows
+of service. The relink controller's clock gate opens through its enable flop
+for any change that its wake sees, and also while an ``mbr_up`` port differs
+from its registered copy, so the controller is clocked at the edge after the
+one that first samples the change. A low or a high of a single core edge is
+therefore seen like a longer one, and a one-edge low is a full failure.
+
+The walker starts the lowest member whose walk is pending and armed, that has
+nothing in flight, and that is out of service and not being released in that
+cycle, so no walk starts on, or takes the ring of, a member in service. It
+begins with a TAKE edit, which empties the member's ring context, and follows
 the old links through memory, one bucket a cycle. Each bucket reached goes to an
 engine reserved for it when the read was issued, so the walker issues only while
-an engine is free. The walker also chooses the member from the word it hands
-over (usable bits in the cycle after the merged word, grant and member in the next): the word's
-member if it is in service, else the first slot of that member's failover entry
-from slot b[9:6] whose member is in service. The engine inserts the bucket into
-that member's ring with its marker unchanged. With no survivor the bucket goes
-back into its member's new ring.
+an engine is free and no owed sweep takes it first (Sweep). The walker also
+chooses the member from the word it hands over (usable bits in the cycle after
+the merged word, grant and member in the next): the word's member if it is in
+service, else the first slot of that member's failover entry from slot b[9:6]
+whose member is in service. The engine inserts the bucket into that member's
+ring with its marker unchanged. With no survivor the bucket goes back into its
+member's new ring.
 
 The walker uses the raw macro output as the next address, which is the one
 macro path that does not start at a flop: macro output (240 ps), 4:1 bank
@@ -579,7 +593,10 @@ with all members down the buckets stay where they are until one comes up (R7).
 A member is released when it is out of service, ``mbr_up`` is high, its walk has
 ended and it is not being walked. Its completion count is then set to its
 dequeue count, so descriptors lost with the port are not waited for (review
-case 2).
+case 2). The member counts as in service only from the cycle after its release,
+once the count has been set. In the release cycle its scheduler, the drain check
+and the failover choices still treat it as out of service, so the service state
+and the aligned count never disagree.
 
 In the bench's workload run a member with 64 loaded buckets fails under full
 traffic, and its release is seen through ``MEMBERS`` 121 cycles after the fall.
