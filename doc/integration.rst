@@ -433,7 +433,9 @@ route_g3 after its ECO stage, are:
   320 ps slew limit at FF (331 ps). Hold at every corner, routing, DRC, LVS, port skew,
   clock slew and the port buffers pass.
 - Partial-load power is 41.3% of full load against 40% (idle 12.8%, within 15%).
-- The enqueue and dequeue intervals are 2.007 and 2.005 cycles against at most 2.0.
+- Under full traffic spread over the banks, the enqueue and dequeue intervals reach
+  [[FIGURE: enqueue interval bound]] and [[FIGURE: dequeue interval bound]] cycles
+  against at most 2.0 (specification, Bench figures).
 - The mutant check catches 24 of 30 against 26.
 - The block has 97,664 standard cells against the planned 50,000.
 

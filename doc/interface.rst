@@ -426,7 +426,11 @@ Access rules
 - Registers marked "yes" need the core. The data phase is extended
   (``HREADYOUT`` low) until the core answers, typically 10 to 20 fabric cycles.
   A ``CMD`` write also waits while the core's command queue (16 entries) is
-  full.
+  full. A read of ``MAP_DATA`` or ``QUEUE_*`` has the lowest priority at its
+  bucket's map or queue bank, after the traffic, the failover walker and the
+  relink engines, so the load on that bank sets its wait. It is answered within
+  [[FIGURE: longest MAP_DATA or QUEUE_* read under saturating traffic in one bank with failovers]]
+  fabric cycles.
 - A core access made while ``CORE_READY`` is low, or one that the core has not
   answered when the core reset is asserted, ends with an ERROR response (two
   cycles, ``HREADYOUT`` low then high, ``HRESP`` high in both). A write then has

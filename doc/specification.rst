@@ -135,11 +135,13 @@ Units
      - both
      - toggle handshakes, table snapshot, reset ordering of both halves
 
-RELINK_ENGINES can be 6 to 10 and is set to 6, the legal value nearest the planned
-50,000 instances. One engine is about 1,170 cells at synthesis and 1,480 placed,
-while the routed design (route_g3, see Floorplan) holds 97,549 standard cells besides
-taps and fill, so no legal count comes near 50,000. Six engines still give the failover
-rate (see Failover).
+RELINK_ENGINES can be 6 or 7, the counts at which each engine still completes a
+bucket move every 16 cycles under full traffic, and is set to 6, the one nearest the
+planned 50,000 instances. The walk, not the engine count, sets the failover time (see
+Failover), so more engines give more cycles per bucket per engine. One engine is about
+1,170 cells at synthesis and 1,480 placed, while the routed design (route_g3, see
+Floorplan) holds 97,549 standard cells besides taps and fill, so no legal count comes
+near 50,000.
 
 Pipelines
 ---------
@@ -377,11 +379,11 @@ The sign-off bench run on the RTL as built gave these figures.
    * - ``enqueue_interval_cycles``
      - workload
      - 2.0 at most
-     - 2.007, not met
+     - at most [[FIGURE: largest enqueue interval over the seeds, full traffic spread over the banks]] for full traffic spread over the banks, not met
    * - ``dequeue_interval_cycles``
      - workload
      - 2.0 at most
-     - 2.005, not met
+     - at most [[FIGURE: largest dequeue interval over the seeds, full traffic spread over the banks]] for full traffic spread over the banks, not met
    * - ``single_flow_enqueue_interval_cycles``
      - flow
      - 2.0 at most
@@ -399,8 +401,11 @@ The sign-off bench run on the RTL as built gave these figures.
      - 16 at most
      - 11.34
 
-The workload run's enqueue and dequeue intervals lie 0.35% and 0.25% above one
-every two cycles. The cycles lost there have not yet been traced.
+The enqueue and dequeue intervals depend on the traffic, so each is given as a bound
+for full traffic spread over the banks: an offer in every cycle, consecutive
+enqueues in different banks, and every member with work and ready, over [[FIGURE:
+number of seeds]] random seeds. Both bounds lie above one every two cycles, and the
+cycles lost have not yet been traced.
 
 Drain rule
 ----------
