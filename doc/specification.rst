@@ -403,9 +403,9 @@ The sign-off bench run on the RTL as built gave these figures.
 
 The enqueue and dequeue intervals depend on the traffic, so each is given as a bound
 for full traffic spread over the banks: an offer in every cycle, consecutive
-enqueues in different banks, and every member with work and ready, over [[FIGURE:
-number of seeds]] random seeds. Both bounds lie above one every two cycles, and the
-cycles lost have not yet been traced.
+enqueues in different banks, and every member with work and ready, over
+[[FIGURE: number of seeds]] random seeds. Both bounds lie above one every two
+cycles, and the cycles lost have not yet been traced.
 
 Drain rule
 ----------
