@@ -405,7 +405,9 @@ The enqueue and dequeue intervals depend on the traffic, so each is given as a b
 for full traffic spread over the banks: an offer in every cycle, consecutive
 enqueues in different banks, and every member with work and ready, over
 [[FIGURE: number of seeds]] random seeds. Both bounds lie above one every two
-cycles, and the cycles lost have not yet been traced.
+cycles. Most of the cycles lost go to the bucket lock that keeps an enqueue and a
+dequeue of one bucket apart, and the rest to write buffers that fill (record
+"Throughput in the workload run").
 
 Drain rule
 ----------
