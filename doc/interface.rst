@@ -452,13 +452,13 @@ Memory self-test
 
 Writing 1 to ``MBIST_CTRL`` runs March C- over all twelve macros. While it runs,
 ``enq_ready`` and every ``deq_valid`` are low and ``CORE_READY`` is low.
-March C- makes ten accesses to each of the 256 rows, one a cycle, so the test holds
-``enq_ready`` low for at least 2,560 core cycles, and the memory clear after it
-takes 256 more. The test destroys the queues: at its end the core clears its
-memories and returns to the state after a core reset (default map, empty
-buckets, counters at zero, every member out of service until released), and
-keeps the failover table. Move commands waiting in the core are dropped when the
-test starts. ``MBIST_STATUS`` keeps the result until the next start or core
+March C- makes ten accesses to each of the 256 rows, one a cycle, so the test
+holds ``enq_ready`` low for at least 2,560 core cycles, and the memory clear
+after it takes 256 more. The test destroys the queues: at its end the core
+clears its memories and returns to the state after a core reset (default map,
+empty buckets, counters at zero, every member out of service until released),
+and keeps the failover table. Move commands waiting in the core are dropped when
+the test starts. ``MBIST_STATUS`` keeps the result until the next start or core
 reset. A start while a test runs is ignored. Because ``CORE_READY`` is low while
 the test runs, ``MBIST_STATUS`` can only be read once the test and the memory
 clear after it have ended. Software writes ``MBIST_CTRL``, polls
