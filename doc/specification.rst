@@ -545,12 +545,12 @@ edit register, one at a time.
 The shared choice unit is a three-stage pipeline in the controller that takes
 one request a cycle. Wherever engines compete, they are granted round-robin,
 starting after the engine granted last: the bucket locks, the engine that a new
-job (from the walker, or a move or sweep) is handed to, engine reads, the shared choice unit
-and the edit register to the ring manager. An engine that holds a bucket lock,
-and an enqueue that waits for that bucket, are therefore not held up behind a
-stream of jobs for the other engines. An engine's map and queue reads are
-granted through a flop a cycle after the arbiter's grant, so no engine state
-depends on the map grants in their own cycle. From the cycle its read data
+job (from the walker, or a move or sweep) is handed to, engine reads, the shared
+choice unit and the edit register to the ring manager. An engine that holds a
+bucket lock, and an enqueue that waits for that bucket, are therefore not held
+up behind a stream of jobs for the other engines. An engine's map and queue
+reads are granted through a flop a cycle after the arbiter's grant, so no engine
+state depends on the map grants in their own cycle. From the cycle its read data
 arrives, an engine replaces its word's link with any lane write to its bucket.
 An engine is free once its edit is loaded into the edit register, which keeps
 the bucket lock until the ring manager applies the edit.
