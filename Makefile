@@ -12,7 +12,7 @@ STAMPS = $(WORK_HOME)/settings/$(FLOW_VARIANT)
 # put three or four short inputs on neighbouring M1 columns; on the second release run's
 # global route they were 12% of the cells and over a third of the detailed router's
 # markers in a cropped window, and swapping two of them cut the window's violations by 18%
-# (runs/release2.rst).
+# (run record "Second release run").
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
   OA211x2_ASAP7_75t_* AO221x1_ASAP7_75t_* AO222x2_ASAP7_75t_* AO32x1_ASAP7_75t_*
 

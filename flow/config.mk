@@ -50,7 +50,7 @@ export FASTROUTE_TCL = flow/fastroute.tcl
 # empty and packed the centre to 79% (padded), where the detailed router's markers
 # gathered, so the target now spreads the cells over the whole core. Cells are padded so that neighbours' M1 pins keep
 # room for their M2 access; without padding, detailed routing left tens of thousands of
-# M2 end-of-line and short violations (runs/release.rst).
+# M2 end-of-line and short violations (run record "Release run").
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -94,7 +94,7 @@ export HOLD_SLACK_MARGIN = 5
 # Slew, setup and hold are repaired with global-route parasitics before detailed routing,
 # so that the router sees the repaired netlist. On the second release run's global route
 # the slew repair took a minute and lifted the worst setup slack from -255 to -115 ps,
-# and setup repair then met it in 35 minutes on three threads (runs/release2.rst).
+# and setup repair then met it in 35 minutes on three threads (run record "Second release run").
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # Global routing puts long and critical nets on the upper, less resistive layers.
@@ -102,7 +102,7 @@ export ENABLE_RESISTANCE_AWARE = 1
 
 # Detailed routing runs the router's whole schedule, to zero violations. Cropped windows
 # fell from 1,944 to 238 violations in the iteration after the first pass, and the block
-# needs about five hours on fifteen threads (runs/route_convergence.rst). The router cannot
+# needs about five hours on fifteen threads (run record "Detailed routing convergence"). The router cannot
 # resume its schedule from a saved database, so the stage is one run.
 # Before it starts, the clock trunk rule goes back to each layer's own width, keeping its
 # double spacing: wide M5 trunk wires left rect-only markers that the router never removed

@@ -8,7 +8,7 @@
 # The second routing is not small. The router keeps no state between sessions, and even in
 # the session that routed the design a second detailed_route redoes pin access and works
 # through every tile again: on a cropped window of 939 instances, five swapped buffers took
-# 384 s to route again against 516 s for the whole window (runs/route_convergence.rst). On
+# 384 s to route again against 516 s for the whole window (run record "Detailed routing convergence"). On
 # the block the repair branch therefore costs about as much as the first routing pass.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
@@ -43,7 +43,7 @@ proc eco_report {file title} {
 # the timer only through a SPEF read for each corner, as in the flow's final report.
 # Without it the first run of this stage timed the routed third gating round on the
 # estimates of the stage before, and read hold at -76.6 ps on 2,348 endpoints and setup at
-# +116.6 ps, where the extraction gives -7.9 ps on 14 and -41.6 ps (runs/eco_g3.rst).
+# +116.6 ps, where the extraction gives -7.9 ps on 14 and -41.6 ps (run record "ECO check of the routed third gating round").
 # The SPEF comes from flow/eco_extract.tcl, run in a session of its own.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
@@ -444,7 +444,7 @@ foreach bterm [$block getBTerms] {
 puts "ECO: $port_buffers ports buffered"
 
 # Slew and capacitance first. On the global-route database 54 slew violations on long
-# nets accounted for 140 ps of the worst setup slack (runs/release.rst).
+# nets accounted for 140 ps of the worst setup slack (run record "Release run").
 # The cells that every stage of the flow bars are barred here too. Without them the fourth
 # route's repair buffered long scan and control wires with HB1xp67 delay cells (wire26859
 # to wire26869, 220 ps and 343 ps of slew each), which gave its worst path, -225.2 ps from
@@ -533,7 +533,7 @@ set own_nets [dict size $touched]
 # third and fourth routed the nets of every cell within 1 um of a changed cell as well.
 # That rule took the nets to route again from 1,146 to 4,750 and the markers after the
 # incremental pass from 1,312 to 5,106, and both routes stopped at the same pin all the
-# same (runs/eco_g3.rst). The repair steps below go on past such a stop.
+# same (run record "ECO check of the routed third gating round"). The repair steps below go on past such a stop.
 puts "ECO: $own_nets nets on changed cells"
 
 foreach net [dict values $touched] {

@@ -6,7 +6,7 @@
 # The first round repaired setup on its placement estimate of the nets that it changed,
 # read +3.1 ps before its route and -24.6 ps after it on 184 endpoints: the worst path's
 # OA21x2 net grew from 16.2 to 22.8 fF and its launch clock leaf from 8.2 to 15.8 fF
-# (runs/eco_g3.rst). Any repair that moves a cell meets that error again. The kit's LVT,
+# (run record "ECO check of the routed third gating round"). Any repair that moves a cell meets that error again. The kit's LVT,
 # RVT and SLVT cells of one function have the same outline and pins (their LEF macros
 # differ only in the threshold-voltage layers of OBS), so a swap to the SLVT twin changes
 # no wire and is timed here on the extraction of the wires as routed.

@@ -3,7 +3,7 @@
 # default schedule rips up and reroutes every net three times before it repairs, and
 # on this block each of those passes costs about as much as the first, because a
 # router tile spends most of its time building its costs from the cells and the grid,
-# whatever it routes (runs/route_convergence.rst). Here the first pass routes every net
+# whatever it routes (run record "Detailed routing convergence"). Here the first pass routes every net
 # with the repair iterations' own effort, and every later step only repairs around the
 # markers that are left.
 #

@@ -32,4 +32,4 @@ python3 ../../scripts/route_trials/markers.py a.dump a.drc 150 4 210 39
 ```
 
 `-droute_end_iter 0` stops after iteration 0, so the marker report holds exactly the
-markers of that iteration. The results are in runs/release2.rst, "Cropped routing trials".
+markers of that iteration. The results are in run record "Second release run", "Cropped routing trials".
