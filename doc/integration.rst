@@ -434,7 +434,7 @@ route_g3 after its ECO stage, are:
   clock slew and the port buffers pass.
 - Partial-load power is 41.3% of full load against 40% (idle 12.8%, within 15%).
 - Under full traffic spread over the banks, the enqueue and dequeue intervals reach
-  [[FIGURE: enqueue interval bound]] and [[FIGURE: dequeue interval bound]] cycles
+  2.015 and 2.016 cycles
   against at most 2.0 (specification, Bench figures).
 - The mutant check catches 24 of 30 against 26.
 - The block has 97,664 standard cells against the planned 50,000.

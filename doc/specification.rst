@@ -379,11 +379,11 @@ The sign-off bench run on the RTL as built gave these figures.
    * - ``enqueue_interval_cycles``
      - workload
      - 2.0 at most
-     - at most [[FIGURE: largest enqueue interval over the seeds, full traffic spread over the banks]] for full traffic spread over the banks, not met
+     - 2.007 at seed 1, the sign-off run's; at most 2.015 for full traffic spread over the banks, not met
    * - ``dequeue_interval_cycles``
      - workload
      - 2.0 at most
-     - at most [[FIGURE: largest dequeue interval over the seeds, full traffic spread over the banks]] for full traffic spread over the banks, not met
+     - 2.005 at seed 1; at most 2.016 for full traffic spread over the banks, not met
    * - ``single_flow_enqueue_interval_cycles``
      - flow
      - 2.0 at most
@@ -404,7 +404,7 @@ The sign-off bench run on the RTL as built gave these figures.
 The enqueue and dequeue intervals depend on the traffic, so each is given as a bound
 for full traffic spread over the banks: an offer in every cycle, consecutive
 enqueues in different banks, and every member with work and ready, over
-[[FIGURE: number of seeds]] random seeds. Both bounds lie above one every two
+seeds 1 to 16 of the workload run (lowest 2.000 on both sides). Both bounds lie above one every two
 cycles. Most of the cycles lost go to the bucket lock that keeps an enqueue and a
 dequeue of one bucket apart, and the rest to write buffers that fill (record
 "Throughput in the workload run").

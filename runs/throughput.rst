@@ -173,3 +173,29 @@ stated three ways. Because the change was dropped, these findings need no test i
 present design. A fifth attempt must carry the served condition and an enqueue-to-enqueue
 rule or forward, model held and moved dequeues and two enqueues in flight, and turn each
 case into a directed test.
+
+Intervals over sixteen seeds
+----------------------------
+
+The workload run's throughput window (an offer in every cycle, consecutive enqueues in
+turn over the four banks, every member ready) was run for seeds 1 to 16 on the bench of
+the RTL of commit 199c902 (``+test=workload +seed=N`` on the bench that sign-off builds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seed 1 (sign-off)
+     - Lowest
+     - Highest
+   * - enqueue interval (cycles)
+     - 2.007
+     - 2.000
+     - 2.015 (seed 11)
+   * - dequeue interval (cycles)
+     - 2.005
+     - 2.000
+     - 2.016 (seed 7)
+
+The sign-off figure is one seed's. The specification (Bench figures) gives the highest as
+the bound for this traffic.
