@@ -8,16 +8,20 @@ of its pipe. This note gives the top level what it needs to place, connect, time
 and power the block. What the ports mean and how they behave is in the interface
 document, and the design itself is in the specification.
 
-The block is **not signed off**. The views were built from route_g3 after its ECO stage
-(the routed third gating round, repaired and routed again) by ``make signoff`` on the
-tree of commit 78d7967, with sign-off's extraction and the power-ratio check's reports of
-that database (run records "Whole sign-off run on the ECO stage's fifth route" and
-"Hand-off views of the ECO result"). The port budgets' mean arrivals and the open items
-are the ECO result's; the other figures below (the model read-back, power, IR and the
-scan chains) are route_g3's before its ECO stage, from the run records "Whole sign-off
-run on the routed third gating round" and "Hand-off views of route_g3", and differ from
-the ECO result's figures, which the two ECO records give (the completion port's hold
-arc by 29.3 ps, partial-load power by 0.1 point).
+The block is **not signed off**, and the RTL described in the interface has not yet been
+laid out. The views and figures below come from the last layout, of the RTL of commit
+291a74c, before the repairs that followed it (the relink controller's walk start,
+service state, sweep and grants, the drain window and the AHB-Lite port's first edges
+after a reset). They were
+built from route_g3 after its first ECO round by ``make signoff`` on the tree of commit
+78d7967, with sign-off's extraction and the power-ratio check's reports of that database
+(run records "Whole sign-off run on the ECO stage's fifth route" and "Hand-off views of
+the ECO result"). The port budgets' mean arrivals are that result's; the model
+read-back, power, IR and scan figures are route_g3's before its ECO rounds (run records
+"Whole sign-off run on the routed third gating round" and "Hand-off views of route_g3").
+The second ECO round on that result (run record "Second ECO round") met setup and hold at
+sign-off, and no hand-off of it was read back. The repaired RTL changes the netlist, so
+every timing model, SPEF and power report will be built again from its own layout.
 The pins and the outline are those of every routed run since the outline was frozen.
 
 Views
@@ -426,13 +430,14 @@ real memories replace them.
 Open items
 ----------
 
-The block has not passed sign-off. Its open items, from the whole sign-off run on
-route_g3 after its ECO stage, are:
+The block has not passed sign-off. Its open items, from the whole sign-off run on the
+second ECO round's result (RTL before the repairs, commit 291a74c), are:
 
-- Setup misses by 24.6 ps at SS on 184 endpoints, and 24 loads of one net are over the
-  320 ps slew limit at FF (331 ps). Hold at every corner, routing, DRC, LVS, port skew,
-  clock slew and the port buffers pass.
-- Partial-load power is 41.3% of full load against 40% (idle 12.8%, within 15%).
+- The repaired RTL has no layout yet.
+- 23 loads of one net are over the 320 ps slew limit at FF (329.5 ps). Setup (+12.3 ps
+  at SS), hold at every corner (+0.7 ps at FF), routing, DRC, LVS, port skew, clock slew
+  and the port buffers pass.
+- Partial-load power is 41.4% of full load against 40% (idle 12.9%, within 15%).
 - Under full traffic spread over the banks, the enqueue and dequeue intervals reach
   2.015 and 2.016 cycles
   against at most 2.0 (specification, Bench figures).
