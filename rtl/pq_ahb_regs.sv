@@ -1,10 +1,13 @@
 // AHB-Lite register slave on the fabric clock, holding ID, STATUS, MAP_INDEX and the fabric copy of
 // the failover table. A transfer is decoded in its address phase. Fabric registers answer with zero
 // wait states, core registers are passed to the crossing and hold HREADYOUT low until it answers,
-// and every illegal or refused access gets the two-cycle ERROR response.
+// and every illegal or refused access gets the two-cycle ERROR response. A transfer that arrives
+// while the reset is being released is held with wait states and decoded on the first edge out of
+// reset, as if it had arrived then.
 module pq_ahb_regs (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_n_early,
   input  logic          test_enable,
 
   input  logic          HSEL,
@@ -51,7 +54,18 @@ module pq_ahb_regs (
   logic [9:0]   map_index;
   logic [31:0]  failover [32];
 
+  logic         transfer;
+  logic         hold;
+  logic         replay;
+  logic         held_valid;
+  logic [11:0]  held_addr;
+  logic         held_write;
+  logic [2:0]   held_size;
+  logic [11:0]  decode_addr;
+  logic         decode_write;
+  logic [2:0]   decode_size;
   logic         take;
+  logic         phase_ready;
   logic         legal;
   logic         is_core;
   logic         readable;
@@ -63,15 +77,43 @@ module pq_ahb_regs (
   logic         failover_on;
   logic         failover_clk;
 
+  // transfers during the reset release
+  // rst_n rises two edges after the port, and a transfer on either edge is kept here, with
+  // HREADYOUT low, until the first edge out of reset decodes it. rst_n_early (the synchroniser's
+  // first stage) shows that the port had risen by the edge that kept it and falls with the port,
+  // so a transfer kept while the port was low gets the OKAY of a slave in reset.
+  assign transfer = HSEL && HREADY && (HTRANS == 2'b10 || HTRANS == 2'b11);
+  assign hold = held_valid && rst_n_early;
+  assign replay = hold && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      held_valid <= 1'b0;
+    end else if (!hold) begin
+      held_valid <= transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !hold) begin
+      held_addr <= HADDR;
+      held_write <= HWRITE;
+      held_size <= HSIZE;
+    end
+  end
+
   // address phase decode
-  assign take = rst_n && HSEL && HREADY && (HTRANS == 2'b10 || HTRANS == 2'b11);
-  assign is_failover = (HADDR[11:7] == 5'b0_0010);
+  assign take = replay || (rst_n && transfer);
+  assign decode_addr = replay ? held_addr : HADDR;
+  assign decode_write = replay ? held_write : HWRITE;
+  assign decode_size = replay ? held_size : HSIZE;
+  assign is_failover = (decode_addr[11:7] == 5'b0_0010);
 
   always_comb begin
     readable = 1'b0;
     writable = 1'b0;
     is_core = 1'b0;
-    case (HADDR[11:2])
+    case (decode_addr[11:2])
       10'h000: readable = 1'b1;
       10'h001: readable = 1'b1;
       10'h002: begin
@@ -99,7 +141,7 @@ module pq_ahb_regs (
           readable = 1'b1;
           writable = 1'b1;
         end
-        if (HADDR[11:7] == 5'b0_0100) begin
+        if (decode_addr[11:7] == 5'b0_0100) begin
           readable = 1'b1;
           is_core = 1'b1;
         end
@@ -107,7 +149,7 @@ module pq_ahb_regs (
     endcase
   end
 
-  assign legal = (HSIZE == 3'b010) && (HADDR[1:0] == 2'b00) && (HWRITE ? writable : readable)
+  assign legal = (decode_size == 3'b010) && (decode_addr[1:0] == 2'b00) && (decode_write ? writable : readable)
                  && (!is_core || status_core_ready);
 
   // data phase sequence
@@ -139,9 +181,9 @@ module pq_ahb_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (take && HREADYOUT) begin
-      addr_q <= HADDR;
-      write_q <= HWRITE;
+    if (take && phase_ready) begin
+      addr_q <= decode_addr;
+      write_q <= decode_write;
     end
   end
 
@@ -166,7 +208,7 @@ module pq_ahb_regs (
     if (!rst_n) begin
       failover_on <= 1'b1;
     end else begin
-      failover_on <= take && HWRITE && is_failover;
+      failover_on <= take && decode_write && is_failover;
     end
   end
 
@@ -232,9 +274,10 @@ module pq_ahb_regs (
   assign req_index = map_index;
   assign req_command = {HWDATA[19:16], HWDATA[9:0]};
 
-  // Both outputs are forced by the asynchronously asserted reset, so no transfer is refused on the
-  // edge where the reset arrives.
-  assign HREADYOUT = !rst_n || !(phase == PHASE_CORE_START || phase == PHASE_CORE_WAIT || phase == PHASE_ERROR_FIRST);
+  // Both outputs are forced by the asynchronously asserted reset, which also clears rst_n_early, so
+  // no transfer is refused on the edge where the reset arrives.
+  assign phase_ready = !(phase == PHASE_CORE_START || phase == PHASE_CORE_WAIT || phase == PHASE_ERROR_FIRST);
+  assign HREADYOUT = !hold && (!rst_n || phase_ready);
   assign HRESP = rst_n && (phase == PHASE_ERROR_FIRST || phase == PHASE_ERROR_SECOND);
 
 endmodule
