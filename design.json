@@ -5,6 +5,7 @@
     "rtl/pq_clock_gate.sv",
     "rtl/pq_sync.sv",
     "rtl/pq_reset_sync.sv",
+    "rtl/pq_reset_early.sv",
     "rtl/pq_queue_ram.sv",
     "rtl/pq_map_ram.sv",
     "rtl/pq_link_ram.sv",

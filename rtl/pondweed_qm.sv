@@ -39,6 +39,7 @@ module pondweed_qm #(
   // resets
   logic        core_rst_n_sync;
   logic        fabric_rst_n_sync;
+  logic        fabric_rst_n_early;
   logic        bist_active;
   logic        dp_rst_n;
   logic        enq_port_rst_n;
@@ -353,6 +354,13 @@ module pondweed_qm #(
     .rst_n_in  (fabric_rst_n),
     .test_mode (test_mode),
     .rst_n_out (fabric_rst_n_sync)
+  );
+
+  pq_reset_early u_fabric_rst_early (
+    .clk         (fabric_clk),
+    .rst_n_in    (fabric_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_early (fabric_rst_n_early)
   );
 
   assign dp_rst_n = core_rst_n_sync && !bist_active;
@@ -1134,6 +1142,7 @@ module pondweed_qm #(
   pq_ahb_regs u_ahb_regs (
     .clk               (fabric_clk),
     .rst_n             (fabric_rst_n_sync),
+    .rst_n_early       (fabric_rst_n_early),
     .test_enable       (scan_en),
     .HSEL              (HSEL),
     .HADDR             (HADDR),

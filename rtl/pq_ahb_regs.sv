@@ -79,9 +79,9 @@ module pq_ahb_regs (
 
   // transfers during the reset release
   // rst_n rises two edges after the port, and a transfer on either edge is kept here, with
-  // HREADYOUT low, until the first edge out of reset decodes it. rst_n_early (the synchroniser's
-  // first stage) shows that the port had risen by the edge that kept it and falls with the port,
-  // so a transfer kept while the port was low gets the OKAY of a slave in reset.
+  // HREADYOUT low, until the first edge out of reset decodes it. rst_n_early rises on the first
+  // edge after the port and falls with it, so a transfer kept while the port was low gets the
+  // OKAY of a slave in reset.
   assign transfer = HSEL && HREADY && (HTRANS == 2'b10 || HTRANS == 2'b11);
   assign hold = held_valid && rst_n_early;
   assign replay = hold && rst_n;

@@ -3,8 +3,7 @@ module pq_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out,
-  output logic rst_n_early
+  output logic rst_n_out
 );
 
   logic stage1;
@@ -25,9 +24,5 @@ module pq_reset_sync (
   end
 
   assign rst_n_out = test_mode ? rst_n_in : stage2;
-
-  // The first stage, for logic that must see the release an edge before rst_n_out. It can be
-  // metastable on that edge, so whatever reads it must accept either value there.
-  assign rst_n_early = test_mode ? rst_n_in : stage1;
 
 endmodule
