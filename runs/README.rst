@@ -507,18 +507,18 @@ beside this file give the cause and fix for the runs that decided something.
    * - route_g3
      - third gating round
      - 370 x 92.5
-     - detailed route to zero violations in five steps (4 h 49 min, 57.5 CPU h, 15 threads), fill, final stage and GDS, whole sign-off run (SIGNOFF FAIL on three stale pending rows, ``signoff_g3.rst``); ECO stage not finished (``eco_g3.rst``)
+     - detailed route to zero violations in five steps (4 h 49 min, 57.5 CPU h, 15 threads), fill, final stage and GDS, whole sign-off run (SIGNOFF FAIL on three stale pending rows, record "Whole sign-off run on the routed third gating round"); ECO stage not finished (record "ECO check of the routed third gating round")
      - 97,549
      - -41.6 (SS, sign-off, 659 endpoints)
      - -7.35
      - -7.9 (FF, 14 endpoints, extracted)
      - 0 (global)
-     - 0 (router); sign-off: routing, DRC (74 windows) and LVS pass (``signoff_g3.rst``)
+     - 0 (router); sign-off: routing, DRC (74 windows) and LVS pass (record "Whole sign-off run on the routed third gating round")
      - 18,747 with the macros (57% of the core)
    * - eco_g3
      - third gating round
      - 370 x 92.5
-     - ECO stage on route_g3 (commit 60fdb3c: clock split, three delay buffers out, 17 port buffers, slew, setup and hold repair, 1,191 nets routed again to zero violations in 2 h 38 min on 14 threads), final stage and GDS, whole sign-off run (SIGNOFF FAIL on the stale clocks row only, ``signoff_eco5.rst``; ``eco_g3.rst``)
+     - ECO stage on route_g3 (commit 60fdb3c: clock split, three delay buffers out, 17 port buffers, slew, setup and hold repair, 1,191 nets routed again to zero violations in 2 h 38 min on 14 threads), final stage and GDS, whole sign-off run (SIGNOFF FAIL on the stale clocks row only, record "Whole sign-off run on the ECO stage's fifth route"; record "ECO check of the routed third gating round")
      - 97,664
      - -24.6 (SS, sign-off, 184 endpoints)
      - -1.58
@@ -529,7 +529,7 @@ beside this file give the cause and fix for the runs that decided something.
    * - eco2
      - third gating round
      - 370 x 92.5
-     - second ECO round on the ECO result (commit 291a74c): 1,491 SLVT swaps for setup, no wire changed, final stage and GDS, whole sign-off run (SIGNOFF FAIL on the stale slack row only; ``eco2.rst``)
+     - second ECO round on the ECO result (commit 291a74c): 1,491 SLVT swaps for setup, no wire changed, final stage and GDS, whole sign-off run (SIGNOFF FAIL on the stale slack row only; record "Second ECO round")
      - 97,664
      - +12.3 (SS, sign-off)
      - 0
@@ -540,7 +540,7 @@ beside this file give the cause and fix for the runs that decided something.
    * - eco2 slew
      - third gating round
      - 370 x 92.5
-     - slew step of the second round on the ECO result (``make eco2-slew``): 5 nets split with 18 buffers, 23 nets routed again to zero violations in 2 h 14 min of steps on 10 threads; setup step on it in a scratch variant; not through the final stage or sign-off (``eco2.rst``)
+     - slew step of the second round on the ECO result (``make eco2-slew``): 5 nets split with 18 buffers, 23 nets routed again to zero violations in 2 h 14 min of steps on 10 threads; setup step on it in a scratch variant; not through the final stage or sign-off (record "Second ECO round")
      - 97,682
      - +12.3 (SS, own extraction)
      - 0
@@ -553,7 +553,7 @@ beside this file give the cause and fix for the runs that decided something.
 ``signoff run --record`` (the second ECO round's result, the record "Second ECO round"),
 which later whole runs are compared with. The RTL column names the working tree at that time, because the RTL changed under the
 runs during the trial. Synthesis counts and the engine sizing are in
-``sizing.rst``. The picture in the README is route_g3's routed database (``route_g3.png``); ``eco_g3.png`` is its ECO result's final database; ``release3.png`` is the third release run's GDS; ``placement.png`` is the ``final`` run's placement. Its worst path is the
+record "Cell count and RELINK_ENGINES". The picture in the README is route_g3's routed database (``route_g3.png``); ``eco_g3.png`` is its ECO result's final database; ``release3.png`` is the third release run's GDS; ``placement.png`` is the ``final`` run's placement. Its worst path is the
 failover mask lookup into ``u_enqueue.e4_mask`` (785 failing endpoints). The ``rtl`` runs that
 closed the core clock at placement are described in the record "Core clock closure at placement".
 

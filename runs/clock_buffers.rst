@@ -1,7 +1,7 @@
 Clock tree of smaller buffers
 =============================
 
-The second gating round's tree stage (``runs/gating2.rst``) spent 9.08 of its 18.35 mW at
+The second gating round's tree stage (record "Gate duty at RTL") spent 9.08 of its 18.35 mW at
 full load in the clock, and at partial load and idle the clock was most of what was left.
 Its tree had 3,579 cells: the builder, left to choose, made every one of its 2,373 clock
 buffers a BUFx24, and it added 1,206 dummy load cells (BUFx2 to BUFx4f, INVx2 to INVx13
@@ -51,7 +51,7 @@ The clock's power fell by 30% at full load and by a third at idle, and both rati
 improved, because the part of the tree that runs in every cycle shrank with the rest.
 Without the dummy loads the tree is less even: the repair left 6 setup endpoints at
 -1 ps, and hold took 587 more buffers. Partial load still misses 40% with the second
-round's RTL, so the tree goes with the third gating round (``runs/gating3.rst``).
+round's RTL, so the tree goes with the third gating round (record "Gate duty at RTL, third round").
 
 The power ratio first failed on this tree with ``could not read workload.vcd: stoll``.
 The tree's new nets shifted the simulator's VCD identifiers, and a real-valued testbench

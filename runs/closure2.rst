@@ -4,7 +4,7 @@ Second closure trial
 The second closure trial is the first run on the RTL with the new clock gates (the
 round of RTL changes made for the power-ratio check, specification section Clocks,
 resets and scan) and with the scan chains stitched by clock gate
-(``runs/scan_by_gate.rst``). It ran from synthesis to global routing as flow variant
+(record "Scan chains stitched by clock gate"). It ran from synthesis to global routing as flow variant
 ``t2`` on six threads, with the floorplan of the first closure trial and three changes to
 the tree: x8 macro gates beside their macro's clock pin, trunk buffers every 60 um, and a
 buffer beside each clock pin. The flow is that of commit 3672503, and the RTL that of

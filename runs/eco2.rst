@@ -162,7 +162,7 @@ Without the row the verdict is SIGNOFF OPEN. The figures:
    :header-rows: 1
 
    * - Item
-     - First round (``runs/signoff_eco5.rst``)
+     - First round (record "Whole sign-off run on the ECO stage's fifth route")
      - Second round
    * - setup, SS, func
      - -24.6 ps on 184 endpoints

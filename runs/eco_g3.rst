@@ -1,7 +1,7 @@
 ECO check of the routed third gating round
 ==========================================
 
-The routed third gating round (route_g3, ``runs/route_convergence.rst``) went straight on
+The routed third gating round (route_g3, record "Detailed routing convergence") went straight on
 to the ECO stage, whose check had never run on the block. It extracted the routed
 database but never read the extraction into the timer (the flow's final report writes a
 SPEF and reads it back, and the stage did not), so it timed the design on the estimates
@@ -163,7 +163,7 @@ changed cell in the same rows, which added 1,175 cells and 2,980 nets (4,126 net
 all).
 
 
-The whole sign-off run on route_g3 (``runs/signoff_g3.rst``) then found 17 ports that meet
+The whole sign-off run on route_g3 (record "Whole sign-off run on the routed third gating round") then found 17 ports that meet
 logic without a buffer: the sixteen ``scan_out`` ports, each driven by the AND2 that
 gates it with ``test_mode``, and ``scan_in[8]``, which the hold repair left on a flop's
 SI pin. The stage now puts a BUFx2 at each such port before its repair. A dry run of that

@@ -274,7 +274,7 @@ Tree stage
 ----------
 
 The round was taken through synthesis, placement and the tree stage together with the
-tree of smaller buffers (``runs/clock_buffers.rst``), with the flow of commit f670cb7
+tree of smaller buffers (record "Clock tree of smaller buffers"), with the flow of commit f670cb7
 on three threads beside the block's detailed route, and ``scripts/power_ratio.sh`` ran
 on the tree stage's database (placement parasitics, TT)::
 

@@ -38,7 +38,7 @@ that the new order leaves without a load, and the run went on from the clock tre
 Clock tree
 ----------
 
-The tree followed ``runs/clock_tree.rst``. The restitch by clock branch cut the chains'
+The tree followed record "Clock tree set-up". The restitch by clock branch cut the chains'
 branch changes from 10,681 to 3,082, and the trim took 26 delay buffers out of the core
 tree, which left a mean register arrival of 498.8 ps::
 

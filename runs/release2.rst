@@ -4,7 +4,7 @@ Second release run
 The second release run builds the frozen RTL (4fcef90) on the frozen outline of 370 x
 92.5 um, with the flow of commit 0d1b01a (97b37b1 for detailed routing), from an empty build folder on a new machine.
 Placement, the tree and global routing ran on twelve threads and detailed routing on
-fifteen. Against the first release run (``release.rst``) three things changed: the
+fifteen. Against the first release run (record "Release run") three things changed: the
 outline, cell padding (two sites a side in global placement, one in detailed placement
 and in the legalisation after the tree), and a density target of the cells' bound plus
 a tenth of the free area instead of a fifth. Stage times from the flow's logs:

@@ -5,7 +5,7 @@ The third release run builds the frozen RTL (4fcef90) on the frozen outline of 3
 92.5 um with the flow of commit 5fdb900, in the build folder of the second run. It is the
 first run to reach a routed database, a GDS and a whole sign-off run. Synthesis to global
 routing ran on eleven to fourteen threads and detailed routing on fifteen. Against the
-second release run (``release2.rst``) three things changed (cell counts below leave out
+second release run (record "Second release run") three things changed (cell counts below leave out
 the 4,836 taps):
 
 - OA211x2, AO221x1, AO222x2 and AO32x1 are kept out of synthesis and repair

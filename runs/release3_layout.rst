@@ -2,7 +2,7 @@ Third release run, layout
 =========================
 
 This record reads the layout of the third release run (RTL 4fcef90, the run of
-``release3.rst``) to find where its router markers, its congestion and its hold buffers
+record "Third release run") to find where its router markers, its congestion and its hold buffers
 are, and what they serve. The next floorplan is designed from it. Nothing in the flow was
 run again. We read the run's own databases, ``3_place.odb``, ``4_cts.odb``,
 ``5_1_grt.odb`` and ``5_route.odb``, the router's marker report ``5_route_drc.rpt``,

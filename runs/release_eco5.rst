@@ -3,7 +3,7 @@ Release run on the ECO result
 
 ``signoff run signoff/pondweed_qm.toml -D variant=base_eco --release --out
 build/signoff_release -j 6`` was run once on route_g3 after the ECO stage's fifth route
-(the database of ``runs/signoff_eco5.rst``), with the tree of commit 5774c9e. At a
+(the database of record "Whole sign-off run on the ECO stage's fifth route"), with the tree of commit 5774c9e. At a
 release every pending row counts as a failure and the extra benches do not count. It took
 4,726 s of wall time (mutants last) at six jobs.
 
@@ -13,7 +13,7 @@ Verdict::
   not applicable: frozen, antenna, rebuilt, levels, faults
 
 The four failed checks are the four pending rows of that tree, with the same figures as
-the whole run of ``runs/signoff_eco5.rst``; nothing else failed:
+the whole run of record "Whole sign-off run on the ECO stage's fifth route"; nothing else failed:
 
 .. code-block:: none
 

@@ -154,7 +154,7 @@ Whole block
 -----------
 
 The block's detailed route was started from the third closure trial's global route
-(``runs/closure3.rst``) at commit 3cf70f5, on fifteen threads with nothing else on the
+(record "Third closure trial") at commit 3cf70f5, on fifteen threads with nothing else on the
 machine. A start twenty minutes earlier, without the rule change, was stopped during pin
 access once the cause above was found. The first pass left no rect-only marker::
 
@@ -346,7 +346,7 @@ and routing checks passed and ``5_2_route.odb`` was written.
 The block with this stage
 -------------------------
 
-The stage ran on the global route of the second gating round (``runs/gating2.rst``) on
+The stage ran on the global route of the second gating round (record "Gate duty at RTL") on
 twelve threads with a budget of 330 minutes, at commit ca241ec. The machine was shared
 with a tree trial, the third gating round's flow and the bench runs (load average 15 to
 21 on 15 cores). The first pass::
@@ -428,7 +428,7 @@ window's), the block needs about 100 CPU hours, about seven hours on fifteen thr
 The third gating round, routed to zero
 --------------------------------------
 
-The stage ran on the third gating round's global route (no overflow, ``runs/gating3.rst``)
+The stage ran on the third gating round's global route (no overflow, record "Gate duty at RTL, third round")
 with the flow and RTL of commit aa2b359 and the routing stage of 7433497, on fifteen
 threads with the machine to itself and a budget of 425 minutes. It reached zero
 violations in 4 h 49 min and 57.5 CPU hours, peak 26.3 GB::

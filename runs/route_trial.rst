@@ -12,7 +12,7 @@ Clock tree (propagated clocks, placement parasitics)::
   deq_valid[10] (output)       611.00 1155.30 -544.30 (VIOLATED)
   _154011_/ENA (ICGx1_ASAP7_75t_R) 1382.97 1749.53 -366.56 (VIOLATED)
 
-The tree has the faults of the trial on place4 (``cts_trial.rst``): about 620 ps of
+The tree has the faults of the trial on place4 (record "Clock tree trial on place4"): about 620 ps of
 insertion delay from nested gating padded with delay buffers, gate enables that lose
 the early part of the cycle, and the reset gating of the dequeue valid outputs.
 

@@ -1,9 +1,9 @@
 Whole sign-off run on the ECO stage's fifth route
 =================================================
 
-route_g3 (``runs/signoff_g3.rst``) went through the ECO stage of commit 60fdb3c (``make
+route_g3 (record "Whole sign-off run on the routed third gating round") went through the ECO stage of commit 60fdb3c (``make
 eco``: extraction, repair, fifth route to zero violations, final stage and GDS;
-``runs/eco_g3.rst``), and then through ``make signoff SIGNOFF_JOBS=11``: the whole
+record "ECO check of the routed third gating round"), and then through ``make signoff SIGNOFF_JOBS=11``: the whole
 ``signoff run signoff/pondweed_qm.toml -D variant=base_eco -j 11 --record`` on the tree of
 commit 78d7967, with the own checks beside it, the clock slew check after it and
 ``make handoff`` last. The sign-off run took 67 minutes.
@@ -87,7 +87,7 @@ What is left, and its cause
   slew is 92 ps at SS: the far loads are slow through the wire, which ``repair_design``
   judges on its estimate. Splitting the loads by location is the repair at its cause.
 - Partial-load power 41.3% (from 41.4%): the ECO does not change the clock that runs in
-  every cycle; pending after three attempts (``runs/gating3.rst``).
+  every cycle; pending after three attempts (record "Gate duty at RTL, third round").
 
 ``make signoff`` ended with status 1, from the sign-off verdict and the power-ratio
-check; the clock slew check and the hand-off views (``handoff_eco5.rst``) passed.
+check; the clock slew check and the hand-off views (record "Hand-off views of the ECO result") passed.

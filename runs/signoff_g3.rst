@@ -2,12 +2,12 @@ Whole sign-off run on the routed third gating round
 ===================================================
 
 The routed third gating round (route_g3: flow and RTL of commit aa2b359, routing stage of
-commit 7433497, routed to zero violations, ``runs/route_convergence.rst``) went through the
+commit 7433497, routed to zero violations, record "Detailed routing convergence") went through the
 flow's final stage unchanged (``make final``, GDS written) and then through the whole
 ``signoff run signoff/pondweed_qm.toml -D variant=base -j 3 --record`` on the tree of
 commit 1d27770, with the own checks beside it. It is the first whole sign-off run since
 the third release run, and the design is the one before its ECO stage, because the ECO
-stage's second route did not finish in the same session (``runs/eco_g3.rst``).
+stage's second route did not finish in the same session (record "ECO check of the routed third gating round").
 
 Verdict
 -------
@@ -73,7 +73,7 @@ The lines from the run::
           note: 75175 markers lie in 17 rules that stock blocks break too, and are not judged
 
 The slack, hold and slew figures are those of the project's own one-corner reading of
-the same extraction (``runs/eco_g3.rst``), so the flow's constraints and sign-off agree
+the same extraction (record "ECO check of the routed third gating round"), so the flow's constraints and sign-off agree
 on this design. Routing, DRC and LVS now pass, so the router's zero and sign-off's reading of
 the GDS agree. The routing, DRC and LVS rows are gone from the pending list, since
 nothing fails under them.
