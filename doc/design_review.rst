@@ -158,7 +158,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
    * - T1
      - Merged queue word (fourth throughput attempt): the E3, E4 and D5 rows forward from any dequeue of the bucket, so a dequeue held at D3, whose link read returns the old head, lets the enqueue's E4 overwrite the head (bucket at head 3, tail 4, count 2 becomes 4, 7, 2, and handle 3 is lost).
      - serious
-     - The merge was not adopted and the bucket lock stays, so the case cannot arise. A later merge must forward from served dequeues only (``runs/throughput.rst``).
+     - The merge was not adopted and the bucket lock stays, so the case cannot arise. A later merge must forward from served dequeues only (run record "Throughput in the workload run").
      - not applicable to the design as built
    * - T2
      - Merged queue word: after a lost arbitration two enqueues of one bucket can be granted one cycle apart, and the second E3 misses the first one's E4 write, so a descriptor is lost.
