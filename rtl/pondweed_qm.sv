@@ -51,6 +51,8 @@ module pondweed_qm #(
   logic [ENGINES-1:0] engine_clk;
   logic [15:0] member_clk;
   logic        relink_on;
+  logic        relink_change_on;
+  logic        relink_open;
   logic        mbist_on;
   logic [ENGINES-1:0] engine_on;
   logic [15:0] member_on;
@@ -387,12 +389,15 @@ module pondweed_qm #(
   assign deq_ring_wake = |deq_lock_valid[7:2];
 
   // A change of mbr_up opens the relink controller's clock for the edge that first shows it in
-  // mbr_up_q, so a low or high of a single edge is seen like any other.
+  // mbr_up_q, so a low or high of a single edge is seen like any other. The port path has its
+  // own enable flop, so that it does not pass through the controller's wide wake term.
   assign member_change = |(mbr_up ^ mbr_up_q);
+  assign relink_open = relink_on || relink_change_on;
 
   always_ff @(posedge core_clk) begin
     if (!dp_rst_n) begin
       relink_on <= 1'b1;
+      relink_change_on <= 1'b0;
       engine_on <= '1;
       member_on <= '1;
       map_arb_on <= '1;
@@ -402,7 +407,8 @@ module pondweed_qm #(
       queue_read_on <= '1;
       link_read_on <= '1;
     end else begin
-      relink_on <= relink_wake || insert_wake || member_change;
+      relink_on <= relink_wake || insert_wake;
+      relink_change_on <= member_change;
       engine_on <= engine_wake;
       member_on <= member_active | member_wake | member_word_valid;
       map_arb_on <= map_arb_wake | ring_map_wake;
@@ -416,7 +422,7 @@ module pondweed_qm #(
 
   pq_clock_gate u_relink_gate (
     .clk         (core_clk),
-    .enable      (relink_on),
+    .enable      (relink_open),
     .test_enable (scan_en),
     .gated_clk   (relink_clk)
   );
@@ -947,7 +953,7 @@ module pondweed_qm #(
     .clk                  (relink_clk),
     .port_clk             (core_clk),
     .rst_n                (dp_rst_n),
-    .clock_on             (relink_on),
+    .clock_on             (relink_open),
     .mbr_up_q             (mbr_up_q),
     .deq_inflight         (member_inflight),
     .in_service           (in_service),
