@@ -560,6 +560,9 @@ module pondweed_qm_tb;
   logic [11:0] data_addr;
   logic [2:0] data_size;
   int data_waits;
+  // fabric edges since fabric_rst_n rose; the slave may hold a transfer taken on the first two
+  int edges_after_reset;
+  bit data_early;
   bit data_error_first;
   int ahb_errors_seen;
   int map_index_shadow;
@@ -586,11 +589,13 @@ module pondweed_qm_tb;
     ended = data_phase;
     if (!fabric_judge) return;
     if (fabric_rst_n !== 1'b1) begin
+      edges_after_reset = 0;
       if (ready_out !== 1'b1 || resp !== 1'b0) bench_error("HREADYOUT low or HRESP high during fabric reset");
       data_phase = 1'b0;
       data_error_first = 1'b0;
       return;
     end
+    if (edges_after_reset < 3) edges_after_reset++;
     if (ready_out !== 1'b0 && ready_out !== 1'b1) bench_error("HREADYOUT is unknown");
     if (resp !== 1'b0 && resp !== 1'b1) bench_error("HRESP is unknown");
 
@@ -611,7 +616,7 @@ module pondweed_qm_tb;
       end else if (ready_out === 1'b1) begin
         if (data_error_first) bench_error("ERROR response ended with HRESP low");
         if (!legal) bench_error($sformatf("OKAY response to an illegal %s at %03h size %0d", data_write ? "write" : "read", data_addr, data_size));
-        if (legal && !r.core && data_waits > 0) bench_error($sformatf("%0d wait states at fabric register %03h", data_waits, data_addr));
+        if (legal && !r.core && data_waits > 0 && !data_early) bench_error($sformatf("%0d wait states at fabric register %03h", data_waits, data_addr));
         if (!data_write && legal && ^HRDATA === 1'bx) bench_error($sformatf("HRDATA unknown on a read of %03h", data_addr));
         data_phase = 1'b0;
       end else begin
@@ -634,6 +639,7 @@ module pondweed_qm_tb;
       data_size = HSIZE;
       data_waits = 0;
       data_error_first = 1'b0;
+      data_early = edges_after_reset <= 2;
     end
   endtask
 
@@ -2430,23 +2436,36 @@ module pondweed_qm_tb;
     end
     wait_table_idle();
 
-    // transfers on the first two fabric edges after fabric reset get OKAY and are ignored, later ones are taken
-    for (int delay = 0; delay < 4; delay++) begin
-      fabric_reset_assert();
-      #(64.0);
-      fabric_rst_n = 1'b1;
-      if (delay > 0) begin
-        repeat (delay) @(posedge fabric_clk);
-        #(FABRIC_DRIVE);
+    // A transfer on any fabric edge after fabric reset ends is held until the slave can serve it and then
+    // takes effect. The reset rises on a drive point, so the next edge is the first one after it.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        logic [11:0] addr;
+        logic [31:0] value;
+        string access_name;
+        addr = kind == 0 ? REG_FAILOVER + 12'(8 * 10) : kind == 1 ? REG_ID : REG_MAP_INDEX;
+        value = kind == 0 ? 32'h2468_ACE0 + 32'(delay) : 32'(100 + delay);
+        access_name = kind == 0 ? "FAILOVER_LO[10] write" : kind == 1 ? "ID read" : "MAP_INDEX write";
+        fabric_step();
+        fabric_reset_assert();
+        #(64.0);
+        fabric_rst_n = 1'b1;
+        if (delay > 0) begin
+          repeat (delay) @(posedge fabric_clk);
+          #(FABRIC_DRIVE);
+        end
+        ahb_transfer(kind != 1, addr, value, 3'b010, 2'b10, word, error, at);
+        if (error) bench_error($sformatf("%s on fabric edge %0d after fabric reset got ERROR", access_name, delay + 1));
+        if (kind == 1 && !error && word != ID_VALUE)
+          bench_error($sformatf("%s on fabric edge %0d after fabric reset returned %08h", access_name, delay + 1, word));
+        if (kind != 1) begin
+          reg_read(addr, word);
+          if (word != (kind == 0 ? value : 32'(10'(value))))
+            bench_error($sformatf("%s on fabric edge %0d after fabric reset was lost (reads %08h)", access_name, delay + 1, word));
+        end
+        if (kind == 0 && !error) model.table_write(10, 0, value);
+        if (kind == 2) map_index_shadow = int'(word[9:0]);
       end
-      ahb_transfer(1'b1, REG_MAP_INDEX, 32'(100 + delay), 3'b010, 2'b10, word, error, at);
-      if (error) bench_error($sformatf("MAP_INDEX write on fabric edge %0d after fabric reset got ERROR", delay + 1));
-      reg_read(REG_MAP_INDEX, word);
-      if (delay < 2 && word[9:0] != 0)
-        bench_error($sformatf("MAP_INDEX write on fabric edge %0d after fabric reset took effect", delay + 1));
-      if (delay >= 2 && word[9:0] != 10'(100 + delay))
-        bench_error($sformatf("MAP_INDEX write on fabric edge %0d after fabric reset was lost", delay + 1));
-      map_index_shadow = int'(word[9:0]);
     end
     wait_table_idle();
 
@@ -3252,6 +3271,8 @@ module pondweed_qm_tb;
     data_size = '0;
     data_waits = 0;
     data_error_first = 1'b0;
+    data_early = 1'b0;
+    edges_after_reset = 3;
     ahb_errors_seen = 0;
     map_index_shadow = 0;
     prev_valid = '0;
