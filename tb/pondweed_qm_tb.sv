@@ -180,10 +180,14 @@ module pondweed_qm_tb;
   int cpl_max;
   longint cpl_due [16][$];
 
-  // link drop on the edge that accepts one handle
+  // link drop on the edge that accepts one handle, or a set number of edges later, for a set number of edges
   bit fall_armed;
   int fall_member;
   int fall_handle;
+  int fall_lead;
+  int fall_length;
+  int fall_countdown;
+  int rise_countdown;
 
   // Monitor state
   logic [15:0] prev_valid;
@@ -479,9 +483,20 @@ module pondweed_qm_tb;
     end
     // A descriptor offered while enq_ready is high is taken at the next edge, so the link can drop
     // for that same edge.
+    if (rise_countdown > 0) begin
+      rise_countdown--;
+      if (rise_countdown == 0) up_drive[fall_member] = 1'b1;
+    end
     if (fall_armed && offer_now && ready_before === 1'b1 && int'(enq_queue[0][10:0]) == fall_handle) begin
-      up_drive[fall_member] = 1'b0;
       fall_armed = 1'b0;
+      fall_countdown = fall_lead;
+    end
+    if (fall_countdown == 0) begin
+      up_drive[fall_member] = 1'b0;
+      fall_countdown = -1;
+      rise_countdown = fall_length;
+    end else if (fall_countdown > 0) begin
+      fall_countdown--;
     end
     deq_ready = ready;
     cpl_valid = cpl;
@@ -1948,6 +1963,9 @@ module pondweed_qm_tb;
     check_counters();
     check_members();
 
+    one_edge_fall((a + 6) % 16);
+    sweep_during_walks();
+
     // a random table steers walks, redirects at enqueue and moves to a down target
     write_random_table();
     for (int m = 0; m < 16; m++) failover_probe(m);
@@ -1969,6 +1987,19 @@ module pondweed_qm_tb;
     // completions after mbr_up rises again, while the walks still run, are ignored
     for (int first = 0; first < 16; first += 4) late_completions(16'hF << first);
     check_members();
+
+    // a member released in the cycle in which its walk is started again
+    u = rng.below(16);
+    release_walk_trial(u, 1, 2);
+    release_walk_trial(u, 1, 4);
+    release_walk_trial(u, 0, 8);
+    up_drive = '0;
+    for (int m = 0; m < 16; m++) wait_model_down(m);
+    core_cycles(100);
+    release_walk_trial(u, 0, 12);
+    up_drive = '1;
+    wait_all_in_service(20000);
+    drain(4000);
 
     // falls on the edge of a fresh descriptor, on member 1 and on one other member
     s = (2 + rng.below(15)) % 16;
@@ -2122,6 +2153,8 @@ module pondweed_qm_tb;
     offer(fresh, 1);
     fall_member = member;
     fall_handle = int'(enq_queue[enq_queue.size() - 1][10:0]);
+    fall_lead = 0;
+    fall_length = 0;
     fall_armed = 1'b1;
     wait_model_down(member);
     if (model.waiting[fresh].size() != 1 || model.waiting[fresh][0].accepted != fall_cycle[member])
@@ -2134,6 +2167,192 @@ module pondweed_qm_tb;
     if (port_full && model.served_total[fresh] == served)
       bench_error($sformatf("descriptor of member %0d's empty bucket %0d, taken on the edge of the member's fall, not delivered in 400 cycles while the member stayed down",
                             member, fresh));
+  endtask
+
+  // Walks follow each other while sixteen passed markers wait for the sweep. The entries of members x and y
+  // name only each other, and their rings carry buckets held against member h, so nothing is dequeued
+  // and every fall moves them all. A passed marker must still be cleared within a sweep pass of its
+  // release plus a short wait for a free engine, and its bucket must not be held.
+  task automatic sweep_during_walks();
+    int x;
+    int y;
+    int h;
+    int a;
+    int b;
+    int owed;
+    int served_before;
+    int held [$];
+    int marked [$];
+    longint moved_at [$];
+    int next_read;
+    int walks;
+    longint started;
+    logic [31:0] word;
+    longint seen;
+    x = rng.below(16);
+    y = (x + 1 + rng.below(15)) % 16;
+    do b = rng.below(16); while (b == x || b == y);
+
+    // h and a are the members with the most quiet buckets
+    h = -1;
+    a = -1;
+    begin
+      int quiet [16];
+      for (int m = 0; m < 16; m++) quiet[m] = 0;
+      for (int bucket = 0; bucket < BUCKETS; bucket++)
+        if (model.settled(bucket) && model.waiting[bucket].size() == 0) quiet[model.target[bucket]]++;
+      for (int m = 0; m < 16; m++) begin
+        if (m == x || m == y || m == b) continue;
+        if (h < 0 || quiet[m] > quiet[h]) begin
+          a = h;
+          h = m;
+        end else if (a < 0 || quiet[m] > quiet[a]) begin
+          a = m;
+        end
+      end
+    end
+    write_table_entry(x, {8{4'(y)}}, {8{4'(y)}});
+    write_table_entry(y, {8{4'(x)}}, {8{4'(x)}});
+    wait_table_idle();
+
+    // h owes one word, so its empty buckets moved onto x are held
+    for (int bucket = 0; bucket < BUCKETS; bucket++)
+      if (model.target[bucket] == h && model.settled(bucket) && model.waiting[bucket].size() == 0) held.push_back(bucket);
+    owed = held.pop_front();
+    served_before = model.served_total[owed];
+    set_cpl(16'(1) << h, 1'b0);
+    offer(owed, 1);
+    wait_served(owed, served_before + 1, 500);
+    core_cycles(20);
+    while (held.size() > 32) void'(held.pop_back());
+    foreach (held[i]) move_bucket(held[i], x, 1'b1);
+    core_cycles(100);
+    foreach (held[i]) begin
+      model.settle(held[i]);
+      offer(held[i], 1);
+    end
+    offer_wait(500);
+
+    // a owes nothing, so these markers are passed as they are written
+    for (int slot = 0; slot < 16; slot++) begin
+      int bucket;
+      bucket = -1;
+      for (int bank = 0; bank < 4 && bucket < 0; bank++) begin
+        int candidate;
+        candidate = bucket_of(a, slot, (slot + bank) % 4);
+        if (model.target[candidate] == a && model.settled(candidate) && model.waiting[candidate].size() == 0) bucket = candidate;
+      end
+      if (bucket < 0) continue;
+      move_bucket(bucket, b, 1'b1);
+      model.settle(bucket);
+      if (model.marker_live(bucket)) bench_error($sformatf("bucket %0d moved off idle member %0d is held", bucket, a));
+      marked.push_back(bucket);
+      moved_at.push_back(cycle);
+    end
+
+    // x and y fall in turn, each as soon as the other is back in service, and each marker is read while
+    // walks run, 18,384 cycles after its move
+    started = cycle;
+    next_read = 0;
+    walks = 0;
+    while (next_read < marked.size()) begin
+      up_drive[x] = 1'b0;
+      core_cycles(2);
+      up_drive[x] = 1'b1;
+      walks++;
+      for (int k = 0; k < 2 && next_read < marked.size() && cycle > moved_at[next_read] + 16384 + 2000; k++) begin
+        read_map(marked[next_read], word);
+        if (word[14])
+          bench_error($sformatf("bucket %0d still shows its passed marker %0d cycles after the move, with walks running (MAP_DATA %08h)",
+                                marked[next_read], cycle - moved_at[next_read], word));
+        else
+          model.marker_cleared(marked[next_read]);
+        next_read++;
+      end
+      wait_in_service(x, 20000, seen);
+      {x, y} = {y, x};
+    end
+    $display("sweep during walks: %0d walks in %0d cycles, %0d buckets held, %0d markers", walks, cycle - started, held.size(), marked.size());
+    if (held.size() < 24 || marked.size() < 12)
+      bench_error($sformatf("sweep during walks: only %0d quiet buckets of member %0d and %0d of member %0d", held.size(), h, marked.size(), a));
+
+    restore_table_entry(x);
+    restore_table_entry(y);
+    wait_table_idle();
+    set_cpl(16'(1) << h, 1'b1);
+    foreach (marked[i]) offer(marked[i], 1);
+    offer_wait(500);
+    foreach (marked[i]) wait_served(marked[i], model.served_total[marked[i]] + model.waiting[marked[i]].size(), 1000);
+    drain(6000);
+  endtask
+
+  // The link is low at exactly one edge while the member's port is held with its FIFO full and the relink
+  // controller is idle. That is a failure like any other, so the member shows out of service until
+  // the walk of its buckets has ended, every bucket goes to a survivor, and after the release its
+  // completion count equals its dequeue count.
+  task automatic one_edge_fall(int member);
+    int loaded [$];
+    logic [31:0] word;
+    longint seen;
+    longint delivered_before;
+    set_ready(16'(1) << member, READY_NEVER);
+    for (int b = 0; b < BUCKETS; b++)
+      if (model.target[b] == member && model.settled(b) && model.waiting[b].size() == 0) loaded.push_back(b);
+    foreach (loaded[i]) offer(loaded[i], 5);
+    offer_wait(2000);
+    core_cycles(100);
+    delivered_before = model.delivered[member];
+
+    up_drive[member] = 1'b0;
+    core_cycles(1);
+    up_drive[member] = 1'b1;
+    reg_read(REG_MEMBERS, word);
+    if (!word[16 + member])
+      bench_error($sformatf("MEMBERS %08h after mbr_up[%0d] was low at one edge with %0d buckets loaded: member %0d shows in service",
+                            word, member, loaded.size(), member));
+    set_ready(16'(1) << member, READY_ALWAYS);
+    wait_in_service(member, 20000, seen);
+    reg_read(REG_COUNTS + 12'(4 * member), word);
+    if (word[28:16] != word[12:0])
+      bench_error($sformatf("member %0d released after a one-edge fall with dequeue count %0d and completion count %0d",
+                            member, word[12:0], word[28:16]));
+    settle_traffic(4000);
+    if (model.delivered[member] != delivered_before)
+      bench_error($sformatf("member %0d delivered %0d words after a one-edge fall, whose buckets must have moved to survivors",
+                            member, model.delivered[member] - delivered_before));
+    drain(6000);
+  endtask
+
+  // The member's ring is empty when a descriptor goes into one of its empty buckets, and the link drops
+  // lead edges later for length edges. The insert can reach the ring while the walk of the empty ring
+  // runs, so the member is released as that walk ends. With every other member down, only the rise
+  // counts. Another empty bucket of the member takes a descriptor just after the fall. Each handle
+  // must come out once, in order, and nothing else.
+  task automatic release_walk_trial(int member, int lead, int length);
+    int fresh [$];
+    longint seen;
+    for (int slot = 0; slot < 16 && fresh.size() < 2; slot++) begin
+      int x;
+      x = bucket_of(member, slot, (slot + lead) % 4);
+      if (model.target[x] == member && model.settled(x) && model.waiting[x].size() == 0) fresh.push_back(x);
+    end
+    offer(fresh[0], 1);
+    fall_member = member;
+    fall_handle = int'(enq_queue[enq_queue.size() - 1][10:0]);
+    fall_lead = lead;
+    fall_length = length;
+    fall_armed = 1'b1;
+    wait_model_down(member);
+    core_cycles(4);
+    offer(fresh[1], 1);
+    while (!up_drive[member]) core_cycles(1);
+    wait_in_service(member, 20000, seen);
+    settle_traffic(2000);
+    if (model.certain_total() > 0) begin
+      bench_error($sformatf("descriptors held after member %0d fell %0d edges after an insert into its empty ring, for %0d edges",
+                            member, lead, length));
+      model.report_stuck(4);
+    end
   endtask
 
   // The member stays down while one descriptor goes into an empty bucket of each slot
@@ -3299,6 +3518,10 @@ module pondweed_qm_tb;
     fall_armed = 1'b0;
     fall_member = 0;
     fall_handle = -1;
+    fall_lead = 0;
+    fall_length = 0;
+    fall_countdown = -1;
+    rise_countdown = 0;
     gen_on = 1'b0;
     gen_rate = 1000;
     gen_depth = 2;
