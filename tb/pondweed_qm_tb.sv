@@ -1591,6 +1591,131 @@ module pondweed_qm_tb;
 
     queued_moves();
     check_counters();
+
+    // Moves decided next to the release of the member of a passed marker. The relink controller's clock
+    // gate can add a cycle to the release, so each offset is tried more than once.
+    for (int trial = 0; trial < 6; trial++) begin
+      int owner;
+      int holder;
+      int z;
+      longint seen;
+      owner = (a + 2) % 16;
+      holder = (a + 4) % 16;
+      z = -1;
+      for (int bucket = 0; bucket < BUCKETS && z < 0; bucket++)
+        if (model.target[bucket] == owner && model.settled(bucket) && model.waiting[bucket].size() == 0 && !model.marker_live(bucket))
+          z = bucket;
+      if (trial < 3) begin
+        release_move_trial(owner, holder, (a + 6) % 16, z, 11 + trial);
+      end else begin
+        int w;
+        w = -1;
+        for (int bucket = 0; bucket < BUCKETS && w < 0; bucket++)
+          if (model.target[bucket] == holder && model.settled(bucket) && model.waiting[bucket].size() == 0) w = bucket;
+        release_unlink_trial(owner, holder, (a + 6) % 16, z, w, 2 + trial % 2);
+      end
+      wait_in_service(owner, 20000, seen);
+    end
+    drain(4000);
+    check_counters();
+  endtask
+
+  // Member x delivers two words of bucket z and keeps them, z moves to c, and x falls, which releases that
+  // marker. c delivers three words of z and keeps them. The move of z to d is then written so that the
+  // core takes it near the rise of mbr_up[x], rise_lead core edges after the command's address phase.
+  // x's ring is empty, so x is released a few cycles after the rise. Whenever the move is decided, it
+  // must leave a marker against c, and z's next word must wait until c has completed the three.
+  task automatic release_move_trial(int x, int c, int d, int z, int rise_lead);
+    int served_before;
+    logic [31:0] unused;
+    logic [31:0] word;
+    bit error;
+    longint at;
+    served_before = model.served_total[z];
+    set_cpl(16'(1) << x, 1'b0);
+    offer(z, 2);
+    wait_served(z, served_before + 2, 500);
+    core_cycles(20);
+    move_bucket(z, c, 1'b1);
+    core_cycles(60);
+    model.settle(z);
+    up_drive[x] = 1'b0;
+    wait_model_down(x);
+    core_cycles(60);
+    set_cpl(16'(1) << c, 1'b0);
+    offer(z, 3);
+    wait_served(z, served_before + 5, 500);
+    core_cycles(20);
+    fabric_step();
+    fork
+      ahb_call(1'b1, REG_CMD, {12'b0, 4'(d), 6'b0, 10'(z)}, 3'b010, 2'b10, 1'b0, unused, error, at);
+      begin
+        @(posedge fabric_clk);
+        core_cycles(rise_lead);
+        up_drive[x] = 1'b1;
+      end
+    join
+    if (error) bench_error($sformatf("CMD write for bucket %0d got an ERROR response", z));
+    else model.move(z, d, longint'(model.dequeue_count(c)), 1'b1, at);
+    core_cycles(60);
+    model.settle(z);
+    read_map(z, word);
+    if (!word[14] || word[18:15] != 4'(c))
+      bench_error($sformatf("bucket %0d moved to member %0d %0d cycles after the address phase of the rise of mbr_up[%0d] has no marker against member %0d (MAP_DATA %08h)",
+                            z, d, rise_lead, x, c, word));
+    offer(z, 1);
+    core_cycles(200);
+    if (model.served_total[z] != served_before + 5)
+      bench_error($sformatf("bucket %0d served on member %0d before member %0d completed its three words", z, d, c));
+    set_cpl(16'(1) << c, 1'b1);
+    set_cpl(16'(1) << x, 1'b1);
+    wait_served(z, served_before + 6, 1000);
+  endtask
+
+  // The same without a command in the critical cycles. Member c holds its port with a full FIFO of
+  // bucket w's words, and z, with one word, waits on c's ring with its move to d already taken. c's port
+  // opens, so its scheduler reaches z a fixed number of cycles later and moves it, and mbr_up[x] rises
+  // rise_lead cycles after the port opens.
+  task automatic release_unlink_trial(int x, int c, int d, int z, int w, int rise_lead);
+    int served_before;
+    logic [31:0] word;
+    served_before = model.served_total[z];
+    set_cpl(16'(1) << x, 1'b0);
+    offer(z, 2);
+    wait_served(z, served_before + 2, 500);
+    core_cycles(20);
+    move_bucket(z, c, 1'b1);
+    core_cycles(60);
+    model.settle(z);
+    up_drive[x] = 1'b0;
+    wait_model_down(x);
+    core_cycles(60);
+    set_cpl(16'(1) << c, 1'b0);
+    offer(z, 3);
+    wait_served(z, served_before + 5, 500);
+    set_ready(16'(1) << c, READY_NEVER);
+    offer(w, 4);
+    offer_wait(200);
+    core_cycles(40);
+    offer(z, 1);
+    offer_wait(200);
+    core_cycles(20);
+    move_bucket(z, d, 1'b0);
+    core_cycles(40);
+    fork
+      set_ready(16'(1) << c, READY_ALWAYS);
+      begin
+        core_cycles(rise_lead);
+        up_drive[x] = 1'b1;
+      end
+    join
+    core_cycles(200);
+    if (model.served_total[z] != served_before + 5)
+      bench_error($sformatf("bucket %0d served on member %0d before member %0d completed its three words (rise %0d cycles after the port opened)",
+                            z, d, c, rise_lead));
+    set_cpl(16'(1) << c, 1'b1);
+    set_cpl(16'(1) << x, 1'b1);
+    wait_served(z, served_before + 6, 1000);
   endtask
 
   // The owner's port is held, so its ring only grows. Each round moves the bucket inserted last,
