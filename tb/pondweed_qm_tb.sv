@@ -3527,6 +3527,36 @@ module pondweed_qm_tb;
     $display("longstall: bucket %0d held against member %0d for %0d cycles, last command %0d cycles before the release",
              x, a, cycle - moved_at, cycle - last_command);
 
+    // A word of an empty bucket waits in a's FIFO behind the 2,048 outstanding when the bucket moves, so
+    // its marker lies 2,049 ahead of a's completion count. It must hold the bucket until a has
+    // delivered and completed that word.
+    begin
+      int y;
+      int t;
+      logic [31:0] counts;
+      y = bucket_of(a, 5, 0);
+      t = (a + 7) % 16;
+      set_ready(16'(1) << a, READY_NEVER);
+      offer(y, 1);
+      offer_wait(200);
+      core_cycles(60);
+      reg_read(REG_COUNTS + 12'(4 * a), counts);
+      if (counts[12:0] != 13'(model.dequeue_count(a) + 1))
+        bench_error($sformatf("COUNTS[%0d] %08h with one word in the held FIFO, expected dequeue count %0d", a, counts, 13'(model.dequeue_count(a) + 1)));
+      move_bucket(y, t, 1'b0);
+      core_cycles(60);
+      read_map(y, word);
+      if (!word[14] || word[18:15] != 4'(a) || word[31:19] != counts[12:0])
+        bench_error($sformatf("bucket %0d moved with a word in member %0d's FIFO: MAP_DATA %08h, expected the marker (%0d, %0d)",
+                              y, a, word, a, counts[12:0]));
+      offer(y, 1);
+      offer_wait(200);
+      core_cycles(300);
+      if (model.served_total[y] != 0)
+        bench_error($sformatf("bucket %0d served on member %0d while its earlier word waits in member %0d's FIFO, 2,049 ahead of the completions",
+                              y, t, a));
+    end
+
     // Release, then the sweep's bound. The core takes the word after a read's address phase, so a
     // read whose address phase comes after the deadline must find drain valid clear. The 64 cycles
     // cover the completion's way into the counts (two to three cycles) and the sweep's lock and write.
@@ -3536,7 +3566,11 @@ module pondweed_qm_tb;
     released_at = cycle;
     deadline = released_at + 16384 + 64;
     fork
-      offer_round(feed, 8192 + 128 - int'(model.delivered[a]));
+      begin
+        core_cycles(8);
+        set_ready(16'(1) << a, READY_ALWAYS);
+        offer_round(feed, 8192 + 128 - int'(model.delivered[a]));
+      end
       begin
         bit error;
         longint at;
