@@ -85,6 +85,8 @@ module pondweed_qm_tb;
   localparam real FABRIC_DRIVE = 0.25;
   // must equal the design's RELINK_ENGINES, which the bench cannot read
   localparam int ENGINES = 6;
+  // longest wait of an offer held high while failover walks run under full enqueue traffic
+  localparam int RELINK_OFFER_WAIT = 24;
 
   pq_ref_model model;
   pq_random rng;
@@ -199,6 +201,8 @@ module pondweed_qm_tb;
   bit offer_seen;
   longint offer_since;
   longint last_offer_wait;
+  bit offer_watch;
+  longint worst_offer_wait;
   longint accepted_count;
   longint valid_rise_cycle [16];
   longint fall_cycle [16];
@@ -353,6 +357,7 @@ module pondweed_qm_tb;
     if (ev === 1'b1 && er === 1'b1) begin
       offer_seen = 1'b0;
       last_offer_wait = cycle - offer_since;
+      if (offer_watch && last_offer_wait > worst_offer_wait) worst_offer_wait = last_offer_wait;
       if (prev_accept) bench_error("descriptors accepted on two consecutive edges");
       if (enq_queue.size() == 0 || enq_queue[0] !== desc) bench_error("accepted descriptor is not the one offered");
       else void'(enq_queue.pop_front());
@@ -3297,6 +3302,9 @@ module pondweed_qm_tb;
     end
     check_counters();
     check_members();
+
+    relink_offer_waits();
+    check_members();
   endtask
 
   // All traffic goes to one bank at the offered rate of one descriptor every two cycles, so the
@@ -3361,6 +3369,50 @@ module pondweed_qm_tb;
     set_ready(16'(1) << member, READY_ALWAYS);
     wait_in_service(member, 20000, seen);
     drain(4000);
+  endtask
+
+  // Fourteen members hold their ports with one word in each of their buckets, so four of each ring go to
+  // its FIFO and its walk starts at slot 1. Offers are then made in every cycle to slot 2 of banks 1
+  // and 2 of each member, which its walk hands out while every engine is busy, and twenty cycles later
+  // the fourteen fall together, so their walks run one after another under the offers. An engine whose
+  // edit is not granted keeps its bucket locked, and the offer for that bucket and every one behind it
+  // wait. The run ends with a core reset, because two survivors would take thousands of cycles to
+  // deliver the backlog.
+  task automatic relink_offer_waits();
+    bit [15:0] group;
+    longint started;
+    group = '0;
+    while ($countones(group) < 14) group[rng.below(16)] = 1'b1;
+    set_ready(group, READY_NEVER);
+    gen_member_buckets(group);
+    foreach (gen_buckets[i]) offer(gen_buckets[i], 1);
+    offer_wait(4000);
+    gen_buckets.delete();
+    for (int m = 0; m < 16; m++)
+      if (group[m]) for (int bank = 1; bank < 3; bank++) gen_buckets.push_back(bucket_of(m, 2, bank));
+    gen_rate = 1000;
+    gen_depth = 2;
+    gen_length = 0;
+    gen_on = 1'b1;
+    core_cycles(20);
+    worst_offer_wait = 0;
+    offer_watch = 1'b1;
+    up_drive = up_drive & ~group;
+    started = cycle;
+    while (cycle - started < 1600 && free_handles.size() > 8) core_cycles(10);
+    offer_watch = 1'b0;
+    gen_on = 1'b0;
+    $display("FIGURE relink_offer_wait_cycles %0d", worst_offer_wait);
+    if (worst_offer_wait > RELINK_OFFER_WAIT)
+      bench_error($sformatf("an offer held high waited %0d cycles while the walks of members %04h ran, more than %0d",
+                            worst_offer_wait, group, RELINK_OFFER_WAIT));
+    offer_wait(200);
+    up_drive = '1;
+    set_ready(group, READY_ALWAYS);
+    core_cycles(4);
+    core_reset_pulse(64.0);
+    wait_core_ready(4000);
+    check_counters();
   endtask
 
   // Random mix of traffic, moves, failures, table rewrites and register reads
@@ -3661,6 +3713,8 @@ module pondweed_qm_tb;
     offer_seen = 1'b0;
     offer_since = 0;
     last_offer_wait = 0;
+    offer_watch = 1'b0;
+    worst_offer_wait = 0;
     accepted_count = 0;
     last_delivery_cycle = 0;
     last_member_event = 0;
@@ -3733,7 +3787,8 @@ module pondweed_qm_tb;
       "mbist",
       "flow",
       "longstall",
-      "random": test_token = START_TOKEN;
+      "random",
+      "grants": test_token = START_TOKEN;
       default: begin
         bench_error($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3830,6 +3885,16 @@ module pondweed_qm_tb;
     wait (test_token == START_TOKEN);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  // the grant scenario alone, for builds with another engine count
+  initial begin
+    wait (test_token == START_TOKEN);
+    if (test_name == "grants") begin
+      start_run(100.0, 1'b0);
+      relink_offer_waits();
       finish_run();
     end
   end

@@ -39,5 +39,35 @@ for test in pq_bank_arb_tb pq_mbist_tb pq_ahb_regs_tb pq_cdc_tb; do
   total_failed=$((total_failed + $(echo "$line" | cut -d' ' -f3)))
 done
 
+# The top-level testbench with seven relink engines, on its grant scenario alone. Verilator takes no
+# defparam that reaches below an instance of the top, and the bench itself must not set parameters, so
+# a copy of it with the count given on dut is built here.
+engines7=$work/pondweed_qm_tb_engines7.sv
+sed -e 's/^  pondweed_qm dut (/  pondweed_qm #(.RELINK_ENGINES(7)) dut (/' \
+    -e 's/^  localparam int ENGINES = 6;/  localparam int ENGINES = 7;/' "$root/tb/pondweed_qm_tb.sv" >"$engines7"
+design=$(for f in pq_pkg pq_clock_gate pq_sync pq_reset_sync pq_queue_ram pq_map_ram pq_link_ram pq_bank_arb pq_mbist \
+  pq_ahb_regs pq_cdc pq_member_sched pq_enqueue pq_dequeue pq_ring pq_relink pq_relink_ctrl pondweed_qm; do echo "$rtl/$f.sv"; done)
+if ! grep -q 'RELINK_ENGINES(7)' "$engines7"; then
+  echo "pondweed_qm_tb engines 7: dut instance not found in the bench"
+  total_failed=$((total_failed + 1))
+elif ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module pondweed_qm_tb \
+    -Mdir "$work/engines7" -I"$root" $models $design "$root/tb/pq_ref_model.sv" "$engines7" >"$work/engines7.build.log" 2>&1; then
+  echo "pondweed_qm_tb engines 7: build failed, see $work/engines7.build.log"
+  total_failed=$((total_failed + 1))
+else
+  for seed in 2 3 4; do
+    log=$work/engines7.seed$seed.log
+    (cd "$root" && "$work/engines7/Vpondweed_qm_tb" +test=grants +seed=$seed +period_ns=1.111) >"$log" 2>&1
+    grep -E '^ERROR|^FIGURE relink_offer' "$log" | head -3
+    if grep -q '^BENCH PASS$' "$log" && ! grep -q '^BENCH FAIL' "$log"; then
+      echo "pondweed_qm_tb engines 7 grants seed $seed: passed"
+      total_passed=$((total_passed + 1))
+    else
+      echo "pondweed_qm_tb engines 7 grants seed $seed: failed, see $log"
+      total_failed=$((total_failed + 1))
+    fi
+  done
+fi
+
 echo "$total_passed passed, $total_failed failed"
 [ "$total_failed" -eq 0 ]
