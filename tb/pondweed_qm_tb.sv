@@ -3662,6 +3662,8 @@ module pondweed_qm_tb;
     check_counters();
   endtask
 
+  `include "pq_measure.svh"
+
   // Watchdog
   initial begin
     real limit_us;
@@ -3788,7 +3790,10 @@ module pondweed_qm_tb;
       "flow",
       "longstall",
       "random",
-      "grants": test_token = START_TOKEN;
+      "grants",
+      "measure_offer",
+      "measure_read",
+      "measure_failover": test_token = START_TOKEN;
       default: begin
         bench_error($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3903,6 +3908,30 @@ module pondweed_qm_tb;
     wait (test_token == START_TOKEN);
     if (test_name == "longstall") begin
       test_longstall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_token == START_TOKEN);
+    if (test_name == "measure_offer") begin
+      test_measure_offer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_token == START_TOKEN);
+    if (test_name == "measure_read") begin
+      test_measure_read();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_token == START_TOKEN);
+    if (test_name == "measure_failover") begin
+      test_measure_failover();
       finish_run();
     end
   end
