@@ -5,6 +5,7 @@ module pq_ahb_regs_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic rst_n_early;
   logic test_enable = 1'b0;
   logic HSEL = 1'b0;
   logic [11:0] HADDR = '0;
@@ -38,6 +39,10 @@ module pq_ahb_regs_tb;
 
   always #1 clk = !clk;
   assign HREADY = HREADYOUT;
+
+  // The early release rises with the synchronised reset here; the bench's resets run covers the
+  // edges between them.
+  assign rst_n_early = rst_n;
 
   pq_ahb_regs dut (.*);
 

@@ -45,13 +45,12 @@ done
 engines7=$work/pondweed_qm_tb_engines7.sv
 sed -e 's/^  pondweed_qm dut (/  pondweed_qm #(.RELINK_ENGINES(7)) dut (/' \
     -e 's/^  localparam int ENGINES = 6;/  localparam int ENGINES = 7;/' "$root/tb/pondweed_qm_tb.sv" >"$engines7"
-design=$(for f in pq_pkg pq_clock_gate pq_sync pq_reset_sync pq_queue_ram pq_map_ram pq_link_ram pq_bank_arb pq_mbist \
-  pq_ahb_regs pq_cdc pq_member_sched pq_enqueue pq_dequeue pq_ring pq_relink pq_relink_ctrl pondweed_qm; do echo "$rtl/$f.sv"; done)
+design=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$root")
 if ! grep -q 'RELINK_ENGINES(7)' "$engines7"; then
   echo "pondweed_qm_tb engines 7: dut instance not found in the bench"
   total_failed=$((total_failed + 1))
 elif ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module pondweed_qm_tb \
-    -Mdir "$work/engines7" -I"$root" $models $design "$root/tb/pq_ref_model.sv" "$engines7" >"$work/engines7.build.log" 2>&1; then
+    -Mdir "$work/engines7" -I"$root" -I"$root/tb" $models $design "$root/tb/pq_ref_model.sv" "$engines7" >"$work/engines7.build.log" 2>&1; then
   echo "pondweed_qm_tb engines 7: build failed, see $work/engines7.build.log"
   total_failed=$((total_failed + 1))
 else
