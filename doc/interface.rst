@@ -172,9 +172,9 @@ queue of inserts into the rings is full (counting the descriptors on their way
 to it), and while its bank is taken by a dequeue in turn, by the failover walker
 or by its write buffer. A descriptor offered with ``enq_valid`` held high is
 therefore accepted within two cycles when the descriptor before it found its
-bucket free and its bank open, and in any case within
-[[FIGURE: longest wait from enq_valid high to acceptance, full traffic with failovers and planned moves]]
-cycles.
+bucket free and its bank open. Under full traffic with failovers and planned
+moves the longest wait seen was 16 cycles, with the default of six relink
+engines, and the testbench holds every offer to 24 cycles.
 
 Each bucket is mapped to one member. After reset, bucket b maps to member
 b[5:2]. The map is changed by planned moves and by failover, described below.
@@ -428,9 +428,10 @@ Access rules
   A ``CMD`` write also waits while the core's command queue (16 entries) is
   full. A read of ``MAP_DATA`` or ``QUEUE_*`` has the lowest priority at its
   bucket's map or queue bank, after the traffic, the failover walker and the
-  relink engines, so the load on that bank sets its wait. It is answered within
-  [[FIGURE: longest MAP_DATA or QUEUE_* read under saturating traffic in one bank with failovers]]
-  fabric cycles.
+  relink engines, and no read is taken while the bank drains its write buffer,
+  so the load on that bank sets the wait and nothing bounds it. With
+  saturating traffic in one bank (one enqueue and one dequeue every four cycles)
+  and failovers, the longest read seen took 438 fabric cycles.
 - A core access made while ``CORE_READY`` is low, or one that the core has not
   answered when the core reset is asserted, ends with an ERROR response (two
   cycles, ``HREADYOUT`` low then high, ``HRESP`` high in both). A write then has
