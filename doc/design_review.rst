@@ -7,7 +7,9 @@ pipeline added rows M1 and M2, the review of the merged queue word, which was
 not adopted, added rows T1 and T2, and the review of the stopped relink sweep, made
 from the requirements and the specification alone, added rows S1 to S6. That review's
 minor cases (power, or wording that read two ways) are answered in the text of the
-specification's Sweep section. Each row gives the failing case, its
+specification's Sweep section. Rows F1 to F7 are faults found in the RTL after the
+third gating round was laid out, each with a bench check that fails on the RTL before
+the fix. Each row gives the failing case, its
 severity, the fix as built, and the testbench run, model, unit test or check
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -165,3 +167,38 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - The merge was not adopted; with the lock an enqueue waits for the bucket. A later merge needs an enqueue-to-enqueue rule or forward.
      - not applicable to the design as built
+   * - F1
+     - A member released at the edge at which the idle walker picks it (an insert applied during its own walk left it pending and armed) has its ring taken while in service, the dequeue serves the bucket the walker hands on, and a stale link is later delivered as a phantom handle.
+     - serious
+     - No walk starts on a member that is in service or is being released.
+     - ``failover`` (a member released as its walk restarts, and every other member down, deliver each handle once)
+   * - F2
+     - A low of one edge on ``mbr_up`` is over before the relink controller's gated clock opens, so the member scheduler drops its FIFO but the member never leaves service and its counts are never aligned; a later marker against it holds for good.
+     - serious
+     - A change of ``mbr_up`` against its registered copy opens the controller's clock through an enable flop of its own.
+     - ``failover`` (one-edge low of ``mbr_up``: ``MEMBERS``, ``COUNTS`` and no delivery of the old buckets)
+   * - F3
+     - In the cycle after a member's release the drain check sees it in service with its stale completion count, so a move decided then keeps the stale marker, and the bucket's next descriptor overtakes those still held by the member it left.
+     - serious
+     - A member enters service a cycle after its release, when its completion count has been aligned.
+     - ``moves`` (a move next to the release of a passed marker's member, with and without a command)
+   * - F4
+     - A member with 2,048 words delivered and not completed can have four more dequeued, so a marker can lie 2,052 ahead and fall outside a window of 2,048; the moved bucket is then not held.
+     - serious
+     - Drain window of 1 to 2,052 (specification, Drain rule and Sweep).
+     - ``longstall`` (a bucket moved while its word waits behind 2,048 outstanding words)
+   * - F5
+     - The sweep's timer and dispatch stopped during failover walks, so back-to-back walks stop the sweep and a passed marker aliases and holds its bucket for good.
+     - serious
+     - The timer runs during walks, and an owed sweep takes the next free engine ahead of the walker, which issues nothing while a sweep is owed.
+     - ``failover`` (passed markers cleared within 16,384 + 2,000 cycles while walks follow each other)
+   * - F6
+     - Fixed-priority grants among relink engines starve the highest engine's edit for hundreds of cycles with eight or ten engines, and the enqueue port waits behind the bucket it holds.
+     - serious
+     - Round-robin grants for job hand-out, engine reads, the shared member choice and the edit register; RELINK_ENGINES limited to 6 or 7.
+     - ``flow`` (offer wait at most 24 cycles while fourteen walks run); unit script, the same scenario with seven engines
+   * - F7
+     - AHB-Lite transfers whose address phase falls on the first or second fabric edge after ``fabric_rst_n`` rises end with OKAY and are dropped.
+     - serious
+     - A one-flop early release beside the fabric reset synchroniser; the slave holds such a transfer with wait states and serves it on the first edge out of reset.
+     - ``resets`` (writes and an ``ID`` read on fabric edges 1 to 4 after the reset take effect)
