@@ -548,6 +548,28 @@ beside this file give the cause and fix for the runs that decided something.
      - 0 (incremental)
      - 0 (router)
      - not read
+   * - repair_place
+     - repaired RTL, relink repairs only
+     - 370 x 92.5
+     - placement, stopped: the new ``mbr_up`` wake path through the controller's wake term (record "Layout of the repaired RTL")
+     - 94,554
+     - -76.7
+     - -1.97
+     - not read
+     - not run
+     - not run
+     - not read
+   * - repair
+     - repaired RTL
+     - 370 x 92.5
+     - global route with its repair (zero overflow); detailed routing started at eight threads (record "Layout of the repaired RTL")
+     - 94,646 (synthesis)
+     - -0.9 (global route)
+     - -0.003
+     - 0 violations (global route)
+     - 0
+     - not run
+     - not read
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by
 ``signoff run --record`` (the second ECO round's result, the record "Second ECO round"),
