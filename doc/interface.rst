@@ -514,7 +514,8 @@ served as if it had started on the third edge. A fabric register access then
 takes effect with OKAY, and a core register access ends with ERROR while
 ``CORE_READY`` is low. With ``test_mode`` high the synchronisers are bypassed:
 the first transfer that must be taken is on the second ``fabric_clk`` edge after
-``fabric_rst_n`` rises, and one on the first edge may be taken or ignored.
+``fabric_rst_n`` rises, and it is answered without wait states. One on the first
+edge may be taken or ignored.
 
 The 64 ns minimum covers two-flop synchronisation of each reset into the other
 domain and the clearing of both halves of every crossing. A reset shorter than

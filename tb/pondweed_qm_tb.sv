@@ -696,6 +696,7 @@ module pondweed_qm_tb;
   logic [31:0] answer_data;
   bit answer_error;
   longint answer_at;
+  int answer_waits;
 
   task automatic ahb_transfer(bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size, logic [1:0] trans,
                               output logic [31:0] rdata, output bit error, output longint addr_cycle);
@@ -744,8 +745,8 @@ module pondweed_qm_tb;
       HWDATA = request_data;
       answer_data = '0;
       answer_error = 1'b0;
+      waits = 0;
       if (request_trans[1]) begin
-        waits = 0;
         forever begin
           @(fabric_sample);
           if (fabric_rst_n !== 1'b1) break;
@@ -761,6 +762,7 @@ module pondweed_qm_tb;
         fabric_step();
         HWDATA = 32'(rng.next());
       end
+      answer_waits = waits;
       answer_seq = request_seq;
     end
   end
@@ -2819,7 +2821,7 @@ module pondweed_qm_tb;
     wait_table_idle();
 
     // test_mode bypasses the synchronisers, so the slave leaves fabric reset on the first edge and
-    // takes a transfer on the second
+    // takes a transfer on the second without wait states
     test_mode = 1'b1;
     fabric_reset_assert();
     #(64.0);
@@ -2827,6 +2829,9 @@ module pondweed_qm_tb;
     @(posedge fabric_clk);
     #(FABRIC_DRIVE);
     ahb_transfer(1'b1, REG_MAP_INDEX, 32'd345, 3'b010, 2'b10, word, error, at);
+    if (answer_waits != 0)
+      bench_error($sformatf("MAP_INDEX write on the second fabric edge after fabric reset with test_mode high took %0d wait states",
+                            answer_waits));
     reg_read(REG_MAP_INDEX, word);
     test_mode = 1'b0;
     if (error || word[9:0] != 10'd345)
