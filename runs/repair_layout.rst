@@ -71,5 +71,11 @@ reads -0.9 ps; that difference was not traced. Detailed routing then started fro
 global route at eight threads (``make route ROUTE_CORES=8 ROUTE_BUDGET_MIN=280``), the
 thread count pinned so that the route repeats.
 
+``repair_grt.png`` is the global route's use of track capacity by bin, drawn by
+``scripts/layout_view.py`` from ``5_1_grt.odb`` (``-rd overlay=congestion``). Most of the
+cell area below the macro row sits at 60 to 70% of capacity, with a few bins over 80%
+under the third map and queue banks, where the earlier runs also had their densest
+routing; the global router left no overflow.
+
 Not yet run on this layout: the end of detailed routing, both ECO rounds, the final
 stage, the whole sign-off run, the own checks and the hand-off views.
