@@ -472,3 +472,38 @@ sign-off's runs, whose total rose from 44 s to 49 s against the 40 s aim. Back-t
 runs of both versions on the loaded machine took 6 to 9 s before and 10 to 12 s after.
 Ending A at 6,401 instead, without the wrap, would save about 11,500 cycles. The mutant
 check, coverage and the gate-level bench were not run for this change.
+
+Draw on the repaired RTL
+------------------------
+
+The RTL repairs after route_g3 (relink controller, drain window, AHB-Lite reset release)
+changed the text of some expressions, so the draw changed. CI's mutant check on a clean
+clone of commit 89201b9 (``signoff run --only lock,design,bench,coverage,mutants -j 8``)
+caught 23 of 30 over all modules (76.7%, bar 85%; three others proved equivalent), and
+the control-logic item passed. A first run on commit 37fff49 had caught 22: the survivor
+that kept the fabric reset synchroniser's test bypass off is caught since then by the
+resets run, which now requires the test-mode write on the second edge after the reset to
+take no wait state (it took one with the mutant).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why it is left
+   * - ``mbist_on`` stuck at 1; ``member_on[8]`` stuck at 1 at its gate
+     - only keep a clock running
+   * - ``u_cdc.u_fabric_sync.stage1[1]`` inverted
+     - the acknowledge synchroniser's polarity, realigned by every reset (as before)
+   * - ``walk_wait`` stuck at 1 in engine 3
+     - needs a race that no port sequence aims at (as before)
+   * - ``write_first`` constant in bank 2's queue arbiter
+     - equivalent (as before)
+   * - ``u_fabric_rst_early.rst_n_in`` stuck at 0 in the test-mode bypass
+     - new with the early release. It changes only an AHB-Lite transfer whose address
+       phase falls while ``fabric_rst_n`` is low and whose data phase spans the rise,
+       with ``test_mode`` high, which the interface leaves undefined; no test was written
+   * - ``read_asking[3]`` inverted in the round-robin grant of engine reads
+     - new with the round-robin grants. With engine 3 not asking, engines 4 and 5 can only
+       be granted from above the last grant, so a read of engine 4 or 5 that asks alone
+       right after its own grant waits until a lower engine asks. No bench run reaches
+       that order; a test that aims at it through the ports was not written

@@ -11,158 +11,142 @@ OpenROAD-flow-scripts.
 
 ![Routed design](runs/route_g3.png)
 
-The routed third gating round (route_g3), drawn from its database by
-`scripts/layout_view.py`: cell density in green, the twelve macros in one row against the
-north edge with the six channels and the centre gap, the enqueue pins in red on the north
-edge, the member pins on the south edge and the AHB and scan pins on the west edge.
+The routed third gating round (route_g3), the last layout, of the RTL before the repairs
+below, drawn from its database by `scripts/layout_view.py`: cell density in green, the
+twelve macros in one row against the north edge with the six channels and the centre
+gap, the enqueue pins in red on the north edge, the member pins on the south edge and the
+AHB and scan pins on the west edge.
 
-**Status: not signed off.** The newest whole sign-off run is on route_g3 after its ECO
-stage (`runs/signoff_eco5.rst`: route_g3 from the flow and RTL of commit aa2b359 with the
-routing stage of commit 7433497, the ECO stage of commit 60fdb3c, and `make signoff` on
-the tree of commit 78d7967). Its verdict is SIGNOFF FAIL, and its only failed item is the
-pending row of the clocks check, under which nothing fails any more (the row is now
-removed; on the same results the verdict would be SIGNOFF OPEN). Routing, DRC, LVS,
-clocks (port skew 43.6 ps at SS against 55.6, clock slew), hold at every corner, pulse
-width, the port buffers, capacitance, placement, structure, design, crossings, grid,
-parasitics, corners, equivalence, the bench, power, IR, macros, coverage, exceptions,
-constraints, the SDC and the gate-level bench pass. Open under their pending rows: setup
-by 24.6 ps at SS on 184 endpoints, 24 pins of one net over the slew limit at FF, the
-mutant check (24 of 30) and the two interval goals; of the own checks, partial-load
-power (41.3% against 40%). The targets table below gives that run's figures unless a
-row names another run.
+**Status: not signed off.** The RTL was repaired after the last layout (commits 5661170,
+199c902, 0c95ebc and ed8f56c, with tests in the bench: see RTL repairs below), and the repaired
+RTL has not yet been fully laid out or signed off. Its layout has reached global routing with setup at -0.9 ps
+(SS), no hold violation and no overflow, and detailed routing has started (run record
+"Layout of the repaired RTL", with the global route's congestion in `runs/repair_grt.png`).
 
-The ECO stage (`flow/eco.tcl`) repairs the slack, slew, port-buffer, clock-slew and
-port-skew misses on the routed database and routes the changed nets again
-(`runs/eco_g3.rst`). Its fifth route, on route_g3, reached zero violations in 2 h 38 min
-of routing steps on fourteen threads, and its own reading after the route gives setup
--24.6 ps at WC (from -41.6), hold +0.9 ps (from -7.9) and 24 pins over the slew limit
-(from 109), all on one 96-load net. The causes of the failed routes before it were found
-and dealt with one at a time: extraction in the ECO session rewrote the routed wires (the
-stage now extracts in a session of its own); a repair step stops on DRT-1231 at a pin of
-an unchanged cell (`engine_eval_marker[37]` SE) whose access point lies outside the
-tile's route box (the step is logged and the next, on another grid, goes on); and the
-fourth route's loss to -222.6 ps came from the repair itself, which used HB1xp67 delay
-cells as repeaters because the session did not bar the flow's dont-use cells, and timed
-the nets it changed on wire-load models (its repaired database already read -225.2 ps
-before routing). The stage now bars those cells, makes a placement estimate under the
-SPEF, and places an output port's buffer at its driver. The whole sign-off run on the
-fifth route's result read setup -24.6 ps at SS and hold +0.9 ps at FF, as the stage's
-own reading did.
+The last signed-off layout is route_g3 of the RTL of commit 291a74c, after its first ECO
+round and the setup step of the second. Its
+whole sign-off run (`make signoff` on the tree of commit 291a74c, run record "Second ECO
+round") read SIGNOFF FAIL, and its only failed item was the pending row of the slack
+check, under which nothing failed any more (the row is now removed; on the same results
+the verdict would be SIGNOFF OPEN). Setup met at every corner (+12.3 ps at SS), hold
+(+0.7 ps at FF), pulse width, clocks, routing, DRC, LVS, IR, power, crossings,
+equivalence, the gate-level bench and the other checks passed. Open under their pending
+rows: 23 pins of one net over the slew limit at FF, the mutant check (24 of 30) and the
+two interval goals; of the own checks, partial-load power (41.4% against 40%). The slew
+step of the second ECO round, which splits that net by location, routed clean with no
+slew violation on its own extraction but has not been through a sign-off run. The
+targets table below gives that run's figures unless a row names another run.
 
-Since the third release run (SIGNOFF FAIL, `runs/release3.rst`) the design has had three
-rounds of RTL changes for the power-ratio check (clock gates on the bank arbiters, the
-core half of `pq_cdc` and a narrower ring-manager wake; a relink sweep that stops with no
-marker in the map and stage gates in the enqueue, dequeue and bank arbiters,
-`runs/gating2.rst`; the ring manager gated by register group and the failover table by
-its writes, `runs/gating3.rst`), a clock tree of smaller buffers without dummy loads
-(`runs/clock_buffers.rst`), a new floorplan, scan order and clock-tree set-up, and a
-routing stage that reaches zero violations:
+## RTL repairs since the last layout
 
-| Figure | Third release run | Second gating round (`runs/gating2.rst`) | Third gating round, routed (route_g3) |
-|---|---|---|---|
-| clock tree cells | not read | 3,579 (BUFx24 and 1,206 dummy loads) | 2,859 buffers and 418 gates (specification, Clock tree) |
-| hold buffers | 7,466 (tree stage) | 4,121 (tree stage) | 3,463 (routed) |
-| idle and partial-load power, share of full load | 34.5%, 57.8% (routed) | 14.0%, 43.1% (tree stage) | 12.9%, 41.4% (routed, whole-run netlist and SPEF) |
-| detailed routing | first pass, 43,846 violations | first pass, 20,915 violations, stopped | zero violations in five steps, 4 h 49 min on 15 threads; sign-off's routing and LVS pass |
-| sign-off slack | setup -783 ps, hold -122 ps, pulse width -161 ps | not routed | setup -41.6 ps at SS, hold -7.9 ps at FF, pulse width passes |
+Each fault below has a test in the bench that fails on the RTL of commit 291a74c and
+passes on the repaired RTL.
 
-Detailed routing was the gate to everything else. A profile of the router shows four
-fifths of a tile's time going into the costs of the cells' fixed shapes before anything
-is routed, so every pass over the die costs about the same whatever it routes. The
-routing stage (`flow/route.tcl`) therefore runs one first pass on tiles of 14 gcells and
-then repair steps only, within a time budget. On the third gating round it reached zero
-violations in five steps (16,539 after the first pass, then 5,980, 107, 4 and 0), with no
-antenna violation (`runs/route_convergence.rst`).
+| Fault | Fix | Bench check (run) |
+|---|---|---|
+| a member released at the edge at which the idle walker picks it has its ring taken while in service, and a phantom handle follows | no walk starts on a member in service or being released | `failover` |
+| a one-edge low of `mbr_up` drops the FIFO but the member never leaves service | a change of `mbr_up` opens the relink controller's clock through its own enable flop | `failover` |
+| in the cycle after a release the drain check sees the stale completion count, and a move then keeps a stale marker | a member enters service a cycle after its release | `moves` |
+| a marker can lie 2,052 ahead, outside the drain window of 2,048 | drain window 1 to 2,052 | `longstall` |
+| back-to-back walks stop the marker sweep, and a passed marker aliases | the sweep runs during walks and takes the next free engine ahead of the walker | `failover` |
+| fixed-priority engine grants starve an engine, and the enqueue port waits behind its bucket | round-robin grants; RELINK_ENGINES 6 or 7 | `flow`; unit script at seven engines |
+| AHB-Lite transfers on the first two fabric edges after `fabric_rst_n` rises are dropped with OKAY | a one-flop early release; such a transfer is held with wait states and served | `resets` |
+
+The design review keeps each as rows F1 to F7 with its failing case.
 
 ## Targets and results
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS with OCV | slack >= 0 at sign-off; about -55 ps at placement | routed, sign-off: -24.6 ps at SS in func, 184 of 32,224 endpoints miss by 1.58 ns in all (worst `deq_lock_bucket[1]` to `g_bank[0].u_queue_arb.entry_data[1][60]`); shift and the TT and FF corners pass (route_g3 before the ECO: -41.6 ps, 659 endpoints) | ECO result, sign-off slack (`runs/signoff_eco5.rst`) |
-| fabric_clk setup at SS with OCV | slack >= 0 | met; +137.9 ps in the one-corner reading of the same extraction | route_g3, sign-off slack; `runs/eco_g3.rst` |
-| hold at every corner | slack >= 0 | passes: +0.9 ps at FF, +5.7 ps at TT, +13.6 ps at SS, func and shift (route_g3 before the ECO: -7.9 ps at FF) | ECO result, sign-off slack |
-| pulse width | slack >= 0 | passes | ECO result, sign-off slack |
-| clock slew | at most 60 ps at the clock pins (SDC) | passes: sign-off's item 43.4 ps at TT; the own check over every tree pin 47.7 ps at TT and 55.0 ps at SS, none over (route_g3 before the ECO: 17 tree pins over, worst 93.3 ps) | ECO result, sign-off clocks; `scripts/clock_slew.tcl` (specification, Clock tree) |
-| clock arrival | port registers within 55.6 ps of the mean | passes: 43.6 ps worst at SS (`g_member[9].u_port_rst_sync.stage2` at 539.8 ps, mean 496.2 ps), none of 1,730 over; 34.3 ps at TT, 29.1 ps at FF (route_g3 before the ECO: 65.2 ps, 150 over) | ECO result, sign-off clocks |
-| slew and capacitance | Liberty's and the SDC's limits | 24 pins over the 320 ps slew limit at FF, all loads of one 96-load net (worst 331 ps; SS 318.8 and TT 317.9 ps pass); capacitance passes; every port buffered (route_g3 before the ECO: 100 slew pins at SS, 17 ports without a buffer) | ECO result, sign-off electrical |
-| routing, DRC, LVS | clean | routing passes (zero violations, no antenna violation), LVS passes; DRC passes (74 of the die's 370 windows drawn by sign-off; 75,175 markers in 17 rules that stock blocks break too, not judged) | ECO result, sign-off routing, lvs, drc |
-| `enqueue_interval_cycles` | at most 2.0 | 2.007 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
-| `dequeue_interval_cycles` | at most 2.0 | 2.005 (missed, pending, cause traced) | sign-off bench, workload; `runs/throughput.rst` |
-| `relink_move_cycles` | at most 16 | 11.34 | sign-off bench, workload |
-| `enqueue_to_eligible_cycles` | at most 8 | 7 | sign-off bench, latency |
-| one-bank rate (review R10) | documented | 4.008 / 3.997 cycles | sign-off bench, flow |
-| SLVT share | at most 25% of instances | 0.91% (887 of 97,664 cells) | `scripts/vt_share.tcl` on the ECO result's `6_final.odb` |
-| power at full load | recorded | 45.8 mW at TT on the workload run (standard cells 16.8 mW, of which clock 7.3; macros from their Liberty and the specification's IR figures) | ECO result, sign-off power; `scripts/power_ratio.sh` for the split |
-| idle standard-cell power | at most 15% of full load | 12.8%, 2.15 mW (clock 1.79) of 16.78 mW | `scripts/power_ratio.sh` on the ECO result's final netlist and SPEF, TT |
-| partial-load standard-cell power | at most 40% of full load | 41.3% (missed, pending after three attempts), 6.94 mW (clock 3.59) | same run |
-| SRAM enables low without an access | no violation | 0 violations on workload, partial and idle on the RTL of route_g3 | `scripts/sram_enables.sh` |
-| four-state reset | no unknown control output after reset | passes on the RTL and on route_g3's synthesised netlist | `scripts/fourstate.sh` |
-| static IR drop | at most 2.4% at full load | 1.28% on VDD (8.96 mV), 1.29% on VSS (9.02 mV), fed at the 42 bump points a rail | ECO result, sign-off ir |
-| utilisation | 52% at the start | 52% at floorplan; 56.9% of the core in route_g3 (14,576 um2 of cells, 142 um2 of taps, 4,028 um2 of macros) | route_g3, `scripts/asbuilt.tcl` |
-| instances | about 50,000 | 97,664 standard cells besides taps and fill in the ECO result (97,549 in route_g3), at RELINK_ENGINES = 6 (off plan, see `runs/sizing.rst`) | ECO result, `scripts/vt_share.tcl` |
-| cells in the synthesised netlist | at most 1.5 times the limit's 100,000 | 92,852 (passes) | route_g3, sign-off size |
-| mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%, missed, pending; 3 others proved equivalent) and 19 of 20 (95%) in control | route_g3, sign-off mutants; `runs/mutants.rst` |
-| coverage | 90% of lines and branches | passes (3 of 3 items), in CI and in the whole run | route_g3, sign-off coverage |
-| scan | 16 chains, one clock domain each | 16 chains, 15,246 flops and 388 lockup latches, each pattern out after its length in 1,127 shift cycles on the routed netlist | `scripts/scan_shift.sh` on the ECO result's `6_final.odb` |
-| gate-level bench | the bench passes on the synthesised and the final netlist | passes on both, 24 of 24 items (each run from three random starts and from all ones) | ECO result, sign-off gatesim |
-| crossings | every crossing listed with its scheme | passes (8 of 8) on the routed netlist | route_g3, sign-off crossings |
+| core_clk setup at SS with OCV | slack >= 0 at sign-off | +12.288 ps at SS in func (worst `bist_active` to bank 3's map macro `wd_in[27]`), +170.0 ps at TT, +243.9 ps at FF; shift passes | second ECO round, sign-off slack, commit 291a74c |
+| fabric_clk setup at SS with OCV | slack >= 0 | passes | same run |
+| hold at every corner | slack >= 0 | +0.703 ps at FF, +5.687 ps at TT, +13.597 ps at SS, func and shift | same run |
+| pulse width | slack >= 0 | passes | same run |
+| clock slew | at most 60 ps at the clock pins (SDC) | passes: sign-off's item 43.4 ps at TT; the own check over every tree pin passes at all six corner and mode pairs | same run, sign-off clocks and `scripts/clock_slew.tcl` |
+| clock arrival | port registers within 55.6 ps of the mean | 43.6 ps at SS, 34.3 ps at TT, 29.1 ps at FF | same run, sign-off clocks |
+| slew and capacitance | Liberty's and the SDC's limits | 23 pins over the 320 ps slew limit at FF in both modes, far loads of one 96-load net (worst `_119322_/B` 329.5 ps); SS and TT pass; capacitance passes; every port buffered | same run, sign-off electrical (pending) |
+| routing, DRC, LVS | clean | pass | same run |
+| `enqueue_interval_cycles` | at most 2.0 | 2.007 at seed 1 (sign-off's figure); at most 2.015 over seeds 1 to 16 (missed, pending, cause traced) | bench of the repaired RTL, workload; run record "Throughput in the workload run" |
+| `dequeue_interval_cycles` | at most 2.0 | 2.005 at seed 1; at most 2.016 over seeds 1 to 16 (missed, pending) | same |
+| `relink_move_cycles` | at most 16 | 11.34 | bench of the repaired RTL, workload |
+| `enqueue_to_eligible_cycles` | at most 8 | 7 | bench of the repaired RTL, latency |
+| one-bank rate | documented | 4.008 / 3.997 cycles | bench of the repaired RTL, flow |
+| SLVT share | at most 25% of instances | 2.43% (2,378 of 97,664 cells) | `scripts/vt_share.tcl` on the second ECO round's result |
+| power at full load | recorded | 45.862 mW at TT on the workload run | second ECO round, sign-off power |
+| idle standard-cell power | at most 15% of full load | 12.9% | `scripts/power_ratio.sh` on the second ECO round's final netlist and SPEF, TT |
+| partial-load standard-cell power | at most 40% of full load | 41.4% (missed, pending after three attempts) | same run |
+| SRAM enables low without an access | no violation | passes | `scripts/sram_enables.sh`, same run of `make signoff` |
+| four-state reset | no unknown control output after reset | passes | `scripts/fourstate.sh`, same run of `make signoff` |
+| static IR drop | at most 2.4% at full load | passes; 1.28% on VDD and 1.29% on VSS on the first ECO round's result | sign-off ir; run record "Whole sign-off run on the ECO stage's fifth route" |
+| utilisation | 52% at the start | 52% at floorplan; 56.9% of the core in route_g3 | route_g3, `scripts/asbuilt.tcl` |
+| instances | about 50,000 | 97,664 standard cells besides taps and fill in the second ECO round's result, at RELINK_ENGINES = 6 (off plan, see run record "Cell count and RELINK_ENGINES") | `scripts/vt_share.tcl` |
+| cells in the synthesised netlist | at most 1.5 times the limit's 100,000 | 94,646 (passes) | synthesis of the repaired RTL; 92,852 before the repairs |
+| mutants | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%, missed, pending; 3 others proved equivalent); the control-logic item passes | CI on the repaired RTL (commit 89201b9); run record "Mutant runs" |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | CI on the repaired RTL (commit 89201b9) |
+| scan | 16 chains, one clock domain each | 16 chains, 15,246 flops and 388 lockup latches, each pattern out after its length in 1,127 shift cycles on the routed netlist | `scripts/scan_shift.sh`, second ECO round |
+| gate-level bench | the bench passes on the synthesised and the final netlist | passes | second ECO round, sign-off gatesim |
+| crossings | every crossing listed with its scheme | passes (8 of 8) on the routed netlist before the repairs; the repaired RTL adds one entry (the AHB-Lite slave's early reset release, scheme other) | second ECO round, sign-off crossings |
 
 ## What is closed and open
 
 Closed: the specification, interface and review table; the two protocol models; the
-full-size RTL with its reference model and testbench, which pass sign-off's lock,
-design, bench and coverage checks; constraints for both modes; the flow from synthesis
-to a GDS with the detailed routing converged, through placement in CI; sign-off's
-routing, DRC and LVS checks on route_g3 and on its ECO result; on the ECO result also
-sign-off's clocks (port skew and clock slew), hold at every corner, pulse width, port
-buffers and capacitance, and the own clock-slew check over every tree pin; placement,
-structure, crossings, grid, parasitics, corners, equivalence, macros, power and static
-IR in the same whole runs; coverage in CI;
-RTL freeze and the outline; scan (16 chains by clock gate with lockup latches, shifted
-through on the routed netlist); SLVT share; SRAM enables; four-state reset.
+full-size RTL with its reference model and testbench; constraints for both modes; the flow
+from synthesis to a GDS with detailed routing converged and two ECO rounds, through
+placement in CI; on the last layout (RTL of commit 291a74c) sign-off's slack at every
+corner and mode, clocks, routing, DRC, LVS, placement, structure, crossings, grid,
+parasitics, corners, equivalence, macros, power, IR and the gate-level bench; coverage in
+CI; RTL freeze and the outline; scan; SLVT share; SRAM enables; four-state reset; the RTL
+repairs listed above with their tests.
 
-Open (every failing sign-off item is listed in `signoff/pending`; the power ratio is
-the project's own check):
+Open (every failing sign-off item is listed in `signoff/pending`, keyed to its item; the
+power ratio is the project's own check):
 
-- Timing and electrical after the ECO stage: setup -24.6 ps at SS on 184 endpoints
-  (bank 0's queue arbiter entry data from `deq_lock_bucket[1]`, and
-  `u_dequeue.d1_member[0]` to `u_relink_ctrl.cmd_count[4]`), and 24 pins of one 96-load
-  net over the slew limit at FF (331 ps against 320). The ECO repair had read +3.1 ps on
-  the setup paths before its route, so about 28 ps went between the placement estimate
-  of the changed nets and their routed wires; the slew net needs its loads split by
-  location (`runs/signoff_eco5.rst`, `runs/eco_g3.rst`). A next ECO round starts from
-  this result's own extraction.
-- Power: partial-load standard-cell power is 41.3% of full load after the ECO stage
-  against 40% (41.4% on route_g3; idle 12.8%, passes). Three attempts missed (43.1%, 41.9% and 40.8% at the tree stage).
-  A quarter of partial load is clock that runs in every cycle, including the tree's
-  BUFx16f buffers above the gates (`runs/gating3.rst`, `runs/clock_buffers.rst`).
-- Throughput: the enqueue and dequeue intervals are 2.007 and 2.005 cycles in the
-  workload's window, against at most 2.0. A fourth attempt merged the enqueue and
-  dequeue updates of one bucket's queue word (2.0012 and 2.0030 over 20 seeds) but broke
-  the single-flow rate and failed one moves seed, and its review found two serious
-  faults in the rule as written, so it was not adopted (`runs/throughput.rst`).
-- Mutants: 24 of 30 since the clock gates, against 26 (control logic 19 of 20 with the
-  bench test that catches the third round's ring context refresh mutant). None of the six
-  all-module survivors can be caught at the ports: one is equivalent, two only keep a
-  clock running, one inverts a polarity that every reset realigns, one needs a race no
-  port sequence aims at, and one answers a register access one core cycle later, inside
-  the latency that the crossing allows (`runs/mutants.rst`).
-- Size: 97,664 standard cells after the ECO stage (97,549 in route_g3) against the planned 50,000. The count sits in
-  the RTL (about 15,200 flops, including three 1,024-bit copies of the failover table),
-  and no legal RELINK_ENGINES comes near it. Nothing was padded or cut.
-- `make signoff` as one unbroken command from a clean checkout has not been run, and
-  does not fit one working session: routing alone took 4 h 49 min on fifteen threads and
-  the ECO stage about another three hours. Release 1.0 is not declared.
-- Hand-off views: `make signoff` built the views of the ECO result and their read-back
-  passed (`runs/handoff_eco5.rst`, HANDOFF_CHECK PASS, slack equal to sign-off's at every
-  corner). The integration notes take the ECO result's arrivals and open items; their
-  power, IR and scan figures are still route_g3's. `signoff run --release` has not been
-  run, and release 1.0 is not declared.
-- The stopped relink sweep has a review of its own (design review rows S1 to S6), the
-  rule stated exactly in the specification (Sweep), two copies of the relink protocol
-  model with the sweep on the engines and its stop, and a longer `longstall` run. Rows S2
-  and S4 (a restart and an addition in one cycle, owed sweeps while the map is clean)
-  have no test yet. The bench takes 49 s against sign-off's 40 s guide.
+- Layout of the repaired RTL: the new layout, both ECO rounds on it (with the slew step
+  now in the chain), the whole sign-off run, the own checks and the hand-off views.
+  It stands at detailed routing; global routing read setup -0.9 ps at SS with no
+  overflow (run record "Layout of the repaired RTL").
+- Slew: 23 pins over at FF on the last layout (329.5 ps against 320). The slew step
+  splits the net by location and routed clean, and is now in the chain of `make signoff`.
+- Power: partial-load standard-cell power 41.4% of full load against 40% (idle 12.9%,
+  passes). Three attempts missed (43.1%, 41.9% and 40.8% at the tree stage). A quarter of
+  partial load is clock that runs in every cycle (run records "Gate duty at RTL, third
+  round" and "Clock tree of smaller buffers").
+- Throughput: the enqueue and dequeue intervals are 2.007 and 2.005 cycles at seed 1, and
+  at most 2.015 and 2.016 over sixteen seeds, against at most 2.0 (run record "Throughput
+  in the workload run").
+- Mutants: 23 of 30 on the repaired RTL, against 26. Of the seven survivors, two only
+  keep a clock running, one inverts a polarity that every reset realigns, one is
+  equivalent, one needs a race that no port sequence aims at, and two came with the
+  repairs: the early reset release's test-mode bypass (a transfer in flight across the
+  reset's rise with `test_mode` high, which the interface leaves undefined) and one bit
+  of the round-robin read grant (a delay in an order that no run reaches). No test was
+  written for those two (run record "Mutant runs").
+- Size: 97,664 standard cells against the planned 50,000. The count sits in the RTL
+  (about 15,200 flops, including three 1,024-bit copies of the failover table), and no
+  legal RELINK_ENGINES comes near it. Nothing was padded or cut.
+- `make signoff` as one unbroken command from a clean checkout has not been run. It takes
+  longer than one eight-hour working session. Release 1.0 is not declared.
+- Hand-off: views of the first ECO round's result were built and read back (HANDOFF_CHECK
+  PASS, run record "Hand-off views of the ECO result"); the hand-off of the second round's
+  result was cut off before it ended. The integration notes give the first round's
+  figures and say that they are of the RTL before the repairs.
+- Weaknesses of the checks, found while writing them:
+  - The bench's AHB-Lite monitor calls an access with more than 400 wait states never
+    answered, while the interface sets no bound on a core register read at a loaded
+    bank; a measurement scenario outside the sign-off runs saw 438 fabric cycles (run
+    record "Interface figures on the repaired RTL").
+  - The bench's model learns that a member is back in service only by reading
+    `MEMBERS`, so a move to a member released in between raises false model errors;
+    the measurement scenarios leave such moves out, and that case is not checked.
+  - The check of the stale marker next to a release (`moves`) hits its one-cycle window
+    on seven of eight seeds tried; the run's own seed hits it.
+  - The two protocol models do not contain the cases of the seven repairs.
+  - The AHB-Lite slave's early reset release is a crossing of scheme other, taken by
+    the crossing check on its reason alone, and the crossing check needs a final
+    netlist, so it has not run on the repaired RTL.
+  - The bench's runs take 37.1 s together at eight jobs, against sign-off's 40 s guide.
+  - At seven relink engines a move takes up to 15.2 cycles per bucket per engine,
+    close to the bound of 16.
 
 ## RTL freeze and outline
 
@@ -173,7 +157,9 @@ wake that follows only its own work and a usable-slot table that reloads only on
 change (merged at 668eca7); a relink sweep that stops with no marker in the map and stage
 gates in the enqueue, dequeue and bank arbiters (merged at 2a0c587); and the ring manager
 gated by register group with the failover table gated by its writes (merged at 893f8ef). A later RTL change needs a reason from a report, a review
-finding or a failing test, and says which.
+finding or a failing test, and says which. The repairs of commits 5661170, 199c902,
+0c95ebc and ed8f56c each have a bench check that failed before them (design review rows
+F1 to F7).
 
 The first release run's floorplan holds 12,823 um2 of standard cells (after the scan swap),
 about 125 um2 of taps and 4,028 um2 of macros, 16,976 um2 in all. At 52% that needs a
@@ -185,39 +171,29 @@ The flow uses this outline from the second release run on. The first used 360 x 
 
 ## Building and testing
 
+## Building and testing
+
 The test command is `bash .ci/run`. It runs the unit tests, `signoff run
 signoff/pondweed_qm.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement (`make ci-flow`) with its own checks and `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make check-floorplan FLOW_VARIANT=ci`).
-The function checks and the flow run side by side. The mutant check is open at 24 of 30
-under its pending row, so the function run ends SIGNOFF PARTIAL. CI passed (4 passed,
-0 failed) in 1,728 s on 15 cores on a clean clone of commit 3344a14 with an empty HOME,
-beside the whole sign-off run of route_g3 on three jobs, in 2,050 s on the landing
-of commit 262d4fc, and in 2,148 s on a clean clone of commit 256c0b2 with an empty HOME,
-beside the ECO stage's detailed routing on fifteen threads, and in 2,581 s on a clean
-clone of commit aaa57e9 with an empty HOME, at the lowest priority beside the ECO stage
-on fourteen threads, and in 1,774 s on a clean clone of commit c31edef with an empty
-HOME after the ECO result's sign-off. The later commits change run records and the
-README.
+The function checks and the flow run side by side. CI passed (4 passed, 0 failed) in
+1,204 s on a clean clone of commit 89201b9 with an empty HOME, beside detailed routing of
+the repaired RTL on eight threads; the mutant check is open under its pending row, so the
+function run ends SIGNOFF PARTIAL. The later commits change documents, run records and
+the pending list only.
 
-`make signoff` builds the design from a clean checkout to GDS, runs the ECO stage on the
-routed database, the whole `signoff run signoff/pondweed_qm.toml` on its result, the
-project's own checks and the hand-off views. A stage is redone only when the checksum of
-its scripts, sources or settings changes, so a new checkout over a kept build folder
-starts where its inputs changed. With the router's first pass only, the third release
-run took, from its logs: synthesis 7 minutes, floorplan 4, placement 23 and the clock
-tree with its repair 35 (eleven threads); global routing with its repair 92 (fourteen);
-the detailed router's first pass and fill 131 (fifteen); the final report and GDS 13.
-That is about five hours to GDS. The whole sign-off run on eight jobs took 59 minutes then,
-and on three jobs for route_g3, beside CI and other runs, about 2 h 30 min
-(the mutant check ended at 8,901 s). The routing stage now runs to zero
-violations in steps within `ROUTE_BUDGET_MIN` (420 minutes by default), which took
-4 h 49 min on fifteen threads for the third gating round. The ECO stage took 3 h 19 min
-on fourteen threads (about 12 minutes to the repaired database, 2 h 38 min of routing steps, then
-extraction, the final stage and GDS), and `make signoff` after it 67 minutes for the
-whole sign-off run on eleven jobs, then the clock slew check and the hand-off views.
-From a clean checkout that is about eleven hours, more than one eight-hour session, and
-it has not been run as one command.
+`make signoff` builds the design from a clean checkout to GDS, runs both ECO rounds on
+the routed database (`make eco`, then `make eco2-slew` and `make eco2`), the whole `signoff
+run signoff/pondweed_qm.toml` on the result, the project's own checks and the hand-off
+views. A stage is redone only when the checksum of its scripts, sources or settings
+changes, so a new checkout over a kept build folder starts where its inputs changed. On
+the RTL before the repairs, from their logs: synthesis 7 minutes, floorplan 4, placement
+23 and the clock tree with its repair 35 (eleven threads); global routing with its repair
+92 (fourteen); detailed routing to zero violations 4 h 49 min (fifteen); the first ECO
+round 3 h 19 min (fourteen); the second round's slew step 2 h 14 min of routing steps
+(ten) and its setup step about 20 minutes; the whole sign-off run about 70 minutes on ten
+or eleven jobs. From a clean checkout that is about fourteen hours.
 
 Required tools, as installed on the project's machine: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts
@@ -227,12 +203,14 @@ Verilog, KLayout and, outside CI, rumur for the protocol models.
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages to GDS, each rebuilt only when its inputs or its settings change; `route` stops within `ROUTE_BUDGET_MIN` into a partial database and resumes from it |
-| `make signoff` | the ECO stage, the whole sign-off run on its result, `make own-checks` on the same results, then `make handoff` |
-| `make eco` | extraction in a session of its own, then the timing ECO on the routed database into the `_eco` variant (clock-net split, delay buffers out above late port registers, port buffers, slew, setup and hold repair, second route), then its final stage; its fifth route on route_g3 reached zero violations (`runs/eco_g3.rst`) |
+| `make eco` | first ECO round: extraction in a session of its own, then the timing ECO on the routed database into the `_eco` variant (clock-net split, delay buffers out above late port registers, port buffers, slew, setup and hold repair, second route), then its final stage (run record "ECO check of the routed third gating round") |
+| `make eco2-slew` | second ECO round, slew step: wide nets over the slew limit split by location and routed again, at ten threads (run record "Second ECO round") |
+| `make eco2` | second ECO round, setup step: SLVT swaps that change no wire, on the slew step's result (`ECO2_FROM`), then the final stage |
+| `make signoff` | both ECO rounds, the whole sign-off run on the result, `make own-checks` on the same results, then `make handoff` |
 | `make handoff` | GDS, netlist, SPEF, SDC, abstract LEF, a Liberty model for each corner and the power reports, then `make handoff-check` |
 | `make handoff-check` | reads the hand-off views back: LEF and GDS in KLayout, the models and the netlist with SPEF in sta |
 | `make bench` | sign-off's lock, design and bench checks |
-| `make unit` | unit tests of the periphery (bank arbiter, self-test, registers, crossing) |
+| `make unit` | unit tests of the periphery (bank arbiter, self-test, registers, crossing) , and the bench with seven relink engines on its grant scenario |
 | `make model` | the two Murphi models (rumur), outside CI |
 | `make own-checks` | the project's own checks: four-state reset, SRAM enables, power ratios, SLVT share, scan shift, clock-tree slew at every corner in both modes |
 | `make check-floorplan` | outline, utilisation, keep-outs, pin sides, macro order and orientation, routing layers, chains |
