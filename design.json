@@ -52,7 +52,7 @@
       "tb/pq_ref_model.sv",
       "tb/pondweed_qm_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -3667,7 +3667,7 @@ module pondweed_qm_tb;
     check_counters();
   endtask
 
-  `include "pq_measure.svh"
+  `include "tb/pq_measure.svh"
 
   // Watchdog
   initial begin
