@@ -20,7 +20,8 @@ AHB and scan pins on the west edge.
 **Status: not signed off.** The RTL was repaired after the last layout (commits 5661170,
 199c902, 0c95ebc and ed8f56c, with tests in the bench: see RTL repairs below), and the repaired
 RTL has not yet been fully laid out or signed off. Its layout has reached global routing with setup at -0.9 ps
-(SS), no hold violation and no overflow, and detailed routing has started (run record
+(SS), no hold violation and no overflow, and detailed routing was down to 51 violations
+after three steps and still running (run record
 "Layout of the repaired RTL", with the global route's congestion in `runs/repair_grt.png`).
 
 The last signed-off layout is route_g3 of the RTL of commit 291a74c, after its first ECO
@@ -75,8 +76,8 @@ The design review keeps each as rows F1 to F7 with its failing case.
 | power at full load | recorded | 45.862 mW at TT on the workload run | second ECO round, sign-off power |
 | idle standard-cell power | at most 15% of full load | 12.9% | `scripts/power_ratio.sh` on the second ECO round's final netlist and SPEF, TT |
 | partial-load standard-cell power | at most 40% of full load | 41.4% (missed, pending after three attempts) | same run |
-| SRAM enables low without an access | no violation | passes | `scripts/sram_enables.sh`, same run of `make signoff` |
-| four-state reset | no unknown control output after reset | passes | `scripts/fourstate.sh`, same run of `make signoff` |
+| SRAM enables low without an access | no violation | passes (0 violations in workload, partial and idle) | `scripts/sram_enables.sh` on the repaired RTL, commit 6cd75ff |
+| four-state reset | no unknown control output after reset | passes on the repaired RTL (0 unknown samples); on the synthesised netlist before the repairs | `scripts/fourstate.sh`, commit c5307a1 and the second ECO round |
 | static IR drop | at most 2.4% at full load | passes; 1.28% on VDD and 1.29% on VSS on the first ECO round's result | sign-off ir; run record "Whole sign-off run on the ECO stage's fifth route" |
 | utilisation | 52% at the start | 52% at floorplan; 56.9% of the core in route_g3 | route_g3, `scripts/asbuilt.tcl` |
 | instances | about 50,000 | 97,664 standard cells besides taps and fill in the second ECO round's result, at RELINK_ENGINES = 6 (off plan, see run record "Cell count and RELINK_ENGINES") | `scripts/vt_share.tcl` |
@@ -103,8 +104,8 @@ power ratio is the project's own check):
 
 - Layout of the repaired RTL: the new layout, both ECO rounds on it (with the slew step
   now in the chain), the whole sign-off run, the own checks and the hand-off views.
-  It stands at detailed routing; global routing read setup -0.9 ps at SS with no
-  overflow (run record "Layout of the repaired RTL").
+  It stands at detailed routing (51 violations after three steps); global routing read
+  setup -0.9 ps at SS with no overflow (run record "Layout of the repaired RTL").
 - Slew: 23 pins over at FF on the last layout (329.5 ps against 320). The slew step
   splits the net by location and routed clean, and is now in the chain of `make signoff`.
 - Power: partial-load standard-cell power 41.4% of full load against 40% (idle 12.9%,
