@@ -69,7 +69,7 @@ The clock-tree stage's final report (``4_cts_final.rpt``) reads -443.9 ps with a
 -193 ns, while the repair in the same stage ended at +0.2 ps and the global route report
 reads -0.9 ps; that difference was not traced. Detailed routing then started from the
 global route at eight threads (``make route ROUTE_CORES=8 ROUTE_BUDGET_MIN=280``), the
-thread count pinned so that the route repeats. Its steps so far (``flow/route.tcl``):
+thread count pinned so that the route repeats. Its steps (``flow/route.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +86,13 @@ thread count pinned so that the route repeats. Its steps so far (``flow/route.tc
    * - repair (14, -4)
      - 2,264
      - 51
+   * - repair (14, -2)
+     - 669
+     - 0
 
-The next repair step stood at 18 violations at 80% when this record was written, and the
-route had not ended.
+Detailed routing reached zero violations in four steps (about 3 h 20 min on eight
+threads). The fill, the final stage and everything after it had not run when this record
+was written.
 
 ``repair_grt.png`` is the global route's use of track capacity by bin, drawn by
 ``scripts/layout_view.py`` from ``5_1_grt.odb`` (``-rd overlay=congestion``). Most of the
