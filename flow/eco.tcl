@@ -65,6 +65,31 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
   exit
 }
 
+# Loads split into groups of at most size by halving along the longer side
+proc eco_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index $index $keyed] {
+    lappend sorted [lindex $entry 0]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [eco_groups [lrange $sorted $half end] $size]]
+}
+
 # Cells and connections as routed
 # A cell's pins are recorded with their nets, since the setup repair also swaps the pins
 # of unchanged cells (11 on the third gating round), and a swapped pin's wire then ends on
@@ -90,6 +115,83 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
+# Wide signal nets over the slew limit
+# A net whose far loads miss the limit through the wire's own resistance is not mended by a
+# larger driver, and repair_design leaves it: after the first round on the RTL before the
+# repairs, sign-off read 24 pins over the 320 ps limit at FF, all loads of one BUFx10 that
+# drove 96 inputs over about 20 x 20 um at 22 ps of its own slew. The second round's slew
+# step split such nets by location (run record "Second ECO round"), and its route cost
+# about as much as this round's, since an incremental detailed route works through every
+# tile of the die whatever it routes. The split is therefore made here, on the start SPEF
+# before any other edit, so that one route serves both; the second round's slew step then
+# finds what is left, if anything. A signal net qualifies with more than 24 loads and a
+# load over 90% of the libraries' 320 ps max_transition at any corner, while its driver
+# stays under half of it (a net whose driver is slow is a sizing matter for
+# repair_design). Each group of at most 24 loads gets a BUFx4f at its centre.
+set slew_limit 320.0
+set wide_group 24
+set wide_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] <= $wide_group} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  set worst 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [$iterm getName]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      set driver_slew $slew
+      continue
+    }
+    lappend loads $iterm
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$driver eq "" || $worst <= 0.9 * $slew_limit} {
+    continue
+  }
+  if {$driver_slew > 0.5 * $slew_limit} {
+    puts [format "ECO: net %s reaches %.1f ps with %.1f ps at its driver, left to repair_design" [$net getName] $worst $driver_slew]
+    continue
+  }
+  puts [format "ECO: net %s (%s), %d loads, driver %.1f ps, worst load %.1f ps" \
+    [$net getName] [[[$driver getInst] getMaster] getName] [llength $loads] $driver_slew $worst]
+  lappend wide_nets [list $net $loads]
+}
+set wide_buffers 0
+foreach candidate $wide_nets {
+  lassign $candidate net loads
+  foreach group [eco_groups $loads $wide_group] {
+    set name "eco_slewbuf_${wide_buffers}"
+    incr wide_buffers
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set buffer [odb::dbInst_create $block $wide_buffer $name]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+}
+puts "ECO: [llength $wide_nets] wide nets split with $wide_buffers buffers"
+
 # Clock nets over the clock-pin slew limit
 # On the routed third gating round two upper nets of the tree missed the 60 ps limit at
 # every pin: clknet_0_u_ring.lane_clk, where one BUFx16f drives sixteen BUFx16f over
@@ -101,29 +203,6 @@ global_route -start_incremental
 # clock slew check to report.
 set clock_limit 60.0
 set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-proc eco_groups {iterms size} {
-  if {[llength $iterms] <= $size} {
-    return [list $iterms]
-  }
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] ok x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set keyed {}
-  foreach iterm $iterms {
-    lappend keyed [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
-  }
-  set sorted {}
-  foreach entry [lsort -integer -index $index $keyed] {
-    lappend sorted [lindex $entry 0]
-  }
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [eco_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [eco_groups [lrange $sorted $half end] $size]]
-}
 set split_nets 0
 set clock_buffers 0
 foreach net [$block getNets] {
@@ -500,21 +579,38 @@ proc eco_touch {name} {
     dict set touched $name $net
   }
 }
+# A cell that kept its master, place and orientation and only had pins reconnected (the
+# loads of a split net, or a pin swap) keeps the wires of its other pins where they end,
+# so only the old and the new net of each such pin are touched. The second round's slew
+# step on the RTL before the repairs routed 23 nets by this rule, where the rule for every
+# net of a reconnected cell listed 912 for 354 reconnected loads, among them the clock
+# leaf nets of flops among the loads.
 set present [dict create]
-set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set present $name 1
   set now [eco_cell_state $inst]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+  if {![dict exists $routed $name]} {
+    foreach {pin net} [lindex $now end] {
+      eco_touch $net
+    }
     continue
   }
-  lappend changed $inst
-  foreach {pin net} [lindex $now end] {
-    eco_touch $net
+  set was [dict get $routed $name]
+  if {$was eq $now} {
+    continue
   }
-  if {[dict exists $routed $name]} {
-    foreach {pin net} [lindex [dict get $routed $name] end] {
+  if {[lrange $was 0 end-1] ne [lrange $now 0 end-1]} {
+    foreach {pin net} [concat [lindex $was end] [lindex $now end]] {
+      eco_touch $net
+    }
+    continue
+  }
+  set old_pins [lindex $was end]
+  foreach {pin net} [lindex $now end] {
+    set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+    if {$old_net ne $net} {
+      eco_touch $old_net
       eco_touch $net
     }
   }

@@ -1,6 +1,6 @@
 # Procedures of the second ECO round (flow/eco2_slew.tcl and flow/eco2_vt.tcl)
 # The report, cell-state and grouping procedures are those of the first round
-# (flow/eco.tcl), which is left as it ran so that its result stays as routed.
+# (flow/eco.tcl).
 
 # Worst setup and hold paths of each corner and the slew and capacitance violators, to a
 # report of the stage.

@@ -9,6 +9,9 @@
 # 60 ps. A larger driver does not help a slew that the wire's resistance sets, so such a
 # net gets one buffer for every group of at most 24 loads, placed at the group's centre,
 # and the driver drives the group buffers. Every load then gains the same stage.
+# The first round now makes the same split on its own start, in its own route; this step
+# takes what the first round's route left over the limit, and keeps a design with no such
+# net as routed, without a route of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco2_common.tcl]
 load_design 5_eco_start.odb 5_eco_start.sdc
