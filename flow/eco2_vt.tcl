@@ -37,6 +37,66 @@ proc eco_sl_master {inst} {
   set master [[ord::get_db] findMaster "${stem}SL"]
   return [expr {$master eq "NULL" ? "" : $master}]
 }
+# Drivers over the slew limit
+# On the first round's result of the repaired RTL one pin stayed over the libraries'
+# 320 ps max_transition at SS: the BUFx2 (RVT) that the first round puts between the
+# scan_out[6] gate and its port, which drives 45.4 fF over about 200 um of wire (377.3 ps).
+# Its SLVT twin gives 255.7 ps on the same extraction, with no wire changed. So the driver
+# of every net with a pin over the limit is swapped to its SLVT twin first; a pin still
+# over after that is reported, for a repair with a wire change. These swaps are kept when
+# hold is restored below.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  return $pins
+}
+set over [eco_slew_violators]
+set slew_swapped [dict create]
+if {[dict size $over]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set hit 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      if {[dict exists $over [string map {\\ ""} [$iterm getName]]]} {
+        set hit 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[dict exists $over [string map {\\ ""} [$bterm getName]]]} {
+        set hit 1
+      }
+    }
+    if {!$hit || $driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [eco_sl_master $inst]
+    if {$master eq ""} {
+      puts "ECO2 VT: net [$net getName] over the slew limit, driver [$inst getName] has no SLVT twin"
+      continue
+    }
+    dict set slew_swapped [$inst getName] [list $inst [$inst getMaster]]
+    $inst swapMaster $master
+    puts "ECO2 VT: net [$net getName] over the slew limit, driver [$inst getName] to [$master getName]"
+  }
+}
+set left [eco_slew_violators]
+puts [format "ECO2 VT: %d pins over the slew limit, %d drivers swapped, %d pins over after: %s" \
+  [dict size $over] [dict size $slew_swapped] [dict size $left] [dict keys $left]]
+
 # Cells that drive a data net of a path end, with the pin they drive it from
 proc eco_path_cells {path_ends} {
   set cells [dict create]
@@ -110,7 +170,7 @@ for {set round 0} {$round < 10} {incr round} {
 }
 
 set swaps [open $::env(REPORTS_DIR)/5_eco2_vt_swaps.txt w]
-dict for {name cell} $swapped {
+dict for {name cell} [dict merge $slew_swapped $swapped] {
   lassign $cell inst master
   puts $swaps "$name [$master getName] [[$inst getMaster] getName]"
 }
@@ -125,8 +185,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "ECO2 VT: %d cells swapped to SLVT (%d restored for hold); SLVT %d of %d core cells (%.2f%%)" \
-  [dict size $swapped] $restored $slvt $cells [expr {100.0 * $slvt / $cells}]]
+puts [format "ECO2 VT: %d cells swapped to SLVT for setup (%d restored for hold), %d for slew; SLVT %d of %d core cells (%.2f%%)" \
+  [dict size $swapped] $restored [dict size $slew_swapped] $slvt $cells [expr {100.0 * $slvt / $cells}]]
 eco_summary "ECO2 VT after"
 eco_report $::env(REPORTS_DIR)/5_eco2_routed.rpt "After the threshold-voltage swaps (the start's extraction; the swaps change no wire)"
 
