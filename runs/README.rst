@@ -562,7 +562,7 @@ beside this file give the cause and fix for the runs that decided something.
    * - repair
      - repaired RTL
      - 370 x 92.5
-     - global route with its repair (zero overflow); detailed routing at eight threads to zero violations in four steps (record "Layout of the repaired RTL")
+     - global route with its repair (zero overflow); detailed routing at eight threads to zero violations in six steps (record "Layout of the repaired RTL")
      - 94,646 (synthesis)
      - -0.9 (global route)
      - -0.003

@@ -86,13 +86,105 @@ thread count pinned so that the route repeats. Its steps (``flow/route.tcl``):
    * - repair (14, -4)
      - 2,264
      - 51
+   * - repair (14, -8)
+     - 597
+     - 6
+   * - repair (14, -12)
+     - 9
+     - 6
    * - repair (14, -2)
      - 669
      - 0
 
-Detailed routing reached zero violations in four steps (about 3 h 20 min on eight
-threads). The fill, the final stage and everything after it had not run when this record
-was written.
+Detailed routing reached zero violations in six steps (about 3 h 30 min on eight
+threads, ``5_2_route.log``).
+
+Fill and final stage
+--------------------
+
+The fill (``5_3_fillcell``, 18 s) and the final stage (``make final``, report 7 min 22 s at
+eight threads) then ran on the routed database. The final report (``6_finish.rpt``, the
+flow's extraction) reads setup -62.1 ps at SS with a TNS of -17.5 ns on 1,004 endpoints,
+18 hold violations (worst -4.8 ps), 35 slew violations and no capacitance violation; the
+global route had read -0.9 ps. The worst path:
+
+.. code-block:: none
+
+   Startpoint: bist_active$_SDFF_PN0_ (clocked by core_clk)
+   Endpoint: u_relink_ctrl.edit_mask[2]$_SDFFE_PN0P_ (clocked by core_clk)
+     557.22 ^ bist_active$_SDFF_PN0_/CLK        (behind u_mbist_gate and 14 delay buffers)
+     660.19 v bist_active$_SDFF_PN0_/QN
+     794.78 v place22652/A                       (85.0 ps of wire, slew 260.3 ps)
+    1084.76 ^ _100910_/Y (NAND2x2, 38.7 fF)     (slew 314.2 ps)
+    1532.49 ^ place19825/Y                       (four buffers to 102 loads)
+    1576.59   data arrival time
+    1514.51   data required time (capture clock at 441.5 ps, relink_clk_regs)
+     -62.09   slack (VIOLATED)
+
+The launch clock reaches ``bist_active`` 116 ps after the capture clock reaches the
+edit register, and the NAND2x2 that takes the test state into the relink controller's
+hold terms drives 38.7 fF at 314 ps of slew. The routed wires came out longer than the
+global route's estimate on the long nets of this family.
+
+Sign-off's timing and electrical checks on the same database (``signoff run
+signoff/pondweed_qm.toml -D variant=base --only slack,clocks,electrical -j 2``) agree:
+setup -62.1 ps at SS in func (1,004 of 32,300 endpoints, -17.54 ns in all), hold -4.8 ps at
+FF in both modes (15 endpoints, worst the ``mbr_up[14]`` input to its member's register),
+35 pins over the 320 ps slew limit at SS in both modes (worst
+``u_enqueue.e5_valid$_SDFF_PN0_/SI`` 372.7 ps) and nothing over it at FF, and 16
+``scan_out`` ports without a buffer (the scan stitch gates them after the flow buffers
+its ports; the ECO round buffers them).
+
+ECO rounds
+----------
+
+The first round (``make eco NUM_CORES=12``, ``flow/eco.tcl``, variant ``base_eco``) starts
+from the routed database and its own extraction (setup -62.1 ps, hold -4.4 ps, 35 slew
+violations). It split two wide nets over the slew limit with eight buffers (``net22829``,
+52 loads, and ``net19132``, 65 loads; ``net22809`` and ``net23018`` were left, their
+drivers already slow), split one clock net (``clknet_0_u_ring.lane_clk``, four BUFx8),
+read the 1,731 ``core_clk`` port registers at a mean arrival of 566.5 ps with none outside
+55.6 ps and took one delay buffer out, and buffered the 16 ``scan_out`` ports. Then
+``repair_design`` (12 slew violations, 19 buffers), ``repair_timing`` for setup (161 cells
+resized, 30 up and 131 to a faster threshold voltage, 11 pin swaps) and for hold (92
+endpoints, 58 hold buffers). The 721 nets on changed cells were routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Violations after
+   * - incremental (14, 0)
+     - 1,449
+     - 938
+   * - repair (14, -4)
+     - 329
+     - stopped (DRT-1231)
+   * - repair (14, -8)
+     - 1,339
+     - 0
+
+On the round's extraction of the routed result: setup -18.5 ps, TNS -2.85 ns, hold
++0.9 ps, one slew violation and no capacitance violation. The slew violation was the
+port buffer of ``scan_out[6]``, a BUFx2 (RVT) driving 45.4 fF over about 200 um of wire to
+its port (377.3 ps at SS). The worst setup paths ran from ``enq_lock_bucket[3]`` and
+``[6]`` into the bank queue arbiter's entry data and the queue SRAM's clock gate.
+
+The second round first looks for wide nets to split on the first round's result
+(``make eco2-slew``, ``flow/eco2_slew.tcl``): none qualified (``net22809`` and
+``net23018`` reach 312.9 and 304.1 ps, under the limit), so the database was kept as
+routed and no route ran. Its threshold-voltage step (``make eco2``,
+``flow/eco2_vt.tcl``, on the first round's extraction, since the swaps change no wire)
+swapped the ``scan_out[6]`` port buffer to its SLVT twin (no pin over the limit after),
+then 2,052 cells on the 773 path ends under 10 ps to SLVT and restored three for hold:
+2,049 kept for setup and one for slew, SLVT 2,816 of 98,886 core cells (2.85%).
+After it: setup +10.2 ps, hold +1.1 ps, no slew or capacitance violation.
+
+The final stage on that database (``6_finish.rpt``, the flow's own extraction) reads
+setup +10.24 ps, TNS 0, no slew or capacitance violation, and one hold violation at BC:
+-0.89 ps from ``g_bank[0].u_map_arb.entry_addr[0][2]`` to the address pin of
+``g_bank[0].u_map_ram.u_macro`` (the SRAM model's 50 ps hold time).
 
 ``repair_grt.png`` is the global route's use of track capacity by bin, drawn by
 ``scripts/layout_view.py`` from ``5_1_grt.odb`` (``-rd overlay=congestion``). Most of the
@@ -100,5 +192,5 @@ cell area below the macro row sits at 60 to 70% of capacity, with a few bins ove
 under the third map and queue banks, where the earlier runs also had their densest
 routing; the global router left no overflow.
 
-Not yet run on this layout: the end of detailed routing, both ECO rounds, the final
-stage, the whole sign-off run, the own checks and the hand-off views.
+``repair_route.png`` is the routed database (``6_final.odb``), drawn the same way with
+cell density in 5 um bins.

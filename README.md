@@ -21,7 +21,7 @@ AHB and scan pins on the west edge.
 199c902, 0c95ebc and ed8f56c, with tests in the bench: see RTL repairs below), and the repaired
 RTL has not yet been fully laid out or signed off. Its layout has passed global routing with setup at -0.9 ps
 (SS), no hold violation and no overflow, and detailed routing reached zero violations in
-four steps (run record
+six steps (run record
 "Layout of the repaired RTL", with the global route's congestion in `runs/repair_grt.png`).
 
 The last signed-off layout is route_g3 of the RTL of commit 291a74c, after its first ECO
@@ -104,7 +104,7 @@ power ratio is the project's own check):
 
 - Layout of the repaired RTL: the new layout, both ECO rounds on it (with the slew step
   now in the chain), the whole sign-off run, the own checks and the hand-off views.
-  It stands after detailed routing (zero violations in four steps); global routing read
+  It stands after detailed routing (zero violations in six steps); global routing read
   setup -0.9 ps at SS with no overflow (run record "Layout of the repaired RTL").
 - Slew: 23 pins over at FF on the last layout (329.5 ps against 320). The slew step
   splits the net by location and routed clean, and is now in the chain of `make signoff`.
