@@ -172,9 +172,12 @@ queue of inserts into the rings is full (counting the descriptors on their way
 to it), and while its bank is taken by a dequeue in turn, by the failover walker
 or by its write buffer. A descriptor offered with ``enq_valid`` held high is
 therefore accepted within two cycles when the descriptor before it found its
-bucket free and its bank open. Under full traffic with failovers and planned
-moves the longest wait seen was 16 cycles, with the default of six relink
-engines, and the testbench holds every offer to 24 cycles.
+bucket free and its bank open. The wait has no fixed bound, because it follows
+the traffic in the bank and the relink work. With the default of six relink
+engines, offers over all buckets under failovers and planned moves waited at
+most 16 cycles, offers to the buckets of eleven to fourteen members that fall
+together at most 12, and offers that all go to one bank up to 48 cycles (run
+record "Interface figures on the repaired RTL").
 
 Each bucket is mapped to one member. After reset, bucket b maps to member
 b[5:2]. The map is changed by planned moves and by failover, described below.

@@ -138,10 +138,11 @@ Units
 RELINK_ENGINES can be 6 or 7, the counts at which each engine still completes a
 bucket move every 16 cycles under full traffic, and is set to 6, the one nearest the
 planned 50,000 instances. The walk, not the engine count, sets the failover time (see
-Failover), so more engines give more cycles per bucket per engine: at most 13.0 with
-six engines, 15.2 with seven, 19.6 with eight and 21.7 with ten, for 64 loaded buckets
-under full traffic over sixteen seeds (run record "Interface figures on the repaired
-RTL"). One engine is about
+Failover), so more engines give more cycles per bucket per engine. For 64 loaded
+buckets under full traffic the largest values over sixteen seeds were 13.0 with six
+engines, 15.2 with seven, 19.6 with eight and 21.7 with ten (run record "Interface
+figures on the repaired RTL"). These are the figures of one workload and not bounds,
+and other traffic can give more at the same count. One engine is about
 1,170 cells at synthesis and 1,480 placed, while the routed design (route_g3, see
 Floorplan) holds 97,549 standard cells besides taps and fill, so no legal count comes
 near 50,000.

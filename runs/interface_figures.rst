@@ -225,6 +225,41 @@ largest value 15.20 at 7. At 8 it holds in the workload run but not with offers 
 every cycle, where it reaches 19.62, and at 10 it fails in most runs of both.
 Every run of both scenarios at every count ends with ``BENCH PASS``.
 
+Offer waits in two more scenarios
+---------------------------------
+
+The interface gives the offer wait without a bound, so it was measured in two more
+scenarios on the RTL of commit aac1e1c, from a scratch copy of the bench in the build
+folder that is not in the repository (bench built as sign-off builds it, at six engines):
+
+- The grant scenario (``+test=grants``) with its group of falling members drawn at 11 to
+  14 instead of 14, and its offers going to every bucket of those members instead of
+  slot 2 of banks 1 and 2, with the bound check replaced by a print.
+- ``measure_read``, where every offer goes to one bank, with the worst wait of an offer
+  printed over its 24 rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Seeds
+     - Longest wait per seed (cycles)
+     - Longest
+   * - falling group, offers to all its buckets
+     - 1 to 32
+     - 5 to 12
+     - 12
+   * - all offers in one bank
+     - 1 to 16
+     - 27 to 48
+     - 48
+
+Every grant run ended with ``BENCH PASS``. Of the one-bank runs, seed 8 ended with
+``BENCH FAIL`` on the bench's 400-wait-state limit for a register read ("access to 01c
+never answered"), the monitor limit that the README lists as a weakness; its offer wait
+(34 cycles) was printed before that. The single long waits were not traced to their
+causes.
+
 Commands
 --------
 
