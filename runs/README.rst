@@ -568,14 +568,48 @@ beside this file give the cause and fix for the runs that decided something.
      - -0.003
      - 0 violations (global route)
      - 0
-     - not run
+     - 0 (router)
      - not read
+   * - repair final
+     - repaired RTL
+     - 370 x 92.5
+     - fill and final stage on the routed database (``6_finish.rpt``, the flow's extraction; sign-off's timing and electrical subset on it: 35 slew pins at SS, 16 unbuffered ``scan_out`` ports) (record "Layout of the repaired RTL")
+     - 94,646 (synthesis)
+     - -62.1 (SS, sign-off subset, 1,004 endpoints)
+     - -17.54
+     - -4.8 (FF, sign-off subset)
+     - 0
+     - 0 (router)
+     - not read
+   * - repair_eco
+     - repaired RTL
+     - 370 x 92.5
+     - first ECO round (commit 0fbd42f): 2 wide nets split, 1 clock net split, 1 delay buffer out, 16 port buffers, slew, setup and hold repair, 721 nets routed again to zero violations in three steps on 12 threads (record "Layout of the repaired RTL")
+     - 94,646 (synthesis)
+     - -18.5 (SS, own extraction)
+     - -2.85
+     - +0.9 (own extraction)
+     - 0 (incremental)
+     - 0 (router)
+     - not read
+   * - repair_eco2
+     - repaired RTL
+     - 370 x 92.5
+     - second ECO round (commit aac1e1c): slew step found no net to split; 2,049 SLVT swaps for setup and 1 for slew, no wire changed; final stage and GDS; whole sign-off run (SIGNOFF FAIL on the two stale slew rows only, electrical passes alone after their removal), own checks (power ratio fails at 40.9%), hand-off views read back (record "Layout of the repaired RTL")
+     - 94,634 (synthesis, sign-off)
+     - +10.2 (SS, sign-off)
+     - 0
+     - +1.1 (FF, sign-off)
+     - 0 (ECO result's)
+     - 0 (router); sign-off: routing, DRC and LVS pass
+     - 14,717 (cells, sign-off)
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by
-``signoff run --record`` (the second ECO round's result, the record "Second ECO round"),
+``signoff run --record`` (the repaired RTL's second ECO round, the record "Layout of the
+repaired RTL"),
 which later whole runs are compared with. The RTL column names the working tree at that time, because the RTL changed under the
 runs during the trial. Synthesis counts and the engine sizing are in
-record "Cell count and RELINK_ENGINES". The picture in the README is route_g3's routed database (``route_g3.png``); ``eco_g3.png`` is its ECO result's final database; ``release3.png`` is the third release run's GDS; ``placement.png`` is the ``final`` run's placement. Its worst path is the
+record "Cell count and RELINK_ENGINES". The picture in the README is the repaired RTL's second ECO round (``repair_signoff.png``); ``route_g3.png`` is route_g3's routed database; ``eco_g3.png`` is its ECO result's final database; ``release3.png`` is the third release run's GDS; ``placement.png`` is the ``final`` run's placement. Its worst path is the
 failover mask lookup into ``u_enqueue.e4_mask`` (785 failing endpoints). The ``rtl`` runs that
 closed the core clock at placement are described in the record "Core clock closure at placement".
 

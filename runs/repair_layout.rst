@@ -186,6 +186,88 @@ setup +10.24 ps, TNS 0, no slew or capacitance violation, and one hold violation
 -0.89 ps from ``g_bank[0].u_map_arb.entry_addr[0][2]`` to the address pin of
 ``g_bank[0].u_map_ram.u_macro`` (the SRAM model's 50 ps hold time).
 
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_JOBS=10`` on the tree of commit aac1e1c found every flow stage
+up to date and ran the whole ``signoff run`` on the second round's result (variant
+``base_eco2``, 2,287 s), the own checks beside it, the clock-slew check and the hand-off
+views. The verdict was SIGNOFF FAIL, and its only failed items were the two pending rows
+of slew at FF, under which nothing failed any more:
+
+.. code-block:: none
+
+   FAIL  electrical   13 of 15 items passed, 483 s
+           fail pending/slew/func/FF: nothing fails under the pending row ...: remove the row
+   PASS  slack        42 of 42 items passed, 488 s
+   OPEN  mutants      1 of 2 items passed, 2226 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent)
+   OPEN  goals        3 of 5 items passed, 0 s
+   SIGNOFF FAIL pondweed_qm (not signed off): 25 passed; failed: electrical; open: mutants, goals
+
+The rows were removed, and the electrical check run again alone on the same database
+(``--only electrical -j 3``) passed 13 of 13 items. With the present pending list the
+verdict on these results would be SIGNOFF OPEN (mutants and the two interval goals).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First ECO round's start
+     - Sign-off on the second round's result
+   * - setup, func, SS
+     - -62.1 ps (1,004 endpoints)
+     - +10.2 ps (``release_member[3]`` to a clock gate's enable); TT +179.4, FF +256.0
+   * - hold, FF
+     - -4.8 ps (15 endpoints)
+     - +1.1 ps (``enq_queue_wr_data[6]`` to bank 3's queue arbiter); SS +13.0, TT +8.9
+   * - slew
+     - 35 pins over 320 ps at SS
+     - none; worst 313 ps at SS, 273 ps at FF
+   * - capacitance
+     - none
+     - none; worst 15.35 fF against 23.04
+   * - ``scan_out`` port buffers
+     - 16 missing
+     - none missing
+   * - port registers of ``core_clk``
+     - 
+     - within 34.5 ps of the mean at SS (limit 55.6)
+   * - static IR drop at full load
+     - 
+     - 1.28% VDD, 1.29% VSS (limit 2.4%)
+   * - power at full load, TT
+     - 
+     - 46.0 mW (30.1 mW of it the SRAM models)
+
+Routing, DRC, LVS, equivalence (563 outputs and 15,774 registers), crossings, the
+gate-level bench (all twelve runs on the synthesised and the final netlist), coverage
+(lines 98.6%, branches 97.9%), clocks, grid, IR and power passed. The flow's own
+final-stage report had one hold violation at BC (-0.89 ps, see above); on its own
+extraction sign-off reads no hold violation at FF (worst +1.1 ps), and sign-off's
+reading stands.
+
+The own checks on the same results: four-state reset, SRAM enables, SLVT share
+(2.85%), scan shift (16 chains, 15,284 flops, 387 lockup latches) and the clock-slew
+check at all six corner and mode pairs passed. The power ratio failed, as on the last
+layout:
+
+.. code-block:: none
+
+   workload standard cells 16.9919 mW (sequential 3.6650, combinational 5.9312, clock 7.3960)
+   partial  standard cells 6.9452 mW (sequential 1.4114, combinational 1.9743, clock 3.5594)
+   idle     standard cells 2.1362 mW (sequential 0.2827, combinational 0.1063, clock 1.7473)
+   POWER_RATIO FAIL: partial 40.9% (limit 40.0%), idle 12.6% (limit 15.0%)
+
+The hand-off views were built into ``build/handoff/base_eco2``, each corner's timing
+model in a session of its own, and read back with ``HANDOFF_CHECK PASS``: LEF and GDS
+outlines and all 768 pins match the database, the models' arcs agree with the netlist
+and SPEF within 5 ps except the earliest clock-to-output (up to 136.3 ps late, which the
+integration notes state), and sta on the written views gives the same slack as sign-off
+at every corner.
+
+``repair_signoff.png`` is the second round's final database, drawn as above.
+
 ``repair_grt.png`` is the global route's use of track capacity by bin, drawn by
 ``scripts/layout_view.py`` from ``5_1_grt.odb`` (``-rd overlay=congestion``). Most of the
 cell area below the macro row sits at 60 to 70% of capacity, with a few bins over 80%
