@@ -8,26 +8,18 @@ of its pipe. This note gives the top level what it needs to place, connect, time
 and power the block. What the ports mean and how they behave is in the interface
 document, and the design itself is in the specification.
 
-The block is **not signed off**, and the RTL described in the interface has not yet been
-laid out. The views and figures below come from the last layout, of the RTL of commit
-291a74c, before the repairs that followed it (the relink controller's walk start,
-service state, sweep and grants, the drain window and the AHB-Lite port's first edges
-after a reset). They were
-built from route_g3 after its first ECO round by ``make signoff`` on the tree of commit
-78d7967, with sign-off's extraction and the power-ratio check's reports of that database
-(run records "Whole sign-off run on the ECO stage's fifth route" and "Hand-off views of
-the ECO result"). The port budgets' mean arrivals are that result's; the model
-read-back, power, IR and scan figures are route_g3's before its ECO rounds (run records
-"Whole sign-off run on the routed third gating round" and "Hand-off views of route_g3").
-The second ECO round on that result (run record "Second ECO round") met setup and hold at
-sign-off, and no hand-off of it was read back. The repaired RTL changes the netlist, so
-every timing model, SPEF and power report will be built again from its own layout.
-The pins and the outline are those of every routed run since the outline was frozen.
+The block is **not signed off**. The views and figures below are those of the RTL
+described in the interface, laid out and taken through both ECO rounds (variant
+``base_eco2``), from the whole sign-off run, the project's own checks and the hand-off
+views that ``make signoff`` built on the tree of commit aac1e1c, with sign-off's
+extraction and the power-ratio check's reports of that database (run record "Layout of
+the repaired RTL"). The pins and the outline are those of every routed run since the outline was frozen.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/base``. It needs sign-off's
+``make signoff`` writes the views into ``build/handoff/base_eco2`` (``make handoff`` with
+``FINAL_RESULTS`` and ``HANDOFF`` set as there). It needs sign-off's
 extraction and the power-ratio check to have run, and it ends by reading every view
 back (``make handoff-check``).
 
@@ -63,8 +55,8 @@ constraints. The clock-to-output and setup arcs include the block's clock insert
 delay from its clock pins.
 
 Each clock-to-output arc of a model holds the latest delay only, so the model gives
-the top an earliest clock-to-output that is up to 121 ps too late at SS (the
-read-back of route_g3's views: 120.7 ps on the AHB-Lite outputs). Hold
+the top an earliest clock-to-output that is up to 137 ps too late at SS (the
+read-back of these views: 136.3 ps on the AHB-Lite outputs). Hold
 at the top's registers that the block's outputs reach must therefore be timed with
 the netlist and SPEF, not with the models. The models are for the functional mode,
 and shift mode is timed with the netlist.
@@ -162,10 +154,8 @@ Port budgets
 A budget is the external delay that the top may use on each side of the pin. It is
 counted from the mean clock arrival at the block's registers of that clock, not
 from the clock pin. The block's constraints name the register whose arrival is
-nearest that mean at each corner. On route_g3 after its ECO stage (the record "Whole
-sign-off run on the ECO stage's fifth route") the mean arrivals at the port registers,
-measured from the clock pins as sign-off reads them, are (route_g3 before the ECO stage
-in brackets):
+nearest that mean at each corner. The mean arrivals at the port registers, measured
+from the clock pins as sign-off reads them, are:
 
 .. list-table::
    :header-rows: 1
@@ -175,19 +165,18 @@ in brackets):
      - TT
      - FF
    * - ``core_clk``
-     - 496.2 ps (497.3)
-     - 370.3 ps (371.2)
-     - 299.9 ps (300.8)
+     - 526.5 ps
+     - 393.8 ps
+     - 319.9 ps
    * - ``fabric_clk``
-     - 281.0 ps (281.1)
-     - 210.7 ps (210.7)
-     - 171.5 ps (171.5)
+     - 254.5 ps
+     - 191.5 ps
+     - 156.7 ps
 
-For example, an input of the enqueue port must settle at the pin by 496.2 + 450 =
-946 ps after the ``core_clk`` edge at the pin, at SS. After the ECO stage every port
-register of ``core_clk`` lies within 43.6 ps of that mean at SS (member 9's port reset
-synchroniser is the latest), inside the 55.6 ps that the specification allows; on
-route_g3 before it the latest (in member 10) was 65.2 ps after the mean. The top's clock
+For example, an input of the enqueue port must settle at the pin by 526.5 + 450 =
+976.5 ps after the ``core_clk`` edge at the pin, at SS. Every port register of
+``core_clk`` lies within 34.5 ps of that mean at SS (the latest is in the enqueue
+port's descriptor register), inside the 55.6 ps that the specification allows. The top's clock
 tree has to match the block's insertion delay, which the timing models give in
 their clock arcs.
 
@@ -319,9 +308,9 @@ The specification's limit is 3% static drop on each rail at 1.25 times full-load
 power, which is 2.4% at full-load power. In a hierarchy the drops add, so the block
 and the path above its straps share that limit. Sign-off fed the block at the
 straps under each bump (three points on each of the two straps under a pad, 42
-points a rail) as ideal sources, and read on route_g3 at full load (45.8 mW at
-TT) a drop of 1.28% on VDD (8.96 mV) and 1.29% on VSS (9.02 mV). That leaves 1.12% of
-the 0.7 V supply on VDD and 1.11% on VSS at full load, about 7.8 mV each, for the bumps,
+points a rail) as ideal sources, and read at full load (46.0 mW at TT) a drop of 1.28%
+on VDD (8.99 mV) and 1.29% on VSS (9.05 mV). That leaves 1.12% of the 0.7 V supply on
+VDD and 1.11% on VSS at full load, about 7.8 mV each, for the bumps,
 redistribution layer and package above the block.
 
 Power at the three workloads
@@ -331,8 +320,7 @@ The three reports come from the testbench's own workloads (``workload``, ``parti
 and ``idle``) run on the routed netlist, with the SPEF of the flow's final stage, at
 TT. Full load is all sixteen members at line rate with a failover in progress,
 partial load is four members at line rate without a rebalance, and idle has every
-member up, no traffic and the bus quiet. These figures are from the routed third
-gating round (route_g3), the block's newest routed database, before its ECO stage.
+member up, no traffic and the bus quiet.
 
 .. list-table::
    :header-rows: 1
@@ -345,33 +333,32 @@ gating round (route_g3), the block's newest routed database, before its ECO stag
      - Macros (Liberty)
      - Standard cells against full load
    * - full load
-     - 16.78 mW
-     - 3.70 mW
-     - 5.77 mW
-     - 7.31 mW
+     - 16.99 mW
+     - 3.67 mW
+     - 5.93 mW
+     - 7.40 mW
      - 10.07 mW
      -
    * - partial load
      - 6.95 mW
-     - 1.43 mW
-     - 1.91 mW
-     - 3.61 mW
+     - 1.41 mW
+     - 1.97 mW
+     - 3.56 mW
      - 3.70 mW
-     - 41.4% (limit 40%)
+     - 40.9% (limit 40%)
    * - idle
-     - 2.17 mW
+     - 2.14 mW
      - 0.28 mW
-     - 0.07 mW
-     - 1.82 mW
+     - 0.11 mW
+     - 1.75 mW
      - 1.55 mW
-     - 12.9% (limit 15%)
+     - 12.6% (limit 15%)
 
-Idle is within its limit and partial load is 1.4 points over. A quarter of partial
-load is clock that runs in every cycle (the tree above the clock gates, the free core
-clock and the fabric side). The macro column is the macros' own Liberty power. Sign-off's
+Idle is within its limit and partial load is 0.9 points over. Half of partial load is
+clock power. The macro column is the macros' own Liberty power. Sign-off's
 power check adds the specification's IR figures for the twelve macros (2.0 mW for each
 1R1W and 1.5 mW for each single-port macro, 20 mW
-in all) to the Liberty's figure. The supply and the IR budget should be planned on sign-off's full-load total, 45.8 mW.
+in all) to the Liberty's figure. The supply and the IR budget should be planned on sign-off's full-load total, 46.0 mW.
 
 Scan
 ----
@@ -390,19 +377,18 @@ invert the pattern.
      - Inverting
    * - 0 to 12
      - ``core_clk``
-     - 990 to 1,031
-     - 0, 2, 3, 7 and 9
+     - 967 to 1,030
+     - 1, 4, 5, 6, 9 and 12
    * - 13 to 15
      - ``fabric_clk``
-     - 723 or 724
-     - 13
+     - 729 or 730
+     - 13 and 14
 
-A full load of the chains takes 1,031 shift cycles, about 10.3 us at 100 MHz. Chain n
-runs from ``scan_in[n]`` to ``scan_out[n]``; its length is 1,001, 1,008, 991, 1,031,
-1,004, 996, 1,008, 1,023, 990, 1,005, 1,006, 1,006, 1,006, 723, 724 and 724 for n = 0
-to 15. The chain lengths and inversions are those of route_g3, where the project's
-scan-shift check passed a pattern through every chain of the routed netlist
-(15,246 flops and 388 lockup latches).
+A full load of the chains takes 1,030 shift cycles, about 10.3 us at 100 MHz. Chain n
+runs from ``scan_in[n]`` to ``scan_out[n]``; its length is 1,014, 1,001, 1,026, 986,
+1,003, 1,007, 1,023, 996, 1,030, 967, 1,028, 1,014, 1,001, 729, 729 and 730 for n = 0
+to 15. The project's scan-shift check passed a pattern through every chain of the
+routed netlist (15,284 flops and 387 lockup latches).
 
 Memory self-test
 ----------------
@@ -430,19 +416,18 @@ real memories replace them.
 Open items
 ----------
 
-The block has not passed sign-off. Its open items, from the whole sign-off run on the
-second ECO round's result (RTL before the repairs, commit 291a74c), are:
+The block has not passed sign-off. Its open items, from the whole sign-off run and the
+own checks on the result described above, are:
 
-- The repaired RTL has no layout yet.
-- 23 loads of one net are over the 320 ps slew limit at FF (329.5 ps). Setup (+12.3 ps
-  at SS), hold at every corner (+0.7 ps at FF), routing, DRC, LVS, port skew, clock slew
-  and the port buffers pass.
-- Partial-load power is 41.4% of full load against 40% (idle 12.9%, within 15%).
+- Partial-load power is 40.9% of full load against 40% (idle 12.6%, within 15%).
 - Under full traffic spread over the banks, the enqueue and dequeue intervals reach
   2.015 and 2.016 cycles
   against at most 2.0 (specification, Bench figures).
-- The mutant check catches 24 of 30 against 26.
-- The block has 97,664 standard cells against the planned 50,000.
+- The mutant check catches 23 of 30 against 26.
+- The block has 98,945 standard cells against the planned 50,000.
+
+Setup (+10.2 ps at SS), hold at every corner (+1.1 ps at FF), slew, capacitance, routing,
+DRC, LVS, port skew, clock slew and the port buffers pass.
 
 Fixing any of these will change the netlist, the timing models, the SPEF and the
 power reports. The outline is frozen at 370 x 92.5 um.
