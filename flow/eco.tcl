@@ -258,6 +258,25 @@ foreach net [$block getNets] {
 }
 puts "ECO: $split_nets clock nets split with $clock_buffers buffers"
 
+# Delay buffers of the clock tree
+# The tree builder makes its delay chains of its root buffer, BUFx16f, each driving one more
+# BUFx16f. On the repaired RTL's second ECO round the 296 delay buffers drew 1.23 of the
+# 6.95 mW of standard-cell power at partial load and 0.92 of 2.14 mW at idle, since most of
+# them sit above the clock gates. A BUFx6f has half the input capacitance. Timed on the same
+# extraction with every delay buffer swapped, the registers' late clock arrivals moved by
+# -50 to +2 ps, setup went to -4.9 ps and hold to -5.9 ps, which the repair below takes up;
+# BUFx4f, BUFx4 and BUFx8 moved arrivals by up to 65, 200 and 98 ps. The swap comes before
+# the port registers' arrivals are read.
+set delay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set delay_swaps 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx16f_ASAP7_75t_L"} {
+    $inst swapMaster $delay_master
+    incr delay_swaps
+  }
+}
+puts "ECO: $delay_swaps clock delay buffers to BUFx6f"
+
 # Registers at the ports near their clock's mean arrival
 # Sign-off wants each register at a port within 5% of the period of the mean clock
 # arrival of its clock's port registers (55.6 ps for core_clk). On the routed third gating
