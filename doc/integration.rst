@@ -11,9 +11,10 @@ document, and the design itself is in the specification.
 The block is **not signed off**. The views and figures below are those of the RTL
 described in the interface, laid out and taken through both ECO rounds (variant
 ``base_eco2``), from the whole sign-off run, the project's own checks and the hand-off
-views that ``make signoff`` built on the tree of commit aac1e1c, with sign-off's
+views that ``make signoff`` built on the tree of commit 6a38556, with sign-off's
 extraction and the power-ratio check's reports of that database (run record "Layout of
-the repaired RTL"). The pins and the outline are those of every routed run since the outline was frozen.
+the repaired RTL" and "Clock delay
+buffers"). The pins and the outline are those of every routed run since the outline was frozen.
 
 Views
 -----
@@ -56,7 +57,7 @@ delay from its clock pins.
 
 Each clock-to-output arc of a model holds the latest delay only, so the model gives
 the top an earliest clock-to-output that is up to 137 ps too late at SS (the
-read-back of these views: 136.3 ps on the AHB-Lite outputs). Hold
+read-back of these views: 136.4 ps on the AHB-Lite outputs). Hold
 at the top's registers that the block's outputs reach must therefore be timed with
 the netlist and SPEF, not with the models. The models are for the functional mode,
 and shift mode is timed with the netlist.
@@ -165,18 +166,18 @@ from the clock pins as sign-off reads them, are:
      - TT
      - FF
    * - ``core_clk``
-     - 526.5 ps
-     - 393.8 ps
-     - 319.9 ps
+     - 510.9 ps
+     - 376.8 ps
+     - 301.8 ps
    * - ``fabric_clk``
-     - 254.5 ps
-     - 191.5 ps
-     - 156.7 ps
+     - 251.8 ps
+     - 188.9 ps
+     - 154.1 ps
 
-For example, an input of the enqueue port must settle at the pin by 526.5 + 450 =
-976.5 ps after the ``core_clk`` edge at the pin, at SS. Every port register of
-``core_clk`` lies within 34.5 ps of that mean at SS (the latest is in the enqueue
-port's descriptor register), inside the 55.6 ps that the specification allows. The top's clock
+For example, an input of the enqueue port must settle at the pin by 510.9 + 450 =
+960.9 ps after the ``core_clk`` edge at the pin, at SS. Every port register of
+``core_clk`` lies within 38.6 ps of that mean at SS (the farthest is member 10's
+``mbr_up`` register, early), inside the 55.6 ps that the specification allows. The top's clock
 tree has to match the block's insertion delay, which the timing models give in
 their clock arcs.
 
@@ -308,9 +309,9 @@ The specification's limit is 3% static drop on each rail at 1.25 times full-load
 power, which is 2.4% at full-load power. In a hierarchy the drops add, so the block
 and the path above its straps share that limit. Sign-off fed the block at the
 straps under each bump (three points on each of the two straps under a pad, 42
-points a rail) as ideal sources, and read at full load (46.0 mW at TT) a drop of 1.28%
-on VDD (8.99 mV) and 1.29% on VSS (9.05 mV). That leaves 1.12% of the 0.7 V supply on
-VDD and 1.11% on VSS at full load, about 7.8 mV each, for the bumps,
+points a rail) as ideal sources, and read at full load (45.0 mW at TT) a drop of 1.28%
+on VDD (8.93 mV) and 1.28% on VSS (8.98 mV). That leaves 1.12% of the 0.7 V supply on
+each rail at full load, about 7.8 mV each, for the bumps,
 redistribution layer and package above the block.
 
 Power at the three workloads
@@ -333,32 +334,32 @@ member up, no traffic and the bus quiet.
      - Macros (Liberty)
      - Standard cells against full load
    * - full load
-     - 16.99 mW
-     - 3.67 mW
-     - 5.93 mW
-     - 7.40 mW
+     - 16.00 mW
+     - 3.66 mW
+     - 5.95 mW
+     - 6.39 mW
      - 10.07 mW
      -
    * - partial load
-     - 6.95 mW
+     - 6.29 mW
      - 1.41 mW
-     - 1.97 mW
-     - 3.56 mW
+     - 1.98 mW
+     - 2.90 mW
      - 3.70 mW
-     - 40.9% (limit 40%)
+     - 39.3% (limit 40%)
    * - idle
-     - 2.14 mW
+     - 1.65 mW
      - 0.28 mW
      - 0.11 mW
-     - 1.75 mW
+     - 1.26 mW
      - 1.55 mW
-     - 12.6% (limit 15%)
+     - 10.3% (limit 15%)
 
-Idle is within its limit and partial load is 0.9 points over. Half of partial load is
-clock power. The macro column is the macros' own Liberty power. Sign-off's
+Both ratios are within their limits, partial load by 0.7 points. Clock power is 46%
+of partial load. The macro column is the macros' own Liberty power. Sign-off's
 power check adds the specification's IR figures for the twelve macros (2.0 mW for each
 1R1W and 1.5 mW for each single-port macro, 20 mW
-in all) to the Liberty's figure. The supply and the IR budget should be planned on sign-off's full-load total, 46.0 mW.
+in all) to the Liberty's figure. The supply and the IR budget should be planned on sign-off's full-load total, 45.0 mW.
 
 Scan
 ----
@@ -419,14 +420,14 @@ Open items
 The block has not passed sign-off. Its open items, from the whole sign-off run and the
 own checks on the result described above, are:
 
-- Partial-load power is 40.9% of full load against 40% (idle 12.6%, within 15%).
 - Under full traffic spread over the banks, the enqueue and dequeue intervals reach
   2.015 and 2.016 cycles
   against at most 2.0 (specification, Bench figures).
 - The mutant check catches 23 of 30 against 26.
-- The block has 98,945 standard cells against the planned 50,000.
+- The block has 98,982 standard cells against the planned 50,000.
 
-Setup (+10.2 ps at SS), hold at every corner (+1.1 ps at FF), slew, capacitance, routing,
+Setup (+10.2 ps at SS), hold at every corner (+2.9 ps at FF), power at idle and partial
+load, slew, capacitance, routing,
 DRC, LVS, port skew, clock slew and the port buffers pass.
 
 Fixing any of these will change the netlist, the timing models, the SPEF and the

@@ -603,10 +603,32 @@ beside this file give the cause and fix for the runs that decided something.
      - 0 (ECO result's)
      - 0 (router); sign-off: routing, DRC and LVS pass
      - 14,717 (cells, sign-off)
+   * - repair_eco, delay buffers
+     - repaired RTL
+     - 370 x 92.5
+     - first ECO round again with the clock tree's 297 BUFx16f delay buffers swapped to BUFx6f (commit 6a38556), 1,226 nets routed again to zero violations in four steps on 8 threads (record "Clock delay buffers")
+     - 94,646 (synthesis)
+     - -38.0 (SS, own extraction)
+     - -7.59
+     - +2.9 (own extraction)
+     - 0 (incremental)
+     - 0 (router)
+     - not read
+   * - repair_eco2, delay buffers
+     - repaired RTL
+     - 370 x 92.5
+     - second ECO round on it: no net to split, 2,248 SLVT swaps for setup and 1 for slew; final stage and GDS; whole sign-off run SIGNOFF OPEN (mutants, goals), own checks pass (power ratio 39.3%), hand-off views read back (records "Clock delay buffers" and "Layout of the repaired RTL")
+     - 94,634 (synthesis, sign-off)
+     - +10.2 (SS, sign-off)
+     - 0
+     - +2.9 (FF, sign-off)
+     - 0 (ECO result's)
+     - 0 (router); sign-off: routing, DRC and LVS pass
+     - 14,668 (cells, sign-off)
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by
-``signoff run --record`` (the repaired RTL's second ECO round, the record "Layout of the
-repaired RTL"),
+``signoff run --record`` (the repaired RTL's second ECO round with the smaller delay
+buffers, the records "Clock delay buffers" and "Layout of the repaired RTL"),
 which later whole runs are compared with. The RTL column names the working tree at that time, because the RTL changed under the
 runs during the trial. Synthesis counts and the engine sizing are in
 record "Cell count and RELINK_ENGINES". The picture in the README is the repaired RTL's second ECO round (``repair_signoff.png``); ``route_g3.png`` is route_g3's routed database; ``eco_g3.png`` is its ECO result's final database; ``release3.png`` is the third release run's GDS; ``placement.png`` is the ``final`` run's placement. Its worst path is the

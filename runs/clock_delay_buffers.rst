@@ -113,3 +113,73 @@ This estimate leaves out the repair that the swap needs. The first ECO round now
 every ``delaybuf_*`` BUFx16f to a BUFx6f before it reads the port registers' arrivals and
 repairs, so that its one route serves the swap as well (``flow/eco.tcl``, "Delay buffers
 of the clock tree").
+
+Result
+------
+
+The first ECO round ran again with the swap (``make eco NUM_CORES=8`` on commit
+6a38556), then the second round and ``make signoff`` on its result. The round swapped 297
+delay buffers (one more than the final count, because the round's port-register step
+took one out in the earlier run; this time it took none out, with the port registers of
+``core_clk`` between 502.9 and 586.9 ps about a mean of 547.9 ps). Its repair resized 185
+cells, inserted 113 hold buffers and 19 slew buffers, and 1,226 nets were routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Violations after
+   * - incremental (14, 0)
+     - 2,410
+     - 1,466
+   * - repair (14, -4)
+     - 534
+     - stopped (DRT-1231)
+   * - repair (14, -8)
+     - 2,330
+     - 25
+   * - repair (14, -12)
+     - 97
+     - 0
+
+On the round's own extraction setup read -38.0 ps after the route, against -18.5 ps
+without the swap. The worst paths capture in bank 2's queue arbiter at the end of an
+eight-buffer delay chain (``delaybuf_82`` to ``delaybuf_89``), whose BUFx6f stages take
+14.6 ps each at SS. The second round's slew step found no net to split, and its
+threshold-voltage step swapped 2,248 cells to SLVT (setup +10.2 ps, hold +2.9 ps, no slew
+violation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - BUFx16f delay buffers (commit aac1e1c)
+     - BUFx6f delay buffers (commit 6a38556)
+   * - setup, SS (sign-off)
+     - +10.2 ps
+     - +10.2 ps
+   * - hold, FF (sign-off)
+     - +1.1 ps
+     - +2.9 ps
+   * - full-load standard-cell power (clock)
+     - 16.99 mW (7.40)
+     - 16.00 mW (6.39)
+   * - partial load (clock), share of full load
+     - 6.95 mW (3.56), 40.9%
+     - 6.29 mW (2.90), 39.3%
+   * - idle (clock), share of full load
+     - 2.14 mW (1.75), 12.6%
+     - 1.65 mW (1.26), 10.3%
+   * - power at full load with the SRAM models (sign-off)
+     - 46.0 mW
+     - 45.0 mW
+   * - SLVT share
+     - 2.85%
+     - 3.06%
+   * - sign-off verdict
+     - SIGNOFF FAIL (two stale rows)
+     - SIGNOFF OPEN (mutants, goals)
+
+The power ratio check passes, and its row is taken out of the pending list. The route of this round took 90 minutes on eight
+threads, against 52 minutes on twelve for the round without the swap.

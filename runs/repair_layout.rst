@@ -266,7 +266,46 @@ and SPEF within 5 ps except the earliest clock-to-output (up to 136.3 ps late, w
 integration notes state), and sta on the written views gives the same slack as sign-off
 at every corner.
 
-``repair_signoff.png`` is the second round's final database, drawn as above.
+Sign-off with smaller clock delay buffers
+-----------------------------------------
+
+The power ratio's miss led to the clock tree's delay buffers (record "Clock delay
+buffers"). The first ECO round now swaps them to BUFx6f, and both rounds and
+``make signoff SIGNOFF_JOBS=10`` ran again on commit 6a38556. The verdict is SIGNOFF OPEN
+(26 passed; open: mutants at 23 of 30, and the two interval goals), and the own checks
+all pass, the power ratio among them (partial load 39.3%, idle 10.3%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sign-off on commit aac1e1c
+     - Sign-off on commit 6a38556
+   * - setup, func
+     - +10.2 ps SS, +179.4 TT, +256.0 FF
+     - +10.2 ps SS (``engine_bucket[1]`` to ``relink_edit_word[10]``), +179.8 TT, +249.6 FF
+   * - hold, func and shift
+     - +1.1 ps FF, +8.9 TT, +13.0 SS
+     - +2.9 ps FF (``lane_word[78]`` to bank 2's map arbiter), +11.6 TT, +22.5 SS
+   * - slew, worst pin
+     - 313 ps SS
+     - 312 ps SS
+   * - port registers of ``core_clk`` from their mean, SS
+     - 34.5 ps
+     - 38.6 ps
+   * - static IR drop at full load
+     - 1.28% VDD, 1.29% VSS
+     - 1.28% VDD, 1.28% VSS
+   * - power at full load, TT
+     - 46.0 mW
+     - 45.0 mW
+   * - power ratio, partial and idle
+     - 40.9% (fails), 12.6%
+     - 39.3%, 10.3%
+
+Routing, DRC, LVS, equivalence, crossings, the gate-level bench, coverage, clocks, grid,
+IR and power passed again. The hand-off views were built again from this result and read
+back (``HANDOFF_CHECK PASS``). ``repair_signoff.png`` is drawn from this result.
 
 ``repair_grt.png`` is the global route's use of track capacity by bin, drawn by
 ``scripts/layout_view.py`` from ``5_1_grt.odb`` (``-rd overlay=congestion``). Most of the

@@ -15,16 +15,16 @@ pondweed_qm,bench_relink_move_cycles,11.34
 pondweed_qm,bench_relink_offer_wait_cycles,11
 pondweed_qm,bench_single_flow_enqueue_interval_cycles,2
 pondweed_qm,bench_single_flow_held_enqueue_interval_cycles,2
-pondweed_qm,cell_area_um2,14716.6
+pondweed_qm,cell_area_um2,14667.8
 pondweed_qm,core_area_um2,32969.1
 pondweed_qm,die_area_um2,34225
 pondweed_qm,excepted_endpoints,19420
 pondweed_qm,exceptions,12
-pondweed_qm,hold_slack_ns,0.001069
+pondweed_qm,hold_slack_ns,0.002906
 pondweed_qm,max_delays_ns,13.111
 pondweed_qm,period_ns,1.111
-pondweed_qm,power_mw,46.0045
-pondweed_qm,setup_slack_ns,0.010236
+pondweed_qm,power_mw,45.0101
+pondweed_qm,setup_slack_ns,0.010201
 pondweed_qm,synth_cells,94634
 pondweed_qm,timed_endpoints,65833
-pondweed_qm,wire_length_um,861753
+pondweed_qm,wire_length_um,861879

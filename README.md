@@ -20,17 +20,14 @@ and the AHB and scan pins on the west edge.
 **Status: not signed off.** The repaired RTL (commits 5661170, 199c902, 0c95ebc and
 ed8f56c, with tests in the bench: see RTL repairs below) has been laid out from synthesis,
 taken through both ECO rounds and the whole sign-off run (`make signoff` on the tree of
-commit aac1e1c, run record "Layout of the repaired RTL"). That run read SIGNOFF FAIL, and
-its only failed items were the two pending rows of slew at FF, under which nothing failed
-any more. They are now removed, and the electrical check alone on the same database
-passes, so on these results the verdict would be SIGNOFF OPEN. Setup and hold met at
-every corner in both modes (+10.2 ps at SS, +1.1 ps at FF), and slew, capacitance,
+commit 6a38556, run records "Layout of the repaired RTL" and "Clock delay buffers"). That
+run reads SIGNOFF OPEN: 26 checks pass, and the only open items are the mutant check (23
+of 30) and the two interval goals, each under its pending row. Setup and hold met at
+every corner in both modes (+10.2 ps at SS, +2.9 ps at FF), and slew, capacitance,
 clocks, routing, DRC, LVS, IR, power, crossings, equivalence, the gate-level bench,
-coverage and the other checks passed. Open under their pending rows: the mutant check
-(23 of 30) and the two interval goals; of the own checks, partial-load power (40.9%
-against 40%). The hand-off views of this result were built and read back
-(HANDOFF_CHECK PASS). The targets table below gives that run's figures unless a row
-names another run.
+coverage and the other checks passed. All the project's own checks pass, partial-load
+power among them (39.3% against 40%). The hand-off views of this result were built and
+read back (HANDOFF_CHECK PASS). The targets table below gives that run's figures.
 
 ## RTL repairs
 
@@ -53,28 +50,28 @@ The design review keeps each as rows F1 to F7 with its failing case.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS with OCV | slack >= 0 at sign-off | +10.236 ps at SS in func (worst `release_member[3]` to a clock gate's enable), +179.4 ps at TT, +256.0 ps at FF; shift passes (+878 ps at SS) | whole sign-off run of the repaired RTL, commit aac1e1c, sign-off slack |
+| core_clk setup at SS with OCV | slack >= 0 at sign-off | +10.201 ps at SS in func (worst `engine_bucket[1]` to `relink_edit_word[10]`), +179.8 ps at TT, +249.6 ps at FF; shift passes (+878 ps at SS) | whole sign-off run of the repaired RTL, commit 6a38556, sign-off slack |
 | fabric_clk setup at SS with OCV | slack >= 0 | passes | same run |
-| hold at every corner | slack >= 0 | +1.069 ps at FF (`enq_queue_wr_data[6]` to bank 3's queue arbiter), +8.9 ps at TT, +13.0 ps at SS, func and shift | same run |
+| hold at every corner | slack >= 0 | +2.906 ps at FF (`lane_word[78]` to bank 2's map arbiter), +11.6 ps at TT, +22.5 ps at SS, func and shift | same run |
 | pulse width | slack >= 0 | passes | same run |
-| clock slew | at most 60 ps at the clock pins (SDC) | passes: sign-off's item 37.6 ps at TT; the own check over every tree pin passes at all six corner and mode pairs | same run, sign-off clocks and `scripts/clock_slew.tcl` |
-| clock arrival | port registers within 55.6 ps of the mean | 34.5 ps at SS, 26.6 ps at TT, 24.8 ps at FF | same run, sign-off clocks |
-| slew and capacitance | Liberty's and the SDC's limits | pass at every corner in both modes (worst slew 313 ps at SS against 320, worst load 15.35 fF against 23.04); every port buffered | same run, sign-off electrical; electrical alone again after the stale rows were removed |
+| clock slew | at most 60 ps at the clock pins (SDC) | passes: sign-off's item 37.7 ps at TT; the own check over every tree pin passes at all six corner and mode pairs | same run, sign-off clocks and `scripts/clock_slew.tcl` |
+| clock arrival | port registers within 55.6 ps of the mean | 38.6 ps at SS, 28.4 ps at TT, 24.0 ps at FF | same run, sign-off clocks |
+| slew and capacitance | Liberty's and the SDC's limits | pass at every corner in both modes (worst slew 312 ps at SS against 320, worst load 15.34 fF against 23.04); every port buffered | same run, sign-off electrical |
 | routing, DRC, LVS | clean | pass | same run |
 | `enqueue_interval_cycles` | at most 2.0 | 2.007 at seed 1 (sign-off's figure); at most 2.015 over seeds 1 to 16 (missed, pending, cause traced) | same run, workload; run record "Throughput in the workload run" |
 | `dequeue_interval_cycles` | at most 2.0 | 2.005 at seed 1; at most 2.016 over seeds 1 to 16 (missed, pending) | same |
 | `relink_move_cycles` | at most 16 | 11.34 | same run, workload |
 | `enqueue_to_eligible_cycles` | at most 8 | 7 | same run, latency |
 | one-bank rate | documented | 4.008 / 3.997 cycles | same run, flow |
-| SLVT share | at most 25% of instances | 2.85% (2,816 of 98,945 cells) | `scripts/vt_share.tcl`, same run |
-| power at full load | recorded | 46.004 mW at TT on the workload run (30.1 mW of it the SRAM models, an estimate) | same run, sign-off power |
-| idle standard-cell power | at most 15% of full load | 12.6% | `scripts/power_ratio.sh` on the final netlist and SPEF, TT, same run |
-| partial-load standard-cell power | at most 40% of full load | 40.9% (missed, pending after three attempts) | same run |
+| SLVT share | at most 25% of instances | 3.06% (3,028 of 98,982 cells) | `scripts/vt_share.tcl`, same run |
+| power at full load | recorded | 45.010 mW at TT on the workload run (the SRAM models' share is an estimate) | same run, sign-off power |
+| idle standard-cell power | at most 15% of full load | 10.3% | `scripts/power_ratio.sh` on the final netlist and SPEF, TT, same run |
+| partial-load standard-cell power | at most 40% of full load | 39.3% (passes; three earlier attempts had missed, record "Clock delay buffers" gives the fourth) | same run |
 | SRAM enables low without an access | no violation | passes (0 violations in workload, partial and idle) | `scripts/sram_enables.sh`, same run |
 | four-state reset | no unknown control output after reset | passes on the RTL and on the synthesised netlist (0 unknown samples) | `scripts/fourstate.sh`, same run |
-| static IR drop | at most 2.4% at full load | 1.28% on VDD and 1.29% on VSS | same run, sign-off ir |
+| static IR drop | at most 2.4% at full load | 1.28% on VDD and 1.28% on VSS | same run, sign-off ir |
 | utilisation | 52% at the start | 54.0% of the core at placement (cells, taps and macros; the floorplan check's band 49 to 57%); 57% in the final database (flow report) | `make check-floorplan` on the repaired RTL's placement; final stage's report |
-| instances | about 50,000 | 98,945 standard cells besides taps and fill, at RELINK_ENGINES = 6 (off plan, see run record "Cell count and RELINK_ENGINES") | `scripts/vt_share.tcl`, same run |
+| instances | about 50,000 | 98,982 standard cells besides taps and fill, at RELINK_ENGINES = 6 (off plan, see run record "Cell count and RELINK_ENGINES") | `scripts/vt_share.tcl`, same run |
 | cells in the synthesised netlist | at most 1.5 times the limit's 100,000 | 94,634 (passes) | same run, sign-off size |
 | mutants | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%, missed, pending; 3 others proved equivalent); the control-logic item passes | same run; run record "Mutant runs" |
 | coverage | 90% of lines and branches | lines 98.6%, branches 97.9% | same run |
@@ -91,17 +88,11 @@ to a GDS with detailed routing converged and two ECO rounds, through placement i
 that layout sign-off's slack at every corner and mode, electrical, clocks, routing, DRC,
 LVS, placement, structure, crossings, grid, parasitics, corners, equivalence, macros,
 power, IR, coverage and the gate-level bench; RTL freeze and the outline; scan; SLVT
-share; SRAM enables; four-state reset; clock-tree slew; the hand-off views of that
-layout, read back.
+share; SRAM enables; four-state reset; clock-tree slew; idle and partial-load power;
+the hand-off views of that layout, read back.
 
-Open (every failing sign-off item is listed in `signoff/pending`, keyed to its item; the
-power ratio is the project's own check):
+Open (every open sign-off item is listed in `signoff/pending`, keyed to its item):
 
-- Power: partial-load standard-cell power 40.9% of full load against 40% (idle 12.6%,
-  passes). Three attempts on the earlier layout missed (43.1%, 41.9% and 40.8% at the
-  tree stage). Clock power is 3.56 of the 6.95 mW of partial load (run records "Gate
-  duty at RTL, third round", "Clock tree of smaller buffers" and "Layout of the repaired
-  RTL").
 - Throughput: the enqueue and dequeue intervals are 2.007 and 2.005 cycles at seed 1, and
   at most 2.015 and 2.016 over sixteen seeds, against at most 2.0 (run record "Throughput
   in the workload run").
@@ -112,7 +103,7 @@ power ratio is the project's own check):
   reset's rise with `test_mode` high, which the interface leaves undefined) and one bit
   of the round-robin read grant (a one-cycle delay of a read in an order that no run
   reaches). No test was written for those two (run record "Mutant runs").
-- Size: 98,945 standard cells against the planned 50,000. The count sits in the RTL
+- Size: 98,982 standard cells against the planned 50,000. The count sits in the RTL
   (15,284 scan flops, including three 1,024-bit copies of the failover table), and no
   legal RELINK_ENGINES comes near it. Nothing was padded or cut.
 - `make signoff` as one unbroken command from a clean checkout has not been run. It takes
@@ -134,9 +125,10 @@ power ratio is the project's own check):
     crossing check takes on its written reason alone.
   - The bench's runs took 41 s together in the whole sign-off run, against sign-off's
     40 s guide.
-  - Hold at FF has 1.1 ps of margin on sign-off's extraction, while the flow's own
-    final-stage extraction read -0.89 ps at BC on one SRAM address pin. Sign-off's
-    reading is the one that counts, but the margin is thin.
+  - Hold at FF has 2.9 ps of margin and setup at SS 10.2 ps on sign-off's extraction.
+    On the earlier result of commit aac1e1c the flow's own final-stage extraction read
+    -0.89 ps of hold at BC on one SRAM address pin where sign-off read +1.1 ps, so the
+    two extractions differ by a few picoseconds.
   - At seven relink engines a move takes up to 15.2 cycles per bucket per engine,
     close to the bound of 16.
 
@@ -181,7 +173,7 @@ the repaired RTL, from the logs' times: synthesis 4 minutes, floorplan 2, placem
 and the clock tree with its repair 14 (ten threads); global routing with its repair 16;
 detailed routing to zero violations about 3 h 30 min of steps (eight threads); fill and
 final stage 8 minutes; the first ECO round with its route and final stage about 1 h 10 min
-(twelve threads); the second round 13 minutes (its slew step found nothing to split and
+(twelve threads; 2 h on eight with the 1,226 nets of the delay-buffer swap); the second round 13 minutes (its slew step found nothing to split and
 ran no route); `make signoff` on the result 60 minutes (the sign-off run 38 minutes on
 ten jobs, then the clock-slew check and the hand-off). From a clean checkout that is
 about seven hours, longer when the slew step has nets to split and route.
@@ -194,7 +186,7 @@ Verilog, KLayout and, outside CI, rumur for the protocol models.
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages to GDS, each rebuilt only when its inputs or its settings change; `route` stops within `ROUTE_BUDGET_MIN` into a partial database and resumes from it |
-| `make eco` | first ECO round: extraction in a session of its own, then the timing ECO on the routed database into the `_eco` variant (clock-net split, delay buffers out above late port registers, port buffers, slew, setup and hold repair, second route), then its final stage (run record "ECO check of the routed third gating round") |
+| `make eco` | first ECO round: extraction in a session of its own, then the timing ECO on the routed database into the `_eco` variant (wide-net and clock-net splits, the tree's delay buffers to BUFx6f, delay buffers out above late port registers, port buffers, slew, setup and hold repair, second route), then its final stage (run record "ECO check of the routed third gating round") |
 | `make eco2-slew` | second ECO round, slew step: wide nets over the slew limit split by location and routed again, at ten threads (run record "Second ECO round") |
 | `make eco2` | second ECO round, setup step: SLVT swaps that change no wire, on the slew step's result (`ECO2_FROM`), then the final stage |
 | `make signoff` | both ECO rounds, the whole sign-off run on the result, `make own-checks` on the same results, then `make handoff` |
