@@ -11,8 +11,8 @@ OpenROAD-flow-scripts.
 
 ![Routed design](runs/repair_signoff.png)
 
-The repaired RTL after both ECO rounds (variant `base_eco2`), the design that is signed off
-and handed over, drawn from its final database by `scripts/layout_view.py`: cell density in
+The repaired RTL after both ECO rounds (variant `base_eco2`), the design that is handed over,
+drawn from its final database by `scripts/layout_view.py`: cell density in
 green, the twelve macros in one row against the north edge with the six channels and the
 centre gap, the enqueue pins in red on the north edge, the member pins on the south edge
 and the AHB and scan pins on the west edge.
@@ -123,14 +123,14 @@ Open (every open sign-off item is listed in `signoff/pending`, keyed to its item
   - The two protocol models do not contain the cases of the seven repairs.
   - The AHB-Lite slave's early reset release is a crossing of scheme other, which the
     crossing check takes on its written reason alone.
-  - The bench's runs took 41 s together in the whole sign-off run, against sign-off's
-    40 s guide.
+  - The bench's runs are close to sign-off's 40 s guide: 41 s together in the sign-off
+    run of commit aac1e1c, and under it (no note) in that of 6a38556.
   - Hold at FF has 2.9 ps of margin and setup at SS 10.2 ps on sign-off's extraction.
     On the earlier result of commit aac1e1c the flow's own final-stage extraction read
     -0.89 ps of hold at BC on one SRAM address pin where sign-off read +1.1 ps, so the
     two extractions differ by a few picoseconds.
-  - At seven relink engines a move takes up to 15.2 cycles per bucket per engine,
-    close to the bound of 16.
+  - At seven relink engines a move took up to 15.2 cycles per bucket per engine in one
+    workload, close to the bound of 16 (other traffic can give more).
 
 ## RTL freeze and outline
 
