@@ -160,9 +160,9 @@ signoff/pondweed_qm.toml --only lock,design,bench,coverage,mutants`, the flow th
 placement (`make ci-flow`) with its own checks and `signoff run --early` on the placed
 database, and the floorplan and scan rule check (`make check-floorplan FLOW_VARIANT=ci`).
 The function checks and the flow run side by side. CI passed (4 passed, 0 failed) in
-1,281 s on a clean clone of commit 6cd75ff with an empty HOME (and in 1,204 s on commit
-89201b9), beside detailed routing of the repaired RTL on eight threads; the mutant check is open under its pending row, so the
-function run ends SIGNOFF PARTIAL.
+1,287 s on a clean clone of commit d66de0d with an empty HOME (and in 1,175 s on commit
+78441d9); the mutant check is open under its pending row, so the function run ends
+SIGNOFF PARTIAL. The commits after d66de0d change the README only.
 
 `make signoff` builds the design from a clean checkout to GDS, runs both ECO rounds on
 the routed database (`make eco`, then `make eco2-slew` and `make eco2`), the whole `signoff
